@@ -25,6 +25,9 @@ package obstacle_pkg;
   // labeling
   localparam int LABELS = 128;
 
+  // live record file entries, each one blob record
+  localparam int LIVE_SLOTS = 40;
+
   // scan regions, four partitions and the top
   localparam int REGIONS = 5;
   localparam int CHAINS_PER_REGION = 4;

@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it, and fixed. A second reading of the
+fixed plan against the requirements found four more cases (11 to 14). Neither review ran anything, so the last column
+names the run or script that checks each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Thirty one-column streaks through all 128 map rows need about 7,680 accesses of a single-port blob table,
+       2.6 times the 2,944-clock bound at LANES 4.
+     - serious
+     - Live blob records are kept in flip-flops, so runs, unions and closures need no macro access. The 256x64 macro
+       became the queue of closed records.
+     - ``+test=dense`` (streak map, alternate-row singleton map), ``+test=workload``
+   * - 2
+     - At LANES 8 the bound is 1,984 clocks, but 16 readout transfers per map row take 2,048, and a 7.5-clock row is
+       shorter than its 8-clock closure.
+     - serious
+     - LANES is set within 2 to 4, for the reason given in the latency budget. A cell count far below the estimate
+       at LANES 4 reopens the plan.
+     - first-synthesis cell count at LANES 2, 3 and 4 in runs/ (planned)
+   * - 3
+     - A spine down map column 0 that absorbs 29 new labels every third row uses up the 128 labels by row 12.
+       Separately, a closed label that is freed at once is reused in the next row and overwrites its unsent record.
+     - serious
+     - A closed root's label is freed after its record has left the live record file, and a label retired by a
+       union at the second row end after the union.
+     - ``+test=dense`` (densest label pattern), ``+test=backpressure`` (``obs_ready`` low across row ends), an
+       assertion on the live-label count (planned)
+   * - 4
+     - Label 50 is allocated in the first beat of row 41 before the closure of row 40 reaches it, so it is closed and
+       freed while in use.
+     - serious
+     - The closure captures a vector of closed roots in the clock after the row's last cell and scans only that
+       vector.
+     - ``+test=shapes`` (new labels in the first beat of every row)
+   * - 5
+     - A blob with cells in row 127 never closes. A frame whose only blob closes at row 36 sends it at once with
+       ``obs_last`` low, and nothing later carries ``obs_last``.
+     - serious
+     - A final closure follows row 127, and the output holds back the newest record until the next one exists or the
+       final closure has ended.
+     - ``+test=shapes`` (blob touching row 127, single early blob, empty frame)
+   * - 6
+     - A reset during the readout of row 40 leaves rows 40 to 127 holding counts that the next frame adds to, and
+       power-up starts from random bank contents.
+     - serious
+     - After every reset release each partition clears all 512 words of its banks and drops pixels until the sweep
+       has ended and a ``sof`` arrives. The top waits for all four partitions.
+     - ``+test=reset``, ``gatesim`` from random starts
+   * - 7
+     - A missing ``eol`` on line 700 of stripe 2 runs its column count past 479 and leaves partition 2 a line short,
+       and the other partitions drop the whole next frame while the top waits.
+     - serious
+     - The partition ends a line after 480 pixels itself and counts a misplaced ``eol`` as an error. A frame ends
+       after 1,080 lines, and a ``sof`` ends an incomplete frame with an error.
+     - ``+test=framing``
+   * - 8
+     - In a U-shaped blob, a union of roots 1 and 2 and a run update of root 1 overlap in the single-port table, and
+       the later write carries a stale copy.
+     - serious
+     - Removed with finding 1. Two runs of one root that end in the same clock are combined before the write.
+     - ``+test=shapes`` (U, H and inverted U at every lane offset)
+   * - 9
+     - The banks are 0.60 mm\ :sup:`2` of a 1.1 mm\ :sup:`2` core. Counted with macros the partition reads 75 to 80%,
+       and 56% counted that way leaves the cells under 30% density.
+     - minor
+     - Utilization is counted as cell area over the rows left beside and between the banks, with the reason stated,
+       and both figures are reported.
+     - ``scripts/check_floorplan.py``
+   * - 10
+     - A 0 shifted into a reset synchronizer's last stage resets its region in the middle of a shift.
+     - minor
+     - In ``test_mode`` each region's reset is ``rst_n`` through a multiplexer after the synchronizer. No chain ends on
+       a synchronizer's first stage.
+     - scan shift simulation through every chain (planned), ``crossings`` in ``capture`` and ``shift``
+   * - 11
+     - A stripe that loses one pixel never reaches its frame end. The next ``sof`` ends the frame inside the next
+       frame's burst, the readout drops that frame, and nothing stops the partitions from spoiling every later frame
+       until reset.
+     - serious
+     - An early ``eol`` ends the line, 4,096 clocks without a pixel end an incomplete frame so that its readout runs
+       in the blank, and after a dropped ``sof`` every pixel is dropped until the next ``sof``.
+     - ``+test=framing``, ``+test=overrun``
+   * - 12
+     - Partitions accept frames on their own, so one list can mix two frames, when a readout stalls near row 127
+       while a new ``sof`` arrives or when the reset synchronizers release one clock apart.
+     - serious
+     - One registered accept flag from the top goes to all four partitions, changes only while no stripe is bursting,
+       and is sampled by each partition at ``sof``. A readout starts only when no partition is busy.
+     - ``+test=overrun`` (random skew), ``+test=reset``
+   * - 13
+     - After one clock of ``obs_ready`` low, every later record is written into the single-port queue and read out
+       through the same port, and the list misses the latency bound.
+     - serious
+     - Queue reads have priority whenever the output can take a record, a record is written into the queue only when
+       the output cannot take it, and closed records wait in the live record file meanwhile.
+     - ``+test=backpressure``
+   * - 14
+     - A closed blob still waiting to drain is captured again at the next row end, which sends a duplicate record or,
+       after its label is reused, closes a live blob early.
+     - serious
+     - A closing flag per label, set at capture and cleared when the label is freed, keeps the label out of every
+       later capture, the final closure included.
+     - ``+test=dense`` (alternate-row singleton map), ``+test=backpressure``
+
+The first review also worked these cases through without finding a fault: forwarding on a steady stream into one bin,
+a burst crossing a bin boundary, an object across two stripes, the stagger order with chains inside their regions,
+the bank read path, the one-clock update with bit-sliced logic, the port budgets across the boundary, and the hold
+buffer area. It estimated the IR-drop shares within budget with low confidence.

@@ -1,0 +1,13 @@
+Bandundu-OD obstacle extractor
+==============================
+
+Bandundu-OD is the U-disparity obstacle extractor of the stereo SoC, built in IHP SG13G2 for 115 MHz.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   labeling
+   constraints
+   design_review

@@ -1,0 +1,778 @@
+Specification
+=============
+
+Bandundu-OD is the obstacle extractor of the stereo SoC. It builds the U-disparity histogram of the 1920x1080
+disparity map while the map streams in, and in the vertical blank it removes the ground, thresholds the histogram,
+labels the connected blobs and sends one 64-bit record per obstacle. It is built in IHP SG13G2 for a 115 MHz
+clock, with about 67,000 cells and 18 SRAMs (an estimate until the first synthesis).
+
+The design has two levels. The partition ``disparity_histogram`` is hardened once and placed four times
+(``u_histogram_0`` to ``u_histogram_3``), and each copy counts one 480-column stripe. The top
+``obstacle_extractor`` holds the four copies, reads their histograms out, and does everything after that. What you
+see at the ports and registers is specified in :doc:`interface`, the labeling unit in :doc:`labeling`, and the
+clocks, modes, port budgets and timing exceptions in :doc:`constraints`.
+
+
+Overview
+--------
+
+Data flow
+~~~~~~~~~
+
+#. Each stripe delivers one 7-bit disparity per clock in line bursts of 480 pixels, with ``sof`` on a frame's first
+   pixel and ``eol`` on each line's last, and with no backpressure.
+#. The stripe's partition adds the pixel to the bin given by its column bin (32 columns wide) and its disparity.
+   A bin word holds a saturating count and the first and last image line counted. The count is a read-modify-write
+   of a two-port bank, pipelined and forwarded so that one pixel per clock is counted without a stall.
+#. When all stripes have ended the frame, the top reads the 60 x 128 map (60 column bins, 128 disparities) row by
+   row from the four partitions. Each read also clears the bins for the next frame.
+#. For each map row the top reads a ground count and a threshold from a 64x64 table that firmware refits each
+   frame. A cell is foreground if its count exceeds the ground by more than the threshold.
+#. The labeling unit labels the foreground cells, LANES per clock, and closes a blob at the end of the first map
+   row that has no cell of it.
+#. The record of each closed blob leaves on the obstacle stream, directly or through a 256-record queue when the
+   receiver is slow. The last record of a frame carries ``obs_last``.
+
+Names
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Levels
+     - ``disparity_histogram`` (partition), ``obstacle_extractor`` (top)
+   * - Package
+     - ``obstacle_pkg`` holds ``LANES`` and the shared constants
+   * - Clocks
+     - ``clk`` (115 MHz, 8.695 ns), ``test_clk`` (100 MHz, 10 ns)
+   * - Modes
+     - ``func``, ``capture``, ``shift``
+   * - Reset
+     - ``rst_n``, active low
+   * - Regions
+     - region k is ``u_histogram_k`` for k = 0 to 3, region 4 is the top's own logic
+   * - SRAM wrappers
+     - ``sram_2p_512x32``, ``sram_1p_64x64``, ``sram_1p_256x64``, each holding its macro as ``u_macro``
+   * - Cell wrappers
+     - ``clock_mux``, ``clock_gate``, ``reset_sync``, ``reset_mux`` (the only modules that name kit cells)
+
+Every flip-flop has an asynchronous reset. Ordinary clock gates are not written in the RTL but inserted by the
+Yosys ``clockgate`` pass (``sg13g2_slgcp_1``, test enable from ``scan_en``).
+
+
+Histogram partition
+-------------------
+
+Bins and banks
+~~~~~~~~~~~~~~
+
+A pixel at stripe column x (0 to 479), line y (0 to 1079) and disparity v (1 to 127) falls into column bin
+c = x/32 (0 to 14). Bin c of disparity v lives in bank c[1:0] at word address {v, c[3:2]}, so each of the four
+banks holds 512 words and neighbouring bins of one map row sit in different banks. In bank 3 the words with
+c[3:2] = 3 would hold column bin 15, which does not exist, so they never receive a pixel.
+
+A bin word has three fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Update
+   * - [31:22]
+     - count
+     - plus one per pixel, saturating at 1023
+   * - [21:11]
+     - top row
+     - y of the first pixel counted
+   * - [10:0]
+     - bottom row
+     - y of the latest pixel counted
+
+A word with count 0 is empty and has both rows 0. The first pixel sets top and bottom to y, and later pixels set
+only the bottom, because lines arrive in order. A saturated count still moves the bottom row.
+
+Each bank is a two-port 512x32 macro. Port A reads and port B writes. The macro does not define a read and a write
+of one address at the same edge, and the design never issues one.
+
+Pixel pipeline
+~~~~~~~~~~~~~~
+
+The pipeline takes one pixel per clock and never stalls. A pixel that is at the partition's pins in clock n is
+written in clock n+4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Clock
+     - Stage
+     - Work
+   * - n
+     -
+     - The pixel and ``hist_accept`` are at the pins and are captured by the input register.
+   * - n+1
+     - P1
+     - The input register drives the framing state machine, the column and line counters, the word address and
+       the bank select, which are registered.
+   * - n+2
+     - P2
+     - The address drives port A of the selected bank, which samples the read at the end of the clock.
+   * - n+3
+     - P3
+     - SRAM access. Read data arrives about 6.6 ns after the edge and is captured by the P4 register at the bank
+       pins.
+   * - n+4
+     - P4, P5
+     - The update (forwarding select, saturating increment, row update) works on the P4 register, and port B writes
+       the result at the end of the clock.
+
+The update from registered read data to the bank write, forwarding included, is exactly one clock, and nothing but
+the P4 register stands between the macro's output and that logic. The P4 register and the update logic are sliced
+by bit and placed under the bank's pins (see `Floorplan and clocking`_).
+
+Forwarding
+~~~~~~~~~~
+
+A read cannot see the writes of the two pixels just ahead of it. The pixel one clock ahead writes one edge after
+the read, and the pixel two clocks ahead writes at the same edge. So the update stage keeps the last two words it
+wrote, and P1 compares each pixel's bank and word with those of the pixels in P2 and P3. On a match the read is not
+issued, and the update takes the newer matching word instead of the P4 register. The undefined read and write of one
+word at one edge therefore never occurs. From three clocks apart the read sees the write in the bank.
+
+A run of pixels into one bin, which is the common case on a flat surface, therefore counts from the forwarded value
+every clock. The ``+test=forwarding`` run checks every distance from 1 to 5 and the saturation at 1023.
+
+Framing
+~~~~~~~
+
+The partition counts columns and lines itself, evaluated on the registered pixel, so that a bad line costs at most
+its own frame. It has three states after its clear sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - State
+     - Pixels
+     - Leaves when
+   * - IDLE
+     - Dropped, except a ``sof`` that finds ``hist_accept`` at 1, which is counted as column 0 of line 0.
+     - A ``sof`` is accepted (IN_FRAME).
+   * - IN_FRAME
+     - Counted at the current column and line. A line ends after column 479 or at an ``eol``, whichever comes
+       first.
+     - Line 1079 ends, a ``sof`` arrives, or 4,096 clocks pass without a valid pixel (DONE).
+   * - DONE
+     - Dropped. A ``sof`` pulses ``hist_overrun``.
+     - The readout's clear of word 511 is written (IDLE).
+
+Each missing or misplaced ``eol``, each ``sof`` inside a frame and each time-out pulses ``hist_error``. The rules
+as seen at the top's pins, with what each costs, are listed under Framing errors in :doc:`interface`.
+
+The early ``eol`` rule, the time-out and the dropping of a whole frame after a dropped ``sof`` keep the partitions
+in step. Without them a stripe that loses one pixel never reaches its frame end, the next ``sof`` ends the frame
+inside the next frame's burst, and every later frame is spoiled until reset.
+
+Clear sweep
+~~~~~~~~~~~
+
+After every reset release the partition writes zero to addresses 0 to 511 of all four banks on port B, one
+address per clock, so the banks start clean at power-up and after a reset that cut a readout. ``hist_ready`` is low
+during the sweep, pixels are dropped, and the top sends no readout request. After the sweep the state is IDLE.
+
+Readout and clear
+~~~~~~~~~~~~~~~~~
+
+A readout request ``{d, g}`` reads word ``{d, g}`` of all four banks on port A through the same input register and
+address register as a pixel. The answer leaves from the P4 registers with ``rd_valid`` exactly four clocks after the
+request was at the pins, as ``rd_data = {bank3, bank2, bank1, bank0}``. Port B writes zero to the same word at
+the end of that clock, two edges after the read, so a request can come every clock and a clear never meets a read
+of its own word.
+
+Readout and counting never overlap. Pixels are dropped in DONE, and a new frame is accepted only after every
+partition has left DONE, which happens when the clear of word 511 has been written. A partition that is IDLE at
+readout (it missed its ``sof``) is read like the others and returns zeros, because its banks are clean.
+
+Status
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Output
+     - Meaning
+   * - ``hist_ready``
+     - The clear sweep has ended.
+   * - ``hist_busy``
+     - IN_FRAME, or DONE while a write of the frame is still in the pipeline. It falls in the clock after the last
+       pixel's write.
+   * - ``hist_frame_done``
+     - DONE with every write of the frame done. The bins wait for readout.
+   * - ``hist_overrun``
+     - One-clock pulse per dropped ``sof`` (IDLE without accept, or DONE).
+   * - ``hist_error``
+     - One-clock pulse per framing error event.
+
+
+Top
+---
+
+Frame accept and readout start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top holds one accept flip-flop, ``hist_accept``, fanned out to all four partitions. Its wanted value is
+CONTROL.ENABLE with all four ``hist_ready`` high and no ``hist_frame_done``. The flip-flop takes the wanted value only
+in a clock in which no ``pxN_valid`` is high, so it never changes inside a line burst. The four stripes' bursts
+overlap, and each partition samples the flag with its ``sof``, so the four partitions keep or drop a frame together.
+If each partition decided alone, one list could mix two frames, for example when a readout stalls near row 127 while
+a new ``sof`` arrives, or when the reset synchronizers release one clock apart.
+
+A readout starts when all of the following hold:
+
+* ``hist_accept`` has been 0 for at least 2 clocks, so any ``sof`` sampled with the flag at 1 has already raised its
+  partition's ``hist_busy``,
+* all four ``hist_ready`` are high and no ``hist_busy`` is high,
+* at least one ``hist_frame_done`` is high,
+* the previous list is complete.
+
+STATUS.READOUT rises at the start, and LIST_LATENCY counts from it.
+
+Readout order and map
+~~~~~~~~~~~~~~~~~~~~~
+
+The top reads in map-row order. For each row d from 0 to 127 it sends, to partition 0 and then 1, 2 and 3, the four
+requests ``{d, g}`` for g = 0 to 3. That makes 16 requests per map row and 2,048 per frame, at most one per clock.
+Bank b of the answer for partition p and group g is map column C = 15p + 4g + b of map row d. The word with
+g = 3 and b = 3 is padding and is dropped, which leaves 60 columns.
+
+The readout is paced by the top. A request is sent only when the top has room for its answer (credit-based), so an
+answer is never lost when labeling stalls, and a stall of the readout never reaches the pixel input.
+
+Ground and threshold
+~~~~~~~~~~~~~~~~~~~~
+
+The table ``sram_1p_64x64`` holds map rows 2w and 2w+1 in bits [31:0] and [63:32] of word w, each half as a 16-bit
+ground in [15:0] and a 16-bit threshold in [31:16]. The pipeline reads the word just before the row's cells, so a
+register write takes effect for every row whose read comes later. A cell's excess is its count minus the ground,
+floored at 0, and the cell is foreground if the excess is above the threshold. The excess, the bin's top and bottom
+rows and the foreground flag of LANES cells go to the labeling unit as one beat, realigned so that lane i holds
+column ``cell_col + i``.
+
+Labeling
+~~~~~~~~
+
+The labeling unit labels the map with 8-connectivity in raster order, LANES cells per clock and 60/LANES beats per
+map row. A foreground cell takes its label from its left neighbour and the three cells above, or a new one, and two
+labels meeting are joined in a 128-label merge table held flat in flip-flops. Extents and mass of every live blob
+sit in a live record file of flip-flops, so map density never causes a memory access or a stall.
+
+Seen from outside, the unit sends exactly one record per blob. A blob closes at the end of the first map row that
+has none of its cells, found by a closure that captures the closed roots in the clock after the row's last cell and
+scans them, 16 labels per clock, while the next row is labeled. After row 127 a final closure closes every blob
+still open. A per-label closing flag, set at capture and cleared when the label is freed, keeps a closed blob that
+is still draining from being captured again at a later row end or at the final closure. Records leave in
+non-decreasing ``disp_max``.
+
+The pipeline, merge table, closure, label freeing, live record file and the proof of the live-root bound are in
+:doc:`labeling`.
+
+Record output and queue
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Closed records leave the live record file at one per clock at most. The single-port ``sram_1p_256x64`` is a queue of
+closed records waiting for the stream, and it follows four rules:
+
+#. While the queue is empty and ``obs_ready`` is high, records bypass it.
+#. Queue reads have priority whenever the output can take a record.
+#. A record is written into the queue only when the output cannot take it. While the queue is not empty and the
+   output is reading it, new closed records wait in the live record file. This stalls closure, and labeling only if
+   the file fills.
+#. When the queue is full, closure stalls.
+
+With one port, a queue that took every record in turn would spend two accesses per record and fall behind for the
+rest of the frame after one clock of ``obs_ready`` low. Under these rules each clock of ``obs_ready`` low costs at
+most one clock.
+
+The output register holds back the newest record until the next record exists or the final closure has ended, so
+``obs_last`` always rides on the true last record. A frame without a blob sends nothing, and the list is then
+complete in the clock after the final closure ends.
+
+Register port
+~~~~~~~~~~~~~
+
+The 32-bit request/acknowledge port on ``clk`` gives control, status, frame and record counts, the last list's
+latency, overrun and error counts, and a window onto the ground and threshold table. Table reads of the pipeline
+have priority over register accesses to the window. The protocol, the register map and the outcome wherever
+accesses meet the design's own traffic are in :doc:`interface`.
+
+
+Latency budget
+--------------
+
+A frame's list must be complete within 1,024 + 7,680/LANES clocks of its last pixel, for every map. The table counts
+from the clock in which the last pixel is at the pins, with ``obs_ready`` high. Steps marked as estimates depend on
+pipeline depths that the RTL sets, and the ``+test=workload`` and ``+test=dense`` runs measure the total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - LANES 4
+     - LANES 3
+     - LANES 2
+   * - Last pixel at the pins to its bank write
+     - 5
+     - 5
+     - 5
+   * - Frame end seen, accept flag 0 for 2 clocks, first request at the pins
+     - 4
+     - 4
+     - 4
+   * - Request to answer
+     - 4
+     - 4
+     - 4
+   * - Threshold stage and beat realignment (estimate)
+     - 3
+     - 3
+     - 3
+   * - 128 map rows
+     - 2,048
+     - 2,560
+     - 3,840
+   * - Labeling pipeline to the end of row 127 (estimate)
+     - 3
+     - 3
+     - 3
+   * - Closure of row 127 (capture and scan)
+     - 9
+     - 9
+     - 9
+   * - Final closure
+     - 8
+     - 8
+     - 8
+   * - Up to 30 records at one per clock, and the output register
+     - 32
+     - 32
+     - 32
+   * - Total
+     - 2,116
+     - 2,628
+     - 3,908
+   * - Bound
+     - 2,944
+     - 3,584
+     - 4,864
+   * - Margin
+     - 828
+     - 956
+     - 956
+
+A map row takes the longer of the readout's 16 requests and the labeling's 60/LANES beats. At LANES 4 the readout
+sets the pace (16 clocks against 15 beats), and at LANES 3 and 2 the labeling does (20 and 30 beats), with the
+readout running ahead into its answer buffer.
+
+The map enters the total only through the records at its end. Two blobs that both have cells in two consecutive map
+rows have column spans that neither overlap nor touch, so two consecutive rows hold at most 30 blobs. Any two
+consecutive row ends therefore close at most 30 blobs, which leave at one per clock within the 32 or more clocks
+that two rows take, and records before row 127 never delay the end. At the end, at most 30 blobs close at row 127 and at
+the final closure together. The worst maps are those that close 30 blobs there: 30 one-column streaks on alternate
+columns through all 128 rows, and one-cell blobs on alternate columns of every odd row (1,920 records, the most a
+frame can have). Runs, unions and closures work in flip-flops, so no map density adds a stall.
+
+LANES above 4 gains nothing. The readout returns at most four bins per transfer from one partition, so a map row
+never takes fewer than 16 clocks, and LANES 4 already labels a row in 15 beats. LANES 5 or 6 would take the same
+2,048 clocks of rows with more labeling logic. At LANES 8 the bound is 1,984 clocks, below the 2,048 that the rows
+alone take, and a row of 7.5 beats would be shorter than the 8 clocks of its closure. LANES is therefore set within
+2 to 4 at the first synthesis, where its cell count comes nearest the estimate. If the count at LANES 4 is far below
+the estimate, the readout is widened to read two partitions per clock and this specification is reviewed again.
+
+
+Clocks and modes
+----------------
+
+Region clocks
+~~~~~~~~~~~~~
+
+``clk`` is the only functional clock, and ``test_clk`` never runs together with it. Each of the five regions has its
+own clock, made by a ``clock_mux`` (``test_mode`` selects ``test_clk``) followed by a ``clock_gate`` with the enable
+``!scan_en | slot[k]``. All ten cells and the slot ring are placed together (see `Clock tree`_).
+
+``slot[4:0]`` is a one-hot ring on the ungated ``test_clk``. It resets to 5'b00001, is held there while ``scan_en`` is
+low, and moves from ``slot[k]`` to ``slot[k+1]`` (and from ``slot[4]`` to ``slot[0]``) at each rising edge of
+``test_clk`` while ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 14 46
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clock
+     - Region clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk``
+     - every region takes every edge
+   * - ``capture``
+     - 1
+     - 0
+     - ``test_clk``
+     - every region takes every edge
+   * - ``shift``
+     - 1
+     - 1
+     - ``test_clk``
+     - region k takes one edge in five, in turn
+
+In ``shift`` the regions take the edges of ``test_clk`` in turn, so that no two regions switch on one edge. This
+spreads the shift current over five 10 ns slots, and each region's drop is checked with its power drawn within its
+own slot. STA times each gated region clock as ``test_clk`` with every edge, which is conservative for setup and
+hold. The SDC of each mode is described in :doc:`constraints`.
+
+Shift protocol
+~~~~~~~~~~~~~~
+
+A shift cycle is five periods of ``test_clk``. Counting from the first rising edge after ``scan_en`` rises, region k
+takes edge k+1 of every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - Edge of the cycle
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Region that shifts
+     - ``u_histogram_0``
+     - ``u_histogram_1``
+     - ``u_histogram_2``
+     - ``u_histogram_3``
+     - top
+   * - Tester
+     - samples every ``scan_out`` at this edge
+     -
+     -
+     -
+     - changes every ``scan_in`` within 4.0 ns after this edge
+
+The tester keeps to these steps:
+
+#. Raise ``scan_en`` between two edges, with the first bit of every chain already on ``scan_in``. The ring is in slot
+   0 then, because it is held there while ``scan_en`` is low.
+#. Change every ``scan_in`` once per cycle, within 4.0 ns after its fifth edge, and hold it until the fifth edge of
+   the next cycle.
+#. Sample every ``scan_out`` at the first edge of each cycle (the value before that edge).
+#. Lower ``scan_en`` only after the fifth edge of a cycle, before the next edge.
+
+Each region takes exactly one edge between two changes of ``scan_in``, so it takes every bit once. A chain's output
+changes only at its own region's edge, and every region's output is stable from the fifth edge of one cycle until
+the first edge of the next, which is where the tester samples. Leaving ``shift`` after a fifth edge gives every
+region the same number of shift edges. The scan shift simulation runs every chain with this protocol.
+
+
+Reset
+-----
+
+There is one reset, ``rst_n``, and one functional clock, so a reset of the ``clk`` domain is a reset of the whole
+design. Asserting ``rst_n`` resets every region at once and asynchronously. Release goes through a two-flop
+``reset_sync`` per region, on that region's clock, so two regions can leave reset one clock apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Unit
+     - In reset
+     - After release
+   * - Partition
+     - Every flip-flop at its reset value, ``hist_ready`` low, pixels dropped. Bank contents unknown.
+     - Clear sweep for 512 clocks, then IDLE with ``hist_ready`` high.
+   * - Accept and readout
+     - ``hist_accept`` 0, no request, STATUS.READOUT low.
+     - No request before all four ``hist_ready``. The flag stays 0 until firmware sets ENABLE.
+   * - Labeling and output
+     - Merge table, flags, live record file and queue pointers empty. ``obs_valid`` low.
+     - Idle until the next readout.
+   * - Register port and registers
+     - ``reg_ack`` low. CONTROL, counters and STATUS at 0.
+     - Accesses served from the first clock.
+   * - Ground and threshold table
+     - Contents kept.
+     - Contents kept.
+   * - Slot ring
+     - 5'b00001
+     - Held at slot 0 while ``scan_en`` is low.
+
+No port accepts a transfer while the logic behind it is in reset. The partitions drop pixels until their sweep has
+ended. ``reg_ack`` and ``obs_valid`` stay low while the top is in reset. The top sends no readout request to a
+partition whose ``hist_ready`` is low, and a partition still in reset shows ``hist_ready`` low, so a partition that
+leaves reset a clock after the top is simply seen as not ready. Because every partition samples the same accept flag,
+partitions that end their sweeps a clock apart still start on the same frame.
+
+A frame cut by reset is lost, and so is the list of a frame in readout. The banks are cleared by the sweep, so no
+count of the lost frame reaches a later one. The port behaviour during and right after reset is listed under Reset in
+:doc:`interface`.
+
+In ``test_mode`` each region's reset is ``rst_n`` through a ``reset_mux`` after its synchronizer. The tester then
+controls reset directly, and shifting data through the synchronizer's flip-flops never resets a region in the middle
+of a shift.
+
+
+Scan
+----
+
+The design is fully scanned in 20 chains, four per region. Chain 4k+i of region k < 4 is chain i of partition
+``u_histogram_k``, stitched inside the partition between its ``scan_in[i]`` and ``scan_out[i]``. Chains 16 to 19 are
+the top's own. The four chains of a region are within 5% of each other in length. Every chain has its own top ports
+``scan_in[4k+i]`` and ``scan_out[4k+i]``, joined to the partition's ports by buffers only.
+
+No chain passes from one region to another, with one exception. The reset synchronizer of region k < 4 sits in the
+top but takes region k's clock. Its two flip-flops end chain 16 + k, first stage then second, so the chain ends on
+the second stage and never on a first stage. This is safe under the stagger because region k shifts before the top
+in every cycle. The synchronizer passes its bits on at edge k+1, before the top's last flip-flop shifts a new bit
+into it at edge 5. The top's own synchronizer sits inside one of its chains.
+
+The slot ring is not on a chain. It must keep running during shift to deal out the edges, and shifting data through
+it would change which region takes the next edge. A faulty ring makes every chain fail the shift test, so the ring
+is covered without being scanned. The latches inside the clock gates are not scanned either.
+
+The chain definitions are handed over with their stagger order, which is the region of each chain and, for chains 16
+to 19, the position of the synchronizer pair at their ends.
+
+
+Floorplan and clocking
+----------------------
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The four banks stand in one column as two mirrored pairs. In each pair the upper bank is placed in R0 and the lower
+one in MX, so both banks' pins, which are on the macro's bottom edge, face one shared channel. The channel holds both
+banks' P4 registers and update logic, sliced by bit under the pins, so that the one-clock update path stays short.
+``u_bank_1`` stands above ``u_bank_0`` and ``u_bank_3`` above ``u_bank_2``, with the first pair next to the pin edge.
+The channel is four cell rows (15 um) with 1 um clear to each bank, and a 30 um corridor without cells separates the
+bank column from the logic column and carries the bank buses.
+
+A logic column beside the bank column holds the input stage, the framing state machine, the address and forwarding
+control, the readout multiplexer and the status outputs. Its end touches the pin edge. All pins are on one edge,
+which faces the top's middle band (south in R0).
+
+Starting utilization is 56%, counted as standard-cell area over the rows left beside and between the banks. The
+banks fill more than half the core, so a figure that counts macros (as ``signoff``'s ``utilisation_pct`` does)
+would read 56% with the cells at under 30% density, which is not the high end that die cost asks for. The floorplan
+script reports both figures. The core is sized from this rule at the first synthesis and fixed at RTL freeze.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 stripes that run across the banks' Metal4 power
+pins, and TopMetal1 straps, which are the partition's power pins.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The partitions stand two by two. ``u_histogram_0`` (north-west) and ``u_histogram_1`` (north-east) are placed in R0
+with their pins facing south, and ``u_histogram_2`` (south-west) and ``u_histogram_3`` (south-east) in MX with their
+pins facing north. The top's own logic and its two SRAMs fill a band across the middle of the die, which every
+partition's pins face. The band reaches the west edge, where the stripes enter, and the east edge, where the obstacle
+stream and the register port leave. The queue is placed at the east end of the band next to the stream pins.
+
+Channels between the partitions and to the die edge are plain and at most 40 um wide. ``clk`` and ``rst_n`` enter on
+the north edge at the centre and reach the band through the channel between ``u_histogram_0`` and ``u_histogram_1``.
+The test pins are on the south edge and reach the band through the channel between ``u_histogram_2`` and
+``u_histogram_3``. Signals route up to TopMetal1, and TopMetal2 carries power only.
+
+Power grid
+~~~~~~~~~~
+
+Power enters through five TopMetal2 taps per rail, fixed by the chip owner. Three are on the north edge at 1/6, 1/2
+and 5/6 of the die width, and two on the south edge at 1/4 and 3/4. Each is a 40 x 40 um landing at the die edge,
+with VDD and VSS side by side. TopMetal2 straps run north to south across the whole die and join each partition's
+TopMetal1 pins and the band's grid, which has the partition's structure (Metal1 rails, Metal5 stripes, TopMetal1
+straps).
+
+Clock tree
+~~~~~~~~~~
+
+The five clock multiplexers and gates and the slot ring are placed together at the centre of the band, where
+``clk`` from the north and ``test_clk`` from the south meet. From there the top's tree drives its own flip-flops and
+the four partitions' clock pins, and balances the pins to the insertion delay that the partition's timing view gives.
+Fast-corner hold between regions, across the multiplexers and gates, is the known risk of this structure.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 18 8 20
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Clock to output, slow corner
+   * - Histogram banks
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - 16
+     - 6.6 ns
+   * - Ground and threshold table
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - 1
+     - 5.2 ns
+   * - Record queue
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 1
+     - 5.2 ns
+
+Each macro sits behind its wrapper. The BIST inputs are tied to 0, ``A_DLY`` and ``B_DLY`` are tied to 1 as the
+datasheet requires, and the bit masks are all ones except for the table's half-word writes. The signal pins are on
+the macro's bottom edge and the power pins on Metal4. Read data is registered right at the pins, with no logic in
+front, because the clock-to-output leaves little of the period.
+
+
+Sizes and margins
+-----------------
+
+The figures below are estimates until the first synthesis and the first routed run measure them.
+
+Partition core
+~~~~~~~~~~~~~~
+
+The bank column sets the core height. Two pairs of banks (219.77 um each) with their 15 um channels, the 1 um
+clearances and 2 um between the pairs come to 922 um, rounded to whole rows. The core width is the bank width
+(685.49 um), the 30 um corridor and the logic column, whose width gives the cells their 56% of the rows left after
+the banks, corridor and channels. The table applies the rule to the cell estimate of the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Item
+     - Value
+   * - Four banks
+     - 0.603 mm\ :sup:`2`
+   * - Cells, 12,500 at about 18 um\ :sup:`2` (estimate)
+     - 0.225 mm\ :sup:`2`
+   * - Rows needed at 56%
+     - 0.402 mm\ :sup:`2`
+   * - Rows in the two channels
+     - 0.022 mm\ :sup:`2`
+   * - Logic column, (0.402 - 0.022) mm\ :sup:`2` / 922 um
+     - 412 um
+   * - Core, (685 + 30 + 412) um x 922 um
+     - 1.04 mm\ :sup:`2`
+
+Counted with macros, the same core reads (0.603 + 0.225) / 1.04 = 80%, which is the figure that ``signoff`` reports.
+A core sized to 56% with macros counted would be 1.48 mm\ :sup:`2` and leave the cells at about 27% density over the
+rows. The die adds a 20 um margin below the core, where the pin wires run along the lower bank to the logic column,
+and 2 um on the other sides.
+
+Top die
+~~~~~~~
+
+Two partitions side by side with three channels of 40 um take 2 x 1.13 + 0.12 = 2.4 mm of die width. Two
+partitions stacked (0.95 mm each with their margins) with channels at the north and south edges take 1.98 mm of die
+height, and a band of about 0.45 mm makes it 2.4 mm. The band (about 1.1 mm\ :sup:`2`) holds the two SRAMs
+(0.144 mm\ :sup:`2`, side by side in 1.57 mm) and the top's 17,000 cells (about 0.31 mm\ :sup:`2`), so its density
+stays near 33%. The band needs that room for the four 128-bit readout buses, the stripe wires and the clock cluster
+rather than for cells.
+
+Bank read path
+~~~~~~~~~~~~~~
+
+The path from the bank's clock to the P4 register fixes the period margin of the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - ns
+   * - Clock to output at the slow corner (1.08 V, 125 C), light load
+     - 6.60
+   * - 5% late derate on it
+     - 0.33
+   * - Wire from the macro pin to the register under it
+     - 0.05
+   * - Register setup
+     - 0.20
+   * - Skew between the macro clock pin and the register (estimate)
+     - 0.15
+   * - Setup uncertainty
+     - 0.25
+   * - Total
+     - 7.58
+
+This leaves about 1.1 ns of the 8.695 ns period. The table and queue macros have 5.2 ns clock to output and about
+2.5 ns of margin on the same path.
+
+IR drop shares
+~~~~~~~~~~~~~~
+
+The static drop limit is 2% per rail at 1.25 times the power of each of two workloads, all four stripes bursting on a
+noisy scene (``+test=workload``) and random-pattern shift (``+test=shift``). The drops of the two levels add, so the
+limit is shared as 0.5% to the partition and 1.5% to the top. Static drop is proportional to current, so at the
+workload's own power, which is what each level's sign-off measures, the limits are 0.4% and 1.2%. The top gets the
+larger share because its TopMetal2 straps carry the current of the whole die from five taps, while each partition's
+grid carries only its own current over about 1 mm from straps directly above. The shares rest on estimates with low
+confidence, and the first routed run will show them.
+
+Live record file
+~~~~~~~~~~~~~~~~
+
+The file holds the open roots and the closed records that have not yet left. Open roots never exceed 30, by the
+two-row argument under `Latency budget`_. With ``obs_ready`` high the peak comes in the row after a row end that
+closed 30 blobs. The closed records then drain at one per clock while new roots arrive at most two per clock, and
+since open roots stay at or under 30 the sum rises to about 45 near the end of that row. The drain starts a few
+clocks after the row end, which adds two or three. The file has 48 entries (``LIVE_SLOTS`` in ``obstacle_pkg``), so
+even the densest record map fills it for at most a few clocks. A full file stalls labeling, which costs time and
+loses nothing. The proof of the live-root bound is in :doc:`labeling`.
+
+Record queue
+~~~~~~~~~~~~
+
+The queue is the 256x64 single-port table of the requirements. With ``obs_ready`` high it is bypassed. At the
+densest rate of 30 records per two map rows it holds the records of about 17 map rows, so ``obs_ready`` can stay low
+for about 270 clocks at LANES 4, and 510 at LANES 2, before closure stalls. A frame has at most 1,920 records, so no
+queue depth avoids a stall for every map. A scene with a few objects sends far fewer records than the queue holds.
+
+Other margins
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Estimate
+     - Limit
+   * - Partition cells
+     - 12,500
+     - set at the first synthesis
+   * - Top's own cells
+     - 17,000
+     - set at the first synthesis
+   * - Hold buffers
+     - about 2% of cell area
+     - 10%
+   * - Row closure
+     - 8 clocks
+     - one map row, 16 to 30 clocks
+   * - Live labels
+     - about 60
+     - 128

@@ -1,0 +1,1 @@
+# Obstacle extractor reference model

@@ -1,0 +1,403 @@
+// Streaming blob labeler
+
+module blob_labeler
+  import obstacle_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  cell_valid,
+  output logic                  cell_ready,
+  input  logic [LANES-1:0]      cell_fg,
+  input  logic [LANES*10-1:0]   cell_excess,
+  input  logic [LANES*11-1:0]   cell_top,
+  input  logic [LANES*11-1:0]   cell_bottom,
+  input  logic [6:0]            cell_row,
+  input  logic [5:0]            cell_col,
+  input  logic                  cell_row_last,
+  input  logic                  cell_frame_last,
+
+  output logic                  rec_valid,
+  input  logic                  rec_ready,
+  output logic [63:0]           rec_data,
+  output logic                  list_end
+);
+
+  localparam int SLOTS = LIVE_SLOTS;
+  localparam int SW = $clog2(LIVE_SLOTS);
+  localparam int BEAT_BITS = LANES * 33 + 15;
+
+  // Input beat buffer
+  logic                         head_valid;
+  logic [BEAT_BITS-1:0]         head;
+  logic                         tail_valid;
+  logic [BEAT_BITS-1:0]         tail;
+  logic                         frame_hold;
+  logic                         tail_next;
+  logic                         hold_next;
+  logic                         push;
+  logic                         pop;
+  logic [BEAT_BITS-1:0]         beat_in;
+
+  logic [LANES-1:0]             beat_fg;
+  logic [LANES-1:0][9:0]        beat_excess;
+  logic [LANES-1:0][10:0]       beat_top;
+  logic [LANES-1:0][10:0]       beat_bottom;
+  logic [6:0]                   beat_row;
+  logic [5:0]                   beat_col;
+  logic                         beat_row_last;
+  logic                         beat_frame_last;
+
+  // Labeling
+  logic [LANES+2:0]             node_fg;
+  logic [LANES+2:0][SW-1:0]     node_label;
+  logic [LANES-1:0][SW-1:0]     enter_label;
+  logic                         alloc0_valid;
+  logic                         alloc1_valid;
+  logic [SW-1:0]                alloc0;
+  logic [SW-1:0]                alloc1;
+  logic                         alloc_enough;
+  logic [1:0]                   alloc_used;
+  logic [LANES-1:0][SW-1:0]     lane_label;
+  logic [SW-1:0]                above_left_label;
+  logic [SW-1:0]                above_next_label;
+  logic [LANES-1:0][SW-1:0]     enter_next_label;
+  logic                         union0_valid;
+  logic [SW-1:0]                union0_from;
+  logic [SW-1:0]                union0_to;
+  logic                         union1_valid;
+  logic [SW-1:0]                union1_from;
+  logic [SW-1:0]                union1_to;
+  logic                         op0_valid;
+  logic                         op0_new;
+  logic [SW-1:0]                op0_slot;
+  logic [63:0]                  op0_record;
+  logic                         op1_valid;
+  logic                         op1_new;
+  logic [SW-1:0]                op1_slot;
+  logic [63:0]                  op1_record;
+  logic                         fire;
+  logic                         fired_union0;
+  logic                         fired_union1;
+
+  // Record updates
+  logic                         issue0_valid;
+  logic [SW-1:0]                issue0_slot;
+  logic                         issue1_valid;
+  logic [SW-1:0]                issue1_slot;
+  logic                         fold_merge0;
+  logic                         fold_merge1;
+  logic                         fold_alone1;
+  logic [SW-1:0]                fold_slot;
+  logic [63:0]                  fold_record;
+  logic                         engine0_read;
+  logic                         engine1_read;
+  logic [SW-1:0]                engine0_slot;
+  logic [SW-1:0]                engine1_slot;
+  logic [SW-1:0]                read0_slot;
+  logic [SW-1:0]                read1_slot;
+  logic [63:0]                  read0_record;
+  logic [63:0]                  read1_record;
+  logic [SW-1:0]                drain_slot;
+  logic [63:0]                  drain_record;
+  logic                         drain_free;
+  logic                         write0_valid;
+  logic [SW-1:0]                write0_slot;
+  logic [63:0]                  write0_record;
+  logic                         write1_valid;
+  logic [SW-1:0]                write1_slot;
+  logic [63:0]                  write1_record;
+  logic                         row_issue;
+  logic                         row_update;
+  logic                         frame_issue;
+  logic                         frame_update;
+
+  // Slots and closure
+  logic [SLOTS-1:0]             settled_root;
+  logic [SLOTS-1:0]             fold_ready;
+  logic                         any_retired;
+  logic                         any_busy;
+  logic [6:0]                   drain_row;
+  logic [SLOTS-1:0]             ends_on_row;
+  logic                         pick_valid;
+  logic                         pick_fold;
+  logic [SW-1:0]                pick_slot;
+  logic                         release_valid;
+  logic [SW-1:0]                release_slot;
+  logic [SW-1:0]                parent;
+  logic                         labeling_idle;
+
+  // Buffer two beats, and take no beat of the next frame before the list has ended
+  assign beat_in = {cell_frame_last, cell_row_last, cell_col, cell_row, cell_bottom, cell_top, cell_excess, cell_fg};
+  assign push = cell_valid && cell_ready;
+  assign pop = head_valid && fire;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head <= '0;
+      tail_valid <= 1'b0;
+      tail <= '0;
+    end else begin
+      if (pop) begin
+        if (tail_valid) begin
+          head <= tail;
+          tail_valid <= push;
+          if (push) begin
+            tail <= beat_in;
+          end
+        end else begin
+          head_valid <= push;
+          if (push) begin
+            head <= beat_in;
+          end
+        end
+      end else if (push) begin
+        if (head_valid) begin
+          tail_valid <= 1'b1;
+          tail <= beat_in;
+        end else begin
+          head_valid <= 1'b1;
+          head <= beat_in;
+        end
+      end
+    end
+  end
+
+  assign tail_next = pop ? tail_valid && push : tail_valid || (push && head_valid);
+  assign hold_next = (push && cell_frame_last) || (frame_hold && !list_end);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_hold <= 1'b0;
+      cell_ready <= 1'b0;
+    end else begin
+      frame_hold <= hold_next;
+      cell_ready <= !tail_next && !hold_next;
+    end
+  end
+
+  assign {beat_frame_last, beat_row_last, beat_col, beat_row, beat_bottom, beat_top, beat_excess, beat_fg} = head;
+
+  // Label the head beat
+  label_line_buffer #(.SW(SW)) u_line (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .shift           (fire),
+    .beat_fg         (beat_fg),
+    .lane_label      (lane_label),
+    .above_left_label(above_left_label),
+    .above_next_label(above_next_label),
+    .enter_next_label(enter_next_label),
+    .union0_valid    (union0_valid),
+    .union0_from     (union0_from),
+    .union0_to       (union0_to),
+    .union1_valid    (union1_valid),
+    .union1_from     (union1_from),
+    .union1_to       (union1_to),
+    .node_fg         (node_fg),
+    .node_label      (node_label),
+    .enter_label     (enter_label)
+  );
+
+  label_resolve #(.SW(SW)) u_resolve (
+    .beat_fg         (beat_fg),
+    .beat_excess     (beat_excess),
+    .beat_top        (beat_top),
+    .beat_bottom     (beat_bottom),
+    .beat_row        (beat_row),
+    .beat_col        (beat_col),
+    .beat_row_last   (beat_row_last),
+    .node_fg         (node_fg),
+    .node_label      (node_label),
+    .enter_label     (enter_label),
+    .alloc0_valid    (alloc0_valid),
+    .alloc1_valid    (alloc1_valid),
+    .alloc0          (alloc0),
+    .alloc1          (alloc1),
+    .alloc_enough    (alloc_enough),
+    .alloc_used      (alloc_used),
+    .lane_label      (lane_label),
+    .above_left_label(above_left_label),
+    .above_next_label(above_next_label),
+    .enter_next_label(enter_next_label),
+    .union0_valid    (union0_valid),
+    .union0_from     (union0_from),
+    .union0_to       (union0_to),
+    .union1_valid    (union1_valid),
+    .union1_from     (union1_from),
+    .union1_to       (union1_to),
+    .op0_valid       (op0_valid),
+    .op0_new         (op0_new),
+    .op0_slot        (op0_slot),
+    .op0_record      (op0_record),
+    .op1_valid       (op1_valid),
+    .op1_new         (op1_new),
+    .op1_slot        (op1_slot),
+    .op1_record      (op1_record)
+  );
+
+  // Stall a beat only when the live record file has no slot for its new blobs
+  assign fire = head_valid && alloc_enough;
+  assign fired_union0 = fire && union0_valid;
+  assign fired_union1 = fire && union1_valid;
+
+  label_slot_table #(.SLOTS(SLOTS), .SW(SW)) u_slots (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .alloc0_valid (alloc0_valid),
+    .alloc1_valid (alloc1_valid),
+    .alloc0       (alloc0),
+    .alloc1       (alloc1),
+    .alloc_used   (fire ? alloc_used : 2'd0),
+    .union0_valid (fired_union0),
+    .union0_from  (union0_from),
+    .union0_to    (union0_to),
+    .union1_valid (fired_union1),
+    .union1_from  (union1_from),
+    .union1_to    (union1_to),
+    .pick_valid   (pick_valid),
+    .pick_fold    (pick_fold),
+    .pick_slot    (pick_slot),
+    .release_valid(release_valid),
+    .release_slot (release_slot),
+    .parent_slot  (drain_slot),
+    .parent       (parent),
+    .settled_root (settled_root),
+    .fold_ready   (fold_ready),
+    .any_retired  (any_retired),
+    .any_busy     (any_busy)
+  );
+
+  // Update records in two engines
+  label_update_engine #(.SW(SW)) u_engine0 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .op_valid    (fire && op0_valid),
+    .op_new      (op0_new),
+    .op_slot     (op0_slot),
+    .op_record   (op0_record),
+    .issue_valid (issue0_valid),
+    .issue_slot  (issue0_slot),
+    .fold_merge  (fold_merge0),
+    .fold_alone  (1'b0),
+    .fold_slot   (fold_slot),
+    .fold_record (fold_record),
+    .read_needed (engine0_read),
+    .read_slot   (engine0_slot),
+    .read_record (read0_record),
+    .other_valid (write1_valid),
+    .other_slot  (write1_slot),
+    .other_record(write1_record),
+    .write_valid (write0_valid),
+    .write_slot  (write0_slot),
+    .write_record(write0_record)
+  );
+
+  label_update_engine #(.SW(SW)) u_engine1 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .op_valid    (fire && op1_valid),
+    .op_new      (op1_new),
+    .op_slot     (op1_slot),
+    .op_record   (op1_record),
+    .issue_valid (issue1_valid),
+    .issue_slot  (issue1_slot),
+    .fold_merge  (fold_merge1),
+    .fold_alone  (fold_alone1),
+    .fold_slot   (fold_slot),
+    .fold_record (fold_record),
+    .read_needed (engine1_read),
+    .read_slot   (engine1_slot),
+    .read_record (read1_record),
+    .other_valid (write0_valid),
+    .other_slot  (write0_slot),
+    .other_record(write0_record),
+    .write_valid (write1_valid),
+    .write_slot  (write1_slot),
+    .write_record(write1_record)
+  );
+
+  // Lend an engine's read port to the closure when the engine does not read
+  assign read0_slot = engine0_read ? engine0_slot : drain_slot;
+  assign read1_slot = engine0_read && !engine1_read ? drain_slot : engine1_slot;
+  assign drain_free = !engine0_read || !engine1_read;
+  assign drain_record = engine0_read ? read1_record : read0_record;
+
+  label_record_file #(.SLOTS(SLOTS), .SW(SW)) u_records (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .write0_valid (write0_valid),
+    .write0_slot  (write0_slot),
+    .write0_record(write0_record),
+    .write1_valid (write1_valid),
+    .write1_slot  (write1_slot),
+    .write1_record(write1_record),
+    .read0_slot   (read0_slot),
+    .read0_record (read0_record),
+    .read1_slot   (read1_slot),
+    .read1_record (read1_record),
+    .drain_row    (drain_row),
+    .ends_on_row  (ends_on_row)
+  );
+
+  // Count a row complete when its last updates have been written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_issue <= 1'b0;
+      row_update <= 1'b0;
+      frame_issue <= 1'b0;
+      frame_update <= 1'b0;
+    end else begin
+      row_issue <= pop && beat_row_last;
+      row_update <= row_issue;
+      frame_issue <= pop && beat_frame_last;
+      frame_update <= frame_issue;
+    end
+  end
+
+  assign labeling_idle = !head_valid && !tail_valid && !issue0_valid && !issue1_valid && !write0_valid && !write1_valid;
+
+  label_closure #(.SLOTS(SLOTS), .SW(SW)) u_closure (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .row_done     (row_update),
+    .frame_done   (frame_update),
+    .labeling_idle(labeling_idle),
+    .root         (settled_root),
+    .fold_ready   (fold_ready),
+    .any_retired  (any_retired),
+    .any_busy     (any_busy),
+    .drain_row    (drain_row),
+    .ends_on_row  (ends_on_row),
+    .pick_valid   (pick_valid),
+    .pick_fold    (pick_fold),
+    .pick_slot    (pick_slot),
+    .release_valid(release_valid),
+    .release_slot (release_slot),
+    .read_free    (drain_free),
+    .read_slot    (drain_slot),
+    .read_record  (drain_record),
+    .parent       (parent),
+    .union0_valid (fired_union0),
+    .union0_from  (union0_from),
+    .union0_to    (union0_to),
+    .union1_valid (fired_union1),
+    .union1_from  (union1_from),
+    .union1_to    (union1_to),
+    .issue0_valid (issue0_valid),
+    .issue0_slot  (issue0_slot),
+    .issue1_valid (issue1_valid),
+    .issue1_slot  (issue1_slot),
+    .fold_merge0  (fold_merge0),
+    .fold_merge1  (fold_merge1),
+    .fold_alone1  (fold_alone1),
+    .fold_slot    (fold_slot),
+    .fold_record  (fold_record),
+    .rec_valid    (rec_valid),
+    .rec_ready    (rec_ready),
+    .rec_data     (rec_data),
+    .list_end     (list_end)
+  );
+
+endmodule

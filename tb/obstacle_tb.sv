@@ -1,0 +1,1320 @@
+// Obstacle extractor testbench
+
+`timescale 1ns / 1ps
+
+module obstacle_tb;
+
+  import obstacle_pkg::*;
+
+  // case file sizes
+  localparam int SCENE_WORDS = 1 << 20;
+  localparam int EXPECT_WORDS = 1 << 20;
+  localparam int MAX_FRAMES = 256;
+  localparam int MAX_LISTS = 256;
+  localparam int MAX_RECTS = 8192;
+  localparam int MAX_POINTS = 65536;
+  localparam int MAX_EVENTS = 256;
+  localparam int MAX_RECORDS = 8192;
+  localparam int LINE_SLOTS = 1024;
+
+  // scene commands
+  localparam int OP_END = 0;
+  localparam int OP_FRAME = 1;
+  localparam int OP_NOISE = 2;
+  localparam int OP_RECT = 3;
+  localparam int OP_POINT = 4;
+  localparam int OP_EVENT = 5;
+  localparam int OP_TABLE = 6;
+  localparam int OP_RESET = 7;
+  localparam int OP_READY = 8;
+
+  // frame flags
+  localparam int FLAG_NO_LIST = 1;
+  localparam int FLAG_CHECK_LATENCY = 2;
+  localparam int FLAG_RANDOM_SKEW = 4;
+
+  // line events
+  localparam int EVENT_NO_EOL = 1;
+  localparam int EVENT_LONG_LINE = 2;
+  localparam int EVENT_SHORT_LINE = 3;
+  localparam int EVENT_NO_SOF = 4;
+  localparam int EVENT_EARLY_SOF = 5;
+  localparam int EVENT_DROP_PIXEL = 6;
+
+  // register map
+  localparam logic [7:0] REG_CONTROL = 8'h00;
+  localparam logic [7:0] REG_STATUS = 8'h01;
+  localparam logic [7:0] REG_FRAME_COUNT = 8'h02;
+  localparam logic [7:0] REG_RECORD_COUNT = 8'h03;
+  localparam logic [7:0] REG_LIST_LATENCY = 8'h04;
+  localparam logic [7:0] REG_OVERRUN_COUNT = 8'h05;
+  localparam logic [7:0] REG_ERROR_COUNT = 8'h06;
+  localparam logic [7:0] REG_CONFIG = 8'h07;
+  localparam logic [7:0] REG_TABLE = 8'h80;
+
+  // STATUS fields
+  localparam int STATUS_READY = 0;
+  localparam int STATUS_READOUT = 1;
+  localparam int STATUS_LIST_BUSY = 2;
+  localparam int STATUS_FRAME_ERROR = 3;
+  localparam int STATUS_ACCEPT = 4;
+
+  // frame states
+  localparam int FRAME_PENDING = 0;
+  localparam int FRAME_SENT = 1;
+  localparam int FRAME_CUT = 2;
+
+  // bench timing in clocks
+  localparam int RESET_CLOCKS = 6;
+  localparam int SWEEP_CLOCKS = 512;
+  localparam int READY_TIMEOUT = 2048;
+  localparam int REG_TIMEOUT = 1024;
+  localparam int READOUT_TIMEOUT = 20000;
+  localparam int TAIL_CLOCKS = 8192;
+  localparam int FRAME_GAP = 64;
+  localparam int SHIFT_CYCLES = 800;
+
+  // scan_out is judged only while the chains still shift out their reset zeros, fewer bits than any chain
+  // holds, so that the check also holds on the scan-stitched netlist
+  localparam int SHIFT_QUIET_CYCLES = 32;
+
+  // clocks
+  real period_ns = 8.695;
+  real high_ns = 4.347;
+  real low_ns = 4.348;
+  logic clk = 1'b0;
+  logic test_clk = 1'b0;
+  bit clk_run = 1'b0;
+  int cycle = 0;
+
+  // clk stays low while clk_run is clear
+  initial begin
+    forever begin
+      #(low_ns) clk = clk_run;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // design ports
+  logic rst_n = 1'b1;
+  logic [3:0] px_valid = '0;
+  logic [6:0] px_disparity [4] = '{default: '0};
+  logic [3:0] px_sof = '0;
+  logic [3:0] px_eol = '0;
+  logic obs_valid;
+  logic obs_ready = 1'b1;
+  logic [63:0] obs_data;
+  logic obs_last;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  obstacle_extractor dut (
+    .clk (clk),
+    .rst_n (rst_n),
+    .px0_valid (px_valid[0]),
+    .px0_disparity (px_disparity[0]),
+    .px0_sof (px_sof[0]),
+    .px0_eol (px_eol[0]),
+    .px1_valid (px_valid[1]),
+    .px1_disparity (px_disparity[1]),
+    .px1_sof (px_sof[1]),
+    .px1_eol (px_eol[1]),
+    .px2_valid (px_valid[2]),
+    .px2_disparity (px_disparity[2]),
+    .px2_sof (px_sof[2]),
+    .px2_eol (px_eol[2]),
+    .px3_valid (px_valid[3]),
+    .px3_disparity (px_disparity[3]),
+    .px3_sof (px_sof[3]),
+    .px3_eol (px_eol[3]),
+    .obs_valid (obs_valid),
+    .obs_ready (obs_ready),
+    .obs_data (obs_data),
+    .obs_last (obs_last),
+    .reg_req (reg_req),
+    .reg_write (reg_write),
+    .reg_addr (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack (reg_ack),
+    .reg_rdata (reg_rdata),
+    .test_clk (test_clk),
+    .test_mode (test_mode),
+    .scan_en (scan_en),
+    .scan_in (scan_in),
+    .scan_out (scan_out)
+  );
+
+  // run state
+  string test_name = "";
+  bit failed = 1'b0;
+  int lanes = LANES;
+  int row_clocks = 60 / LANES;
+  int latency_bound = 1024 + 7680 / LANES;
+  int worst_list_cycles = -1;
+
+  // case files
+  logic [31:0] scene_words [SCENE_WORDS];
+  logic [31:0] expect_words [EXPECT_WORDS];
+
+  // frames of the scene
+  int frame_total = 0;
+  int pre_table_end = 0;
+  int frame_first_command [MAX_FRAMES];
+  int frame_end_command [MAX_FRAMES];
+  int frame_flags [MAX_FRAMES];
+  int frame_hblank [MAX_FRAMES];
+  int frame_vblank [MAX_FRAMES];
+  int frame_lists_before [MAX_FRAMES];
+  int frame_status [MAX_FRAMES];
+  int frame_last_pixel [MAX_FRAMES];
+  int frames_finished = 0;
+  event frame_finished;
+
+  // expected lists
+  int list_total = 0;
+  int list_frame [MAX_LISTS];
+  int list_flags [MAX_LISTS];
+  int list_offset [MAX_LISTS];
+  int list_count [MAX_LISTS];
+  int list_ready_mode [MAX_LISTS];
+  int list_ready_b [MAX_LISTS];
+  int list_ready_c [MAX_LISTS];
+  logic [31:0] expected_errors = '1;
+  logic [31:0] expected_overruns = '1;
+
+  // frame being played
+  logic [31:0] noise_seed = 0;
+  int noise_density = 0;
+  int noise_base = 0;
+  int noise_range = 1;
+  int rect_total = 0;
+  int rect_mask [MAX_RECTS];
+  int rect_disparity [MAX_RECTS];
+  int rect_x0 [MAX_RECTS];
+  int rect_x1 [MAX_RECTS];
+  int rect_y0 [MAX_RECTS];
+  int rect_y1 [MAX_RECTS];
+  int point_total = 0;
+  int point_stripe [MAX_POINTS];
+  int point_x [MAX_POINTS];
+  int point_line [MAX_POINTS];
+  int point_disparity [MAX_POINTS];
+  int point_order [MAX_POINTS];
+  int point_line_first [FRAME_LINES + 1];
+  int event_total = 0;
+  int event_stripe [MAX_EVENTS];
+  int event_kind [MAX_EVENTS];
+  int event_line [MAX_EVENTS];
+  int event_param [MAX_EVENTS];
+  bit reset_planned = 1'b0;
+  int reset_where = 0;
+  int reset_line = 0;
+  int reset_argument = 0;
+
+  // stripe player
+  bit play_armed = 1'b0;
+  bit play_active = 1'b0;
+  int play_frame_index = 0;
+  int play_start_cycle = 0;
+  int play_hblank = 0;
+  bit play_skew = 1'b0;
+  int play_line = 0;
+  int line_cycle = 0;
+  int line_span = 1;
+  int next_line_cycle = 0;
+  int last_pixel_cycle = 0;
+  logic [31:0] noise_state [4];
+  logic [31:0] skew_state = 1;
+  logic [6:0] line_pixels [4][LINE_SLOTS];
+  int line_length [4];
+  int line_skew [4];
+  int line_drop [4];
+  bit line_eol [4];
+  bit line_sof [4];
+  int line_first_sent [4];
+
+  // reset control
+  int reset_epoch = 0;
+  int release_cycle = 0;
+  int release_target = -1;
+  bit reset_request = 1'b0;
+  bit ready_seen = 1'b0;
+  event ready_event;
+
+  // register master
+  bit master_pending = 1'b0;
+  bit master_post_write = 1'b0;
+  logic [7:0] master_post_address = '0;
+  logic [31:0] master_post_data = '0;
+  int master_not_before = 0;
+  bit master_active = 1'b0;
+  bit master_hold = 1'b0;
+  logic [7:0] master_address = '0;
+  int master_start = 0;
+  int master_epoch = 0;
+  int master_waited = 0;
+  int tickets_issued = 0;
+  int tickets_done = 0;
+  event master_done;
+  logic [31:0] master_results [16];
+  bit master_epoch_changed [16];
+  bit register_epoch_changed = 1'b0;
+  int table_wait_longest = 0;
+  bit request_on_port = 1'b0;
+  logic [31:0] table_shadow [128];
+
+  // obstacle stream collection
+  logic [63:0] record_buffer [MAX_RECORDS];
+  int record_count = 0;
+  logic [63:0] done_buffer [MAX_RECORDS];
+  int done_count = 0;
+  int done_cycle = 0;
+  bit done_pending = 1'b0;
+  int lists_collected = 0;
+  int lists_checked = 0;
+  event list_checked;
+  int frame_count_expected = 0;
+  bit offer_seen = 1'b0;
+  int first_offer_cycle = 0;
+  int ready_list = -1;
+  logic [31:0] ready_state = 1;
+  bit stream_prev_valid = 1'b0;
+  bit stream_prev_transfer = 1'b0;
+  logic [63:0] stream_prev_data = '0;
+  bit stream_prev_last = 1'b0;
+  bit ack_prev = 1'b0;
+  bit checks_on = 1'b0;
+
+  // helpers
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] r;
+    r = value;
+    r = r ^ (r << 13);
+    r = r ^ (r >> 17);
+    r = r ^ (r << 5);
+    return r;
+  endfunction
+
+  function automatic int disp_max_of(input logic [63:0] record);
+    return int'(record[44:38]);
+  endfunction
+
+  function automatic string record_text(input logic [63:0] record);
+    return $sformatf("%016h (col %0d..%0d disp %0d..%0d rows %0d..%0d mass %0d)", record,
+                     record[63:58], record[57:52], record[51:45], record[44:38], record[37:27],
+                     record[26:16], record[15:0]);
+  endfunction
+
+  // stop at the first failure, so that no loop runs on after it
+  task automatic fail(input string message);
+    failed = 1'b1;
+    $display("BENCH FAIL: %s (test %s, cycle %0d)", message, test_name, cycle);
+    $fatal(1, "bench stopped");
+  endtask
+
+  // register master: tasks post one access at a time, the per-clock block drives the port
+  task automatic register_access(input bit write, input logic [7:0] address,
+                                 input logic [31:0] data, output logic [31:0] read_data);
+    int ticket;
+    while (master_pending) @(negedge clk);
+    ticket = tickets_issued;
+    tickets_issued++;
+    master_post_write = write;
+    master_post_address = address;
+    master_post_data = write ? data : 32'h0;
+    master_pending = 1'b1;
+    while (tickets_done <= ticket) @(master_done);
+    read_data = master_results[ticket % 16];
+    register_epoch_changed = master_epoch_changed[ticket % 16];
+  endtask
+
+  task automatic register_read(input logic [7:0] address, output logic [31:0] data);
+    register_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic register_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    register_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic register_expect(input logic [7:0] address, input logic [31:0] mask,
+                                 input logic [31:0] value, input string what);
+    logic [31:0] data;
+    register_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s: register 0x%02h reads %08h, expected %08h under mask %08h", what, address,
+                     data, value, mask));
+  endtask
+
+  task automatic table_write(input int row, input logic [31:0] data);
+    register_write(REG_TABLE + 8'(row), data);
+    table_shadow[row] = data;
+  endtask
+
+  task automatic set_enable(input bit value);
+    register_write(REG_CONTROL, {31'h0, value});
+  endtask
+
+  // case files
+  task automatic load_cases();
+    string scene_path;
+    string expect_path;
+    int fd;
+    scene_path = $sformatf("tests/cases/%s.scene", test_name);
+    expect_path = $sformatf("tests/cases/%s.expect", test_name);
+    foreach (scene_words[i]) scene_words[i] = '1;
+    foreach (expect_words[i]) expect_words[i] = '1;
+    fd = $fopen(scene_path, "r");
+    if (fd == 0) fail($sformatf("cannot open %s", scene_path));
+    $fclose(fd);
+    fd = $fopen(expect_path, "r");
+    if (fd == 0) fail($sformatf("cannot open %s", expect_path));
+    $fclose(fd);
+    $readmemh(scene_path, scene_words);
+    $readmemh(expect_path, expect_words);
+  endtask
+
+  task automatic parse_scene();
+    int command;
+    int op;
+    int current;
+    int lists;
+    current = -1;
+    lists = 0;
+    command = 0;
+    forever begin
+      if (4 * command + 3 >= SCENE_WORDS) fail("scene has no END command");
+      op = int'(scene_words[4 * command]);
+      if (op == OP_END) break;
+      case (op)
+        OP_FRAME: begin
+          if (frame_total >= MAX_FRAMES) fail("too many frames in the scene");
+          if (current >= 0) frame_end_command[current] = command;
+          else pre_table_end = command;
+          current = frame_total;
+          frame_total++;
+          frame_first_command[current] = command + 1;
+          frame_flags[current] = int'(scene_words[4 * command + 1]);
+          frame_hblank[current] = int'(scene_words[4 * command + 2]);
+          frame_vblank[current] = int'(scene_words[4 * command + 3]);
+          frame_lists_before[current] = lists;
+          frame_status[current] = FRAME_PENDING;
+          if ((frame_flags[current] & FLAG_NO_LIST) == 0) begin
+            if (lists >= MAX_LISTS) fail("too many lists in the scene");
+            list_frame[lists] = current;
+            list_ready_mode[lists] = 0;
+            list_ready_b[lists] = 0;
+            list_ready_c[lists] = 0;
+            lists++;
+          end
+        end
+        OP_TABLE: ;
+        OP_READY: begin
+          if (current < 0) fail("READY command before the first FRAME");
+          if ((frame_flags[current] & FLAG_NO_LIST) == 0) begin
+            list_ready_mode[lists - 1] = int'(scene_words[4 * command + 1]);
+            list_ready_b[lists - 1] = int'(scene_words[4 * command + 2]);
+            list_ready_c[lists - 1] = int'(scene_words[4 * command + 3]);
+          end
+        end
+        OP_NOISE, OP_RECT, OP_POINT, OP_EVENT, OP_RESET: begin
+          if (current < 0) fail($sformatf("scene command %0d before the first FRAME", op));
+        end
+        default: fail($sformatf("unknown scene command %08h at word %0d", scene_words[4 * command],
+                                4 * command));
+      endcase
+      command++;
+    end
+    if (current >= 0) frame_end_command[current] = command;
+    else pre_table_end = command;
+    list_total = lists;
+  endtask
+
+  task automatic parse_expect();
+    int position;
+    if (expect_words[0] === '1) fail("expect file is empty");
+    if (int'(expect_words[0]) != list_total)
+      fail($sformatf("expect file holds %0d lists, scene yields %0d", expect_words[0], list_total));
+    position = 1;
+    for (int i = 0; i < list_total; i++) begin
+      list_flags[i] = int'(expect_words[position][31:16]);
+      list_count[i] = int'(expect_words[position][15:0]);
+      list_offset[i] = position + 1;
+      if (list_count[i] > MAX_RECORDS) fail("expected list too long");
+      position += 1 + 2 * list_count[i];
+      if (position + 2 > EXPECT_WORDS) fail("expect file too long");
+    end
+    expected_errors = expect_words[position];
+    expected_overruns = expect_words[position + 1];
+  endtask
+
+  // frame set-up for the player
+  task automatic load_frame(input int f);
+    int op;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    int line_count [FRAME_LINES];
+    int fill [FRAME_LINES];
+    noise_seed = 0;
+    noise_density = 0;
+    noise_base = 0;
+    noise_range = 1;
+    rect_total = 0;
+    point_total = 0;
+    event_total = 0;
+    reset_planned = 1'b0;
+    for (int command = frame_first_command[f]; command < frame_end_command[f]; command++) begin
+      op = int'(scene_words[4 * command]);
+      a = scene_words[4 * command + 1];
+      b = scene_words[4 * command + 2];
+      c = scene_words[4 * command + 3];
+      case (op)
+        OP_NOISE: begin
+          noise_seed = a;
+          noise_density = int'(b);
+          noise_base = int'(c[7:0]);
+          noise_range = int'(c[15:8]);
+          if (noise_range == 0) fail("NOISE command with range 0");
+        end
+        OP_RECT: begin
+          if (rect_total >= MAX_RECTS) fail("too many RECT commands in one frame");
+          rect_mask[rect_total] = int'(a[31:28]);
+          rect_disparity[rect_total] = int'(a[22:16]);
+          rect_x0[rect_total] = int'(b[25:16]);
+          rect_x1[rect_total] = int'(b[9:0]);
+          rect_y0[rect_total] = int'(c[26:16]);
+          rect_y1[rect_total] = int'(c[10:0]);
+          rect_total++;
+        end
+        OP_POINT: begin
+          if (point_total >= MAX_POINTS) fail("too many POINT commands in one frame");
+          if (a > 3 || b >= STRIPE_COLUMNS || c[26:16] >= FRAME_LINES)
+            fail($sformatf("POINT command %0d out of range", command));
+          point_stripe[point_total] = int'(a);
+          point_x[point_total] = int'(b);
+          point_line[point_total] = int'(c[26:16]);
+          point_disparity[point_total] = int'(c[6:0]);
+          point_total++;
+        end
+        OP_EVENT: begin
+          if (event_total >= MAX_EVENTS) fail("too many EVENT commands in one frame");
+          event_stripe[event_total] = int'(a[31:28]);
+          event_kind[event_total] = int'(a[7:0]);
+          event_line[event_total] = int'(b);
+          event_param[event_total] = int'(c);
+          if (event_kind[event_total] < EVENT_NO_EOL || event_kind[event_total] > EVENT_DROP_PIXEL ||
+              event_stripe[event_total] > 3)
+            fail($sformatf("EVENT command %0d out of range", command));
+          event_total++;
+        end
+        OP_RESET: begin
+          reset_planned = 1'b1;
+          reset_where = int'(a);
+          reset_line = int'(b);
+          reset_argument = int'(c);
+        end
+        default: ;
+      endcase
+    end
+
+    // sort points by line, keeping command order within a line
+    foreach (line_count[y]) line_count[y] = 0;
+    for (int p = 0; p < point_total; p++) line_count[point_line[p]]++;
+    point_line_first[0] = 0;
+    for (int y = 0; y < FRAME_LINES; y++) begin
+      point_line_first[y + 1] = point_line_first[y] + line_count[y];
+      fill[y] = point_line_first[y];
+    end
+    for (int p = 0; p < point_total; p++) begin
+      point_order[fill[point_line[p]]] = p;
+      fill[point_line[p]]++;
+    end
+
+    // seed the noise and the skew
+    for (int s = 0; s < 4; s++) noise_state[s] = noise_seed ^ (32'h9E3779B9 * 32'(s + 1));
+    skew_state = (noise_seed == 0) ? 32'h2545F491 : (noise_seed ^ 32'h2545F491);
+    if (skew_state == 0) skew_state = 1;
+    play_hblank = frame_hblank[f];
+    play_skew = (frame_flags[f] & FLAG_RANDOM_SKEW) != 0;
+  endtask
+
+  // one line of all four stripes
+  task automatic build_line(input int y);
+    logic [31:0] r;
+    int x0;
+    int x1;
+    int p;
+    int n;
+    line_span = 1;
+    for (int s = 0; s < 4; s++) begin
+      r = noise_state[s];
+      for (int x = 0; x < STRIPE_COLUMNS; x++) begin
+        if (noise_density == 0) begin
+          line_pixels[s][x] = '0;
+        end else begin
+          r = xorshift(r);
+          if (int'(r[7:0]) < noise_density)
+            line_pixels[s][x] = 7'(noise_base + int'((r >> 8) % 32'(noise_range)));
+          else
+            line_pixels[s][x] = '0;
+        end
+      end
+      noise_state[s] = r;
+    end
+    for (int k = 0; k < rect_total; k++) begin
+      if (y >= rect_y0[k] && y <= rect_y1[k]) begin
+        x0 = rect_x0[k];
+        x1 = (rect_x1[k] < STRIPE_COLUMNS) ? rect_x1[k] : STRIPE_COLUMNS - 1;
+        for (int s = 0; s < 4; s++)
+          if (rect_mask[k][s])
+            for (int x = x0; x <= x1; x++) line_pixels[s][x] = 7'(rect_disparity[k]);
+      end
+    end
+    for (int k = point_line_first[y]; k < point_line_first[y + 1]; k++) begin
+      p = point_order[k];
+      line_pixels[point_stripe[p]][point_x[p]] = 7'(point_disparity[p]);
+    end
+    for (int s = 0; s < 4; s++) begin
+      line_length[s] = STRIPE_COLUMNS;
+      line_eol[s] = 1'b1;
+      line_sof[s] = (y == 0);
+      line_drop[s] = -1;
+      if (play_skew) begin
+        skew_state = xorshift(skew_state);
+        line_skew[s] = int'(skew_state[3:0]);
+      end else begin
+        line_skew[s] = 0;
+      end
+    end
+    for (int e = 0; e < event_total; e++) begin
+      if (event_kind[e] == EVENT_NO_SOF) begin
+        if (y == 0) line_sof[event_stripe[e]] = 1'b0;
+      end else if (event_line[e] == y) begin
+        case (event_kind[e])
+          EVENT_NO_EOL: line_eol[event_stripe[e]] = 1'b0;
+          EVENT_LONG_LINE: line_length[event_stripe[e]] = STRIPE_COLUMNS + event_param[e];
+          EVENT_SHORT_LINE: line_length[event_stripe[e]] = STRIPE_COLUMNS - event_param[e];
+          EVENT_EARLY_SOF: line_sof[event_stripe[e]] = 1'b1;
+          EVENT_DROP_PIXEL: line_drop[event_stripe[e]] = event_param[e];
+          default: ;
+        endcase
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (line_length[s] > LINE_SLOTS || line_length[s] < 1)
+        fail($sformatf("line %0d of stripe %0d has %0d pixels", y, s, line_length[s]));
+      for (int x = STRIPE_COLUMNS; x < line_length[s]; x++)
+        line_pixels[s][x] = line_pixels[s][x % STRIPE_COLUMNS];
+      line_first_sent[s] = (line_drop[s] == 0) ? 1 : 0;
+      n = line_skew[s] + line_length[s];
+      if (n > line_span) line_span = n;
+    end
+  endtask
+
+  // stripe drivers, reset pins and stream checker, all on the falling edge
+  always @(negedge clk) begin : per_clock
+    int offset;
+    int index;
+    bit any_pixel;
+    bit ready;
+    bit transfer;
+    int list;
+    int mode;
+
+    // release reset with a sof on every stripe in the first cycle
+    if (cycle == release_target && !play_active) begin
+      rst_n <= 1'b1;
+      release_cycle = cycle;
+      for (int s = 0; s < 4; s++) begin
+        px_valid[s] <= 1'b1;
+        px_sof[s] <= 1'b1;
+        px_eol[s] <= 1'b0;
+        px_disparity[s] <= 7'd1;
+      end
+    end else begin
+      if (cycle == release_target) begin
+        rst_n <= 1'b1;
+        release_cycle = cycle;
+      end
+      if (reset_request) begin
+        rst_n <= 1'b0;
+        reset_request = 1'b0;
+      end
+
+      // start of a frame
+      if (play_armed && cycle >= play_start_cycle) begin
+        play_armed = 1'b0;
+        play_active = 1'b1;
+        play_line = 0;
+        build_line(0);
+        line_cycle = cycle;
+        next_line_cycle = cycle + line_span + play_hblank;
+      end
+
+      // next line
+      if (play_active && cycle == next_line_cycle && play_line < FRAME_LINES - 1) begin
+        play_line++;
+        build_line(play_line);
+        line_cycle = cycle;
+        next_line_cycle = cycle + line_span + play_hblank;
+      end
+
+      // pixels of the current line
+      any_pixel = 1'b0;
+      if (play_active) begin
+        offset = cycle - line_cycle;
+        for (int s = 0; s < 4; s++) begin
+          index = offset - line_skew[s];
+          if (index >= 0 && index < line_length[s] && index != line_drop[s]) begin
+            px_valid[s] <= 1'b1;
+            px_disparity[s] <= line_pixels[s][index];
+            px_sof[s] <= (index == line_first_sent[s]) && line_sof[s];
+            px_eol[s] <= (index == line_length[s] - 1) && line_eol[s];
+            any_pixel = 1'b1;
+          end else begin
+            px_valid[s] <= 1'b0;
+            px_sof[s] <= 1'b0;
+            px_eol[s] <= 1'b0;
+            px_disparity[s] <= '0;
+          end
+        end
+        if (any_pixel) last_pixel_cycle = cycle;
+
+        // reset in mid-line at the planned pixel of stripe 0
+        if (reset_planned && reset_where == 0 && play_line == reset_line &&
+            offset - line_skew[0] == reset_argument) begin
+          rst_n <= 1'b0;
+          play_active = 1'b0;
+          frame_last_pixel[play_frame_index] = cycle;
+          frame_status[play_frame_index] = FRAME_CUT;
+          frames_finished++;
+          -> frame_finished;
+          $display("frame %0d: reset at line %0d column %0d, cycle %0d", play_frame_index,
+                   play_line, reset_argument, cycle);
+        end else if (play_line == FRAME_LINES - 1 && offset == line_span - 1) begin
+          play_active = 1'b0;
+          frame_last_pixel[play_frame_index] = last_pixel_cycle;
+          frame_status[play_frame_index] = FRAME_SENT;
+          frames_finished++;
+          -> frame_finished;
+          $display("frame %0d: last pixel at cycle %0d", play_frame_index, last_pixel_cycle);
+        end
+      end else begin
+        px_valid <= '0;
+        px_sof <= '0;
+        px_eol <= '0;
+        for (int s = 0; s < 4; s++) px_disparity[s] <= '0;
+      end
+    end
+
+    // register port protocol, judged once the first reset has acted
+    if (checks_on) begin
+      if (reg_ack && ack_prev) fail("reg_ack high in two clocks in a row");
+      if (reg_ack && !request_on_port) fail("reg_ack without reg_req");
+      if (!reg_ack && reg_rdata != 0) fail($sformatf("reg_rdata %08h without reg_ack", reg_rdata));
+    end
+    ack_prev = reg_ack;
+
+    // finish the access on the port
+    if (master_active && reg_ack) begin
+      master_results[tickets_done % 16] = reg_rdata;
+      master_epoch_changed[tickets_done % 16] = (master_epoch != reset_epoch);
+      if (master_address >= REG_TABLE && master_waited > table_wait_longest) table_wait_longest = master_waited;
+      if (master_address < REG_TABLE && master_epoch == reset_epoch && master_start >= release_cycle + 4 &&
+          master_waited > 2)
+        fail($sformatf("register 0x%02h acknowledged after %0d clocks", master_address, master_waited));
+      tickets_done++;
+      master_active = 1'b0;
+      master_hold = 1'b1;
+      -> master_done;
+    end else if (master_active) begin
+      if (rst_n) master_waited++;
+      if (master_waited > REG_TIMEOUT)
+        fail($sformatf("register 0x%02h not acknowledged in %0d clocks", master_address, REG_TIMEOUT));
+    end
+
+    // hold the request through its acknowledge clock, present the next one after it
+    if (master_hold) begin
+      master_hold = 1'b0;
+    end else if (!master_active && master_pending && cycle >= master_not_before) begin
+      reg_req <= 1'b1;
+      reg_write <= master_post_write;
+      reg_addr <= master_post_address;
+      reg_wdata <= master_post_data;
+      master_address = master_post_address;
+      master_start = cycle;
+      master_epoch = reset_epoch;
+      master_waited = 1;
+      master_active = 1'b1;
+      master_pending = 1'b0;
+    end else if (!master_active) begin
+      reg_req <= 1'b0;
+      reg_write <= 1'b0;
+      reg_addr <= '0;
+      reg_wdata <= '0;
+    end
+    request_on_port = master_active;
+
+    // nothing leaves the design in reset
+    if (!checks_on) begin
+      checks_on = !rst_n;
+    end else if (!rst_n) begin
+      if (obs_valid) fail("obs_valid high in reset");
+      if (reg_ack) fail("reg_ack high in reset");
+      stream_prev_valid = 1'b0;
+      stream_prev_transfer = 1'b0;
+    end else begin
+
+      // hold rules of the stream
+      if (stream_prev_valid && !stream_prev_transfer) begin
+        if (!obs_valid) fail("obs_valid dropped without a transfer");
+        if (obs_data != stream_prev_data || obs_last != stream_prev_last)
+          fail("obs_data or obs_last changed while obs_ready was low");
+      end
+
+      // obs_ready for the list being collected
+      list = lists_collected;
+      mode = (list < list_total) ? list_ready_mode[list] : 0;
+      if (list != ready_list) begin
+        ready_list = list;
+        ready_state = (list < list_total && list_ready_c[list] != 0) ? 32'(list_ready_c[list]) : 32'h1;
+      end
+      if (obs_valid && !offer_seen) begin
+        offer_seen = 1'b1;
+        first_offer_cycle = cycle;
+      end
+      case (mode)
+        1: begin
+          ready_state = xorshift(ready_state);
+          ready = !(int'(ready_state[7:0]) < list_ready_b[list]);
+        end
+        2: ready = !(offer_seen && cycle >= first_offer_cycle + list_ready_b[list] &&
+                     cycle < first_offer_cycle + list_ready_b[list] + list_ready_c[list]);
+        3: ready = !(offer_seen &&
+                     (cycle - first_offer_cycle) % (list_ready_c[list] + row_clocks) < list_ready_c[list]);
+        default: ready = 1'b1;
+      endcase
+
+      // take a record
+      transfer = obs_valid && ready;
+      if (transfer) begin
+        if (lists_collected >= list_total)
+          fail($sformatf("record %s with no list expected", record_text(obs_data)));
+        if (record_count >= MAX_RECORDS) fail("list longer than the bench can hold");
+        if (record_count > 0 && disp_max_of(obs_data) < disp_max_of(record_buffer[record_count - 1]))
+          fail($sformatf("record %s follows %s: disp_max decreases", record_text(obs_data),
+                         record_text(record_buffer[record_count - 1])));
+        record_buffer[record_count] = obs_data;
+        record_count++;
+        if (obs_last) begin
+          if (done_pending) fail("a list ended before the previous one was checked");
+          for (int i = 0; i < record_count; i++) done_buffer[i] = record_buffer[i];
+          done_count = record_count;
+          done_cycle = cycle;
+          done_pending = 1'b1;
+          record_count = 0;
+          lists_collected++;
+          offer_seen = 1'b0;
+        end
+      end
+      obs_ready <= ready;
+      stream_prev_valid = obs_valid;
+      stream_prev_transfer = transfer;
+      stream_prev_data = obs_data;
+      stream_prev_last = obs_last;
+    end
+  end
+
+  // reset: assert, release with a register access and a sof in the first cycle
+  task automatic reset_pulse(input bit power_up);
+    if (rst_n) begin
+      reset_request = 1'b1;
+      @(negedge clk);
+    end
+    reset_epoch++;
+    record_count = 0;
+    offer_seen = 0;
+    frame_count_expected = 0;
+    release_target = cycle + RESET_CLOCKS;
+    release_cycle = release_target;
+    master_not_before = release_target;
+    ready_seen = 1'b0;
+    if (master_pending || master_active) $display("note: register port busy at reset release");
+    register_expect(REG_CONTROL, '1, 32'h0, "CONTROL after reset");
+    $display("reset: release at cycle %0d", release_cycle);
+    if (!power_up) set_enable(1'b1);
+  endtask
+
+  // clear sweep seen through STATUS.READY, counters cleared
+  task automatic watch_ready();
+    logic [31:0] data;
+    int epoch;
+    epoch = reset_epoch;
+    register_expect(REG_STATUS, 32'h0000_0F01, 32'h0, "STATUS.READY after reset");
+    register_expect(REG_FRAME_COUNT, '1, 32'h0, "FRAME_COUNT after reset");
+    register_expect(REG_OVERRUN_COUNT, '1, 32'h0, "OVERRUN_COUNT after reset");
+    register_expect(REG_ERROR_COUNT, '1, 32'h0, "ERROR_COUNT after reset");
+    forever begin
+      register_read(REG_STATUS, data);
+      if (epoch != reset_epoch) return;
+      if (data[STATUS_READY]) break;
+      if (cycle > release_cycle + READY_TIMEOUT) fail("STATUS.READY not set after reset");
+      repeat (7) @(negedge clk);
+    end
+    if (cycle < release_cycle + SWEEP_CLOCKS)
+      fail($sformatf("STATUS.READY set %0d clocks after release, before the clear sweep", cycle - release_cycle));
+    if (data[11:8] != 4'hF) fail($sformatf("STATUS %08h: READY set without all partitions", data));
+    $display("reset: READY %0d clocks after release", cycle - release_cycle);
+    ready_seen = 1'b1;
+    -> ready_event;
+  endtask
+
+  // register map and reset values
+  task automatic registers_reset_values();
+    logic [31:0] data;
+    register_expect(REG_RECORD_COUNT, '1, 32'h0, "RECORD_COUNT after reset");
+    register_expect(REG_LIST_LATENCY, '1, 32'h0, "LIST_LATENCY after reset");
+    register_expect(REG_STATUS, '1, 32'h0, "STATUS after reset");
+    register_read(REG_CONFIG, data);
+    if (data != LANES) fail($sformatf("CONFIG reads %08h, expected LANES %0d", data, LANES));
+
+    // unmapped addresses read 0 and ignore writes
+    for (int address = 8'h08; address < 8'h80; address += 8'h0B) begin
+      register_write(8'(address), 32'hA5A5_5A5A);
+      register_expect(8'(address), '1, 32'h0, "unmapped register");
+    end
+    register_write(8'h7F, 32'hFFFF_FFFF);
+    register_expect(8'h7F, '1, 32'h0, "unmapped register");
+
+    // read-only registers ignore writes
+    for (int address = REG_STATUS; address <= REG_CONFIG; address++)
+      register_write(8'(address), 32'hFFFF_FFFF);
+    register_expect(REG_FRAME_COUNT, '1, 32'h0, "FRAME_COUNT after write");
+    register_expect(REG_RECORD_COUNT, '1, 32'h0, "RECORD_COUNT after write");
+    register_expect(REG_LIST_LATENCY, '1, 32'h0, "LIST_LATENCY after write");
+    register_expect(REG_OVERRUN_COUNT, '1, 32'h0, "OVERRUN_COUNT after write");
+    register_expect(REG_ERROR_COUNT, '1, 32'h0, "ERROR_COUNT after write");
+    register_expect(REG_CONFIG, '1, 32'(LANES), "CONFIG after write");
+
+    // CONTROL keeps ENABLE only, CLEAR_COUNTS reads 0
+    register_write(REG_CONTROL, 32'hFFFF_FFFE);
+    register_expect(REG_CONTROL, '1, 32'h0, "CONTROL without ENABLE");
+    register_write(REG_CONTROL, 32'h0000_0001);
+    register_expect(REG_CONTROL, '1, 32'h1, "CONTROL with ENABLE");
+    register_write(REG_CONTROL, 32'h0);
+    register_expect(REG_CONTROL, '1, 32'h0, "CONTROL cleared");
+    $display("registers: map and reset values checked");
+  endtask
+
+  // table window, full and half words
+  task automatic registers_table_window();
+    logic [31:0] data;
+    for (int d = 0; d < 128; d++) table_write(d, 32'h3C5A_0000 ^ (32'(d) * 32'h0101_0203));
+    for (int d = 0; d < 128; d++) register_expect(REG_TABLE + 8'(d), '1, table_shadow[d], "TABLE read-back");
+    for (int d = 0; d < 128; d += 2) table_write(d, ~table_shadow[d] ^ 32'(d << 9));
+    for (int d = 0; d < 128; d++) register_expect(REG_TABLE + 8'(d), '1, table_shadow[d], "TABLE even half");
+    for (int d = 1; d < 128; d += 2) table_write(d, 32'h8001_7FFE ^ 32'(d << 20));
+    for (int d = 0; d < 128; d++) register_expect(REG_TABLE + 8'(d), '1, table_shadow[d], "TABLE odd half");
+    $display("registers: table window checked");
+  endtask
+
+  // table and status accesses while a readout runs
+  task automatic registers_during_readout(input int f);
+    logic [31:0] data;
+    int start;
+    start = cycle;
+    forever begin
+      register_read(REG_STATUS, data);
+      if (data[STATUS_READOUT]) break;
+      if (cycle > start + READOUT_TIMEOUT) fail("STATUS.READOUT never set");
+    end
+    if (!data[STATUS_LIST_BUSY] || data[STATUS_ACCEPT] || !data[STATUS_READY] || data[15:12] != 4'hF)
+      fail($sformatf("STATUS %08h at readout start", data));
+
+    // two streams of accesses meet on the port and on the table; same-value writes keep the list as the model has it
+    fork
+      begin
+        logic [31:0] state;
+        int row;
+        state = 32'h1F2E_3D4C;
+        for (int k = 0; k < 48; k++) begin
+          state = xorshift(state);
+          row = int'(state[6:0]);
+          if (k % 3 == 2) table_write(row, table_shadow[row]);
+          else register_expect(REG_TABLE + 8'(row), '1, table_shadow[row], "TABLE read during readout");
+        end
+      end
+      begin
+        logic [31:0] status;
+        for (int k = 0; k < 48; k++) begin
+          register_expect(REG_CONFIG, '1, 32'(LANES), "CONFIG during readout");
+          register_read(REG_STATUS, status);
+        end
+      end
+    join
+    register_read(REG_STATUS, data);
+    if (!data[STATUS_LIST_BUSY]) fail("STATUS.LIST_BUSY dropped early");
+    $display("registers: table accesses during the readout of frame %0d checked, longest wait %0d clocks", f,
+             table_wait_longest);
+  endtask
+
+  // table rows of a frame
+  task automatic write_frame_tables(input int first, input int last);
+    for (int command = first; command < last; command++) begin
+      if (int'(scene_words[4 * command]) == OP_TABLE) begin
+        if (scene_words[4 * command + 1] > 127) fail("TABLE row out of range");
+        table_write(int'(scene_words[4 * command + 1]),
+                    {scene_words[4 * command + 3][15:0], scene_words[4 * command + 2][15:0]});
+      end
+    end
+  endtask
+
+  // multiset comparison of one list
+  task automatic compare_list(input int index, input int got_total);
+    logic [63:0] got [$];
+    logic [63:0] want [$];
+    int g;
+    int w;
+    int shown;
+    for (int i = 0; i < got_total; i++) got.push_back(done_buffer[i]);
+    for (int i = 0; i < list_count[index]; i++)
+      want.push_back({expect_words[list_offset[index] + 2 * i], expect_words[list_offset[index] + 2 * i + 1]});
+    got.sort();
+    want.sort();
+    g = 0;
+    w = 0;
+    shown = 0;
+    while (g < got.size() || w < want.size()) begin
+      if (g < got.size() && w < want.size() && got[g] == want[w]) begin
+        g++;
+        w++;
+      end else if (w < want.size() && (g >= got.size() || want[w] < got[g])) begin
+        if (shown < 8) $display("  missing %s", record_text(want[w]));
+        shown++;
+        w++;
+      end else begin
+        if (shown < 8) $display("  extra   %s", record_text(got[g]));
+        shown++;
+        g++;
+      end
+    end
+    if (shown > 0)
+      fail($sformatf("list %0d: %0d records differ (%0d received, %0d expected)", index, shown,
+                     got_total, list_count[index]));
+  endtask
+
+  // clocks a list may take after its frame's last pixel, with room for a time-out and for obs_ready low
+  function automatic int list_timeout(input int index);
+    int records;
+    int low;
+    int stall;
+    records = list_count[index];
+    low = list_ready_b[index];
+    case (list_ready_mode[index])
+      1: stall = (low >= 256) ? 1 << 28 : 4 * (records * 256 / (256 - low) + 1) + 4000;
+      2: stall = list_ready_c[index] + 1000;
+      3: stall = (records + 128) * (list_ready_c[index] + row_clocks) + 4000;
+      default: stall = 0;
+    endcase
+    return latency_bound + 2 * IDLE_TIMEOUT + stall;
+  endfunction
+
+  // collect and check every expected list
+  task automatic check_lists();
+    logic [31:0] data;
+    int f;
+    int complete;
+    int total;
+    int timeout;
+    int list_cycles;
+    bit empty;
+    for (int index = 0; index < list_total; index++) begin
+      f = list_frame[index];
+      while (frames_finished <= f) @(frame_finished);
+      if (frame_status[f] != FRAME_SENT) fail($sformatf("frame %0d of list %0d was cut", f, index));
+      timeout = list_timeout(index);
+
+      // wait for obs_last, or FRAME_COUNT moving with no record
+      empty = 1'b0;
+      while (!done_pending) begin
+        if (cycle > frame_last_pixel[f] + timeout)
+          fail($sformatf("list %0d (frame %0d) not complete %0d clocks after its last pixel", index, f, timeout));
+        if (record_count == 0 && !offer_seen) begin
+          register_read(REG_FRAME_COUNT, data);
+          if (done_pending) break;
+          if (!register_epoch_changed && int'(data) != frame_count_expected) begin
+            if (record_count != 0) fail("FRAME_COUNT moved before obs_last");
+            empty = 1'b1;
+            complete = cycle;
+            break;
+          end
+          repeat (3) @(negedge clk);
+        end else begin
+          @(negedge clk);
+        end
+      end
+      if (empty) begin
+        total = 0;
+        lists_collected++;
+        offer_seen = 1'b0;
+      end else begin
+        total = done_count;
+        complete = done_cycle;
+      end
+
+      // records and latency
+      compare_list(index, total);
+      list_cycles = complete - frame_last_pixel[f];
+      if ((frame_flags[f] & FLAG_CHECK_LATENCY) != 0) begin
+        if (list_cycles > worst_list_cycles) worst_list_cycles = list_cycles;
+        if (list_cycles > latency_bound)
+          fail($sformatf("list %0d (frame %0d) complete %0d clocks after the last pixel, bound %0d", index, f,
+                         list_cycles, latency_bound));
+      end
+      frame_count_expected++;
+      done_pending = 1'b0;
+
+      // counters and status of the completed list
+      repeat (4) @(negedge clk);
+      register_read(REG_STATUS, data);
+      if (data[STATUS_FRAME_ERROR] != list_flags[index][0])
+        fail($sformatf("list %0d: STATUS.FRAME_ERROR %0d, expected %0d", index, data[STATUS_FRAME_ERROR],
+                       list_flags[index][0]));
+      if (data[STATUS_READOUT] || data[STATUS_LIST_BUSY] || data[15:12] != 4'h0)
+        fail($sformatf("list %0d: STATUS %08h after list complete", index, data));
+      register_expect(REG_FRAME_COUNT, '1, 32'(frame_count_expected), "FRAME_COUNT after a list");
+      register_expect(REG_RECORD_COUNT, '1, 32'(total), "RECORD_COUNT after a list");
+      register_read(REG_LIST_LATENCY, data);
+      if (int'(data) < 128 * 16 || int'(data) > list_cycles)
+        fail($sformatf("list %0d: LIST_LATENCY %0d outside %0d..%0d", index, data, 128 * 16, list_cycles));
+      $display("list %0d (frame %0d): %0d records, complete %0d clocks after the last pixel, LIST_LATENCY %0d",
+               index, f, total, list_cycles, data);
+      lists_checked++;
+      -> list_checked;
+    end
+  endtask
+
+  // one frame of the scene, first pixel at next_start; returns the next frame's start
+  task automatic play_frame(input int f, inout int next_start);
+    logic [31:0] data;
+    logic [31:0] overruns_before;
+    bit no_list;
+    bit drop_by_enable;
+    int start;
+    no_list = (frame_flags[f] & FLAG_NO_LIST) != 0;
+
+    // table rows go in at once, the scene keeps them off the lists still being read
+    write_frame_tables(frame_first_command[f], frame_end_command[f]);
+
+    // ENABLE is low through a listless frame that nothing else drops; a readout still running drops it
+    load_frame(f);
+    drop_by_enable = no_list && !reset_planned && lists_collected >= frame_lists_before[f];
+    if (drop_by_enable) begin
+      set_enable(1'b0);
+      if (test_name == "registers") begin
+        repeat (2) @(negedge clk);
+        register_expect(REG_STATUS, 32'h0000_0011, 32'h0000_0001, "STATUS with ENABLE low");
+        register_read(REG_OVERRUN_COUNT, overruns_before);
+      end
+    end
+
+    // hand the frame to the stripe drivers
+    start = (next_start > cycle + 1) ? next_start : cycle + 1;
+    if (start > next_start) $display("note: frame %0d starts %0d clocks late", f, start - next_start);
+    play_frame_index = f;
+    play_start_cycle = start;
+    play_armed = 1'b1;
+    $display("frame %0d: first pixel at cycle %0d (flags %0d, hblank %0d, vblank %0d)", f, start, frame_flags[f],
+             frame_hblank[f], frame_vblank[f]);
+    while (frames_finished <= f) @(frame_finished);
+    next_start = frame_last_pixel[f] + frame_vblank[f] + 1;
+
+    if (frame_status[f] == FRAME_CUT) begin
+      reset_pulse(1'b0);
+      fork
+        watch_ready();
+      join_none
+    end else if (drop_by_enable) begin
+      set_enable(1'b1);
+
+      // every partition drops its sof, and no readout starts
+      if (test_name == "registers") begin
+        repeat (2) @(negedge clk);
+        register_expect(REG_STATUS, 32'h0000_0011, 32'h0000_0011, "STATUS with ENABLE high");
+        register_expect(REG_OVERRUN_COUNT, '1, overruns_before + 4, "OVERRUN_COUNT after a frame with ENABLE low");
+        repeat (latency_bound) @(negedge clk);
+        register_expect(REG_FRAME_COUNT, '1, 32'(frame_count_expected), "FRAME_COUNT after a frame with ENABLE low");
+        register_expect(REG_STATUS, 32'h0000_0006, 32'h0, "STATUS after a frame with ENABLE low");
+      end
+    end else if (reset_planned && reset_where == 1) begin
+      start = cycle;
+      forever begin
+        register_read(REG_STATUS, data);
+        if (data[STATUS_READOUT]) break;
+        if (cycle > start + READOUT_TIMEOUT) fail("STATUS.READOUT never set");
+      end
+      repeat (reset_argument) @(negedge clk);
+      $display("frame %0d: reset %0d clocks into the readout, cycle %0d", f, reset_argument, cycle);
+      reset_pulse(1'b0);
+      fork
+        watch_ready();
+      join_none
+    end else if (test_name == "registers" && !no_list && frame_lists_before[f] == 0) begin
+      registers_during_readout(f);
+    end
+  endtask
+
+  // scene-driven runs
+  task automatic run_scene();
+    logic [31:0] data;
+    real budget;
+    int next_start;
+    load_cases();
+    parse_scene();
+    parse_expect();
+    $display("scene %s: %0d frames, %0d lists", test_name, frame_total, list_total);
+
+    // watchdog from the scene length
+    budget = 600000.0;
+    for (int f = 0; f < frame_total; f++)
+      budget += real'(FRAME_LINES) * real'(2 * STRIPE_COLUMNS + 64 + frame_hblank[f]) +
+                real'(frame_vblank[f]) + 200000.0;
+    fork
+      begin
+        #(budget * period_ns);
+        fail("watchdog");
+      end
+    join_none
+
+    // power-up reset and table set-up
+    clk_run = 1'b1;
+    reset_pulse(1'b1);
+    fork
+      watch_ready();
+    join_none
+    if (test_name == "registers") registers_reset_values();
+    while (!ready_seen) @(ready_event);
+    register_read(REG_CONFIG, data);
+    lanes = int'(data[3:0]);
+    if (lanes != LANES || lanes < 2 || lanes > 4) fail($sformatf("CONFIG.LANES reads %0d", lanes));
+    row_clocks = 60 / lanes;
+    latency_bound = 1024 + 7680 / lanes;
+    $display("FIGURE lanes %0d", lanes);
+    if (test_name == "registers") registers_table_window();
+    for (int d = 0; d < 128; d++) table_write(d, 32'h0);
+    write_frame_tables(0, pre_table_end);
+    set_enable(1'b1);
+    if (test_name == "registers") begin
+      repeat (2) @(negedge clk);
+      register_expect(REG_STATUS, 32'h0000_FF1F, 32'h0000_0F11, "STATUS when enabled");
+    end
+
+    // frames and lists
+    fork
+      check_lists();
+    join_none
+    next_start = cycle + FRAME_GAP;
+    for (int f = 0; f < frame_total; f++) play_frame(f, next_start);
+    while (lists_checked < list_total) @(list_checked);
+
+    // nothing more may come
+    repeat (TAIL_CLOCKS) @(negedge clk);
+    if (record_count != 0 || done_pending || offer_seen) fail("records after the last expected list");
+    register_expect(REG_FRAME_COUNT, '1, 32'(frame_count_expected), "FRAME_COUNT at the end");
+    register_read(REG_STATUS, data);
+    if (data[STATUS_READOUT] || data[STATUS_LIST_BUSY] || !data[STATUS_READY])
+      fail($sformatf("STATUS %08h at the end", data));
+    register_read(REG_ERROR_COUNT, data);
+    $display("ERROR_COUNT %0d, expected %0d", data, expected_errors);
+    if (expected_errors != '1 && data != expected_errors) fail("ERROR_COUNT differs from the model");
+    register_read(REG_OVERRUN_COUNT, data);
+    $display("OVERRUN_COUNT %0d, expected %0d", data, expected_overruns);
+    if (expected_overruns != '1 && data != expected_overruns) fail("OVERRUN_COUNT differs from the model");
+
+    // clear the counters
+    if (test_name == "registers") begin
+      register_write(REG_CONTROL, 32'h0000_0003);
+      register_expect(REG_CONTROL, '1, 32'h0000_0001, "CONTROL after CLEAR_COUNTS");
+      register_expect(REG_FRAME_COUNT, '1, 32'h0, "FRAME_COUNT after CLEAR_COUNTS");
+      register_expect(REG_OVERRUN_COUNT, '1, 32'h0, "OVERRUN_COUNT after CLEAR_COUNTS");
+      register_expect(REG_ERROR_COUNT, '1, 32'h0, "ERROR_COUNT after CLEAR_COUNTS");
+      $display("registers: CLEAR_COUNTS checked");
+    end
+    if (worst_list_cycles >= 0) $display("FIGURE list_cycles %0d", worst_list_cycles);
+  endtask
+
+  // shift workload: staggered test clock, random scan data
+  task automatic run_shift();
+    logic [31:0] state;
+    clk_run = 1'b0;
+    fork
+      forever begin
+        #(5.0) test_clk = 1'b1;
+        #(5.0) test_clk = 1'b0;
+      end
+    join_none
+
+    // shift straight out of reset, so that every chain holds zeros
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (2) @(negedge test_clk);
+    rst_n = 1'b0;
+    repeat (8) @(negedge test_clk);
+    if (obs_valid || reg_ack || scan_out != 0) fail("outputs not cleared by reset in shift");
+    rst_n = 1'b1;
+
+    // one new scan_in word per shift cycle of five test_clk periods
+    state = 32'h6D2B_79F5;
+    for (int shift = 0; shift < SHIFT_CYCLES; shift++) begin
+      state = xorshift(state);
+      scan_in = state[19:0];
+      repeat (5) begin
+        @(negedge test_clk);
+        if (obs_valid) fail("obs_valid high in shift");
+        if (reg_ack) fail("reg_ack high in shift");
+        if (shift < SHIFT_QUIET_CYCLES && scan_out != 0)
+          fail($sformatf("scan_out %05h in shift cycle %0d after reset", scan_out, shift));
+      end
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    repeat (5) @(negedge test_clk);
+    $display("shift: %0d shift cycles of five test_clk periods", SHIFT_CYCLES);
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL: no +test given");
+      $finish;
+    end
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    low_ns = period_ns - high_ns;
+    $display("test %s, clk period %.3f ns", test_name, period_ns);
+    if (test_name == "shift") begin
+      fork
+        begin
+          #(real'(SHIFT_CYCLES) * 100.0 + 1000.0);
+          fail("watchdog");
+        end
+      join_none
+      run_shift();
+    end else begin
+      run_scene();
+    end
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

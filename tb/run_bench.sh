@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# Build the obstacle extractor testbench with Verilator and run every bench run
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+build=build/bench
+mkdir -p "$build"
+
+: "${PDK_ROOT:?PDK_ROOT must point at the PDK installation}"
+sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cell_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# the package first, then every other design file; BENCH_RTL replaces the list
+if [ -n "${BENCH_RTL:-}" ]; then
+    rtl=($BENCH_RTL)
+else
+    rtl=(rtl/obstacle_pkg.sv)
+    for file in rtl/*.sv; do
+        [ "$file" = rtl/obstacle_pkg.sv ] || rtl+=("$file")
+    done
+fi
+for file in "${rtl[@]}"; do
+    [ -f "$file" ] || { echo "missing design file $file"; exit 1; }
+done
+
+# kit models are read in place
+models=("$sram_dir"/RM_IHPSG13_*.v "$cell_dir/sg13g2_stdcell.v" "$cell_dir/sg13g2_udp.v")
+for file in "${models[@]}"; do
+    [ -f "$file" ] || { echo "missing kit model $file"; exit 1; }
+done
+
+# build
+echo "building the bench in $build"
+start=$(date +%s.%N)
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    +define+FUNCTIONAL --top-module obstacle_tb --timescale 1ns/1ps \
+    --build-jobs 4 --Mdir "$build/obj_dir" -o obstacle_tb \
+    "${rtl[@]}" tb/obstacle_tb.sv "${models[@]}" > "$build/build.log" 2>&1
+status=$?
+end=$(date +%s.%N)
+if [ $status -ne 0 ]; then
+    grep -m 20 '%Error' "$build/build.log"
+    echo "build failed, see $build/build.log"
+    exit 1
+fi
+printf 'built in %.1f s\n' "$(echo "$end - $start" | bc)"
+
+# runs, each with the clock period last
+runs=(
+    "+test=workload"
+    "+test=shift"
+    "+test=dense"
+    "+test=shapes"
+    "+test=backpressure"
+    "+test=framing"
+    "+test=reset"
+    "+test=overrun"
+    "+test=registers"
+    "+test=forwarding"
+)
+failures=0
+wall_total=0
+cpu_total=0
+TIMEFORMAT='%R %U'
+for run in "${runs[@]}"; do
+    name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+    log="$build/${name//[=,]/_}.log"
+    times=$( { time "$build/obj_dir/obstacle_tb" $run +period_ns=8.695 > "$log" 2>&1; echo $? > "$log.status"; } 2>&1 )
+    status=$(cat "$log.status")
+    wall=${times% *}
+    cpu=${times#* }
+    wall_total=$(echo "$wall_total + $wall" | bc)
+    cpu_total=$(echo "$cpu_total + $cpu" | bc)
+
+    # the verdict is the last line that the simulator did not add
+    last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+    if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] &&
+       ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+        verdict=PASS
+    else
+        verdict=FAIL
+        failures=$((failures + 1))
+    fi
+    printf '%-20s %6.1f s  (cpu %6.1f s)  %s\n' "$name" "$wall" "$cpu" "$verdict"
+    if [ $verdict = FAIL ]; then
+        grep -m 3 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log" | sed 's/^/    /'
+    fi
+done
+printf 'all runs %.1f s (cpu %.1f s), %d failed\n' "$wall_total" "$cpu_total" "$failures"
+[ $failures -eq 0 ]
