@@ -25,7 +25,8 @@ module blob_labeler
 
   localparam int SLOTS = LIVE_SLOTS;
   localparam int SW = $clog2(LIVE_SLOTS);
-  localparam int BEAT_BITS = LANES * 33 + 15;
+  localparam int NODES = LANES + 3;
+  localparam int BEAT_BITS = LANES * 34 + 2 * NODES + 17;
 
   // Input beat buffer
   logic                         head_valid;
@@ -39,7 +40,18 @@ module blob_labeler
   logic                         pop;
   logic [BEAT_BITS-1:0]         beat_in;
 
-  logic [LANES-1:0]             beat_fg;
+  logic [LANES-1:0]             in_run0;
+  logic [LANES-1:0]             in_run1;
+  logic [NODES-1:0]             in_touch0;
+  logic [NODES-1:0]             in_touch1;
+  logic                         in_new0;
+  logic                         in_new1;
+  logic [LANES-1:0]             beat_run0;
+  logic [LANES-1:0]             beat_run1;
+  logic [NODES-1:0]             beat_touch0;
+  logic [NODES-1:0]             beat_touch1;
+  logic                         beat_new0;
+  logic                         beat_new1;
   logic [LANES-1:0][9:0]        beat_excess;
   logic [LANES-1:0][10:0]       beat_top;
   logic [LANES-1:0][10:0]       beat_bottom;
@@ -49,7 +61,6 @@ module blob_labeler
   logic                         beat_frame_last;
 
   // Labeling
-  logic [LANES+2:0]             node_fg;
   logic [LANES+2:0][SW-1:0]     node_label;
   logic [LANES-1:0][SW-1:0]     enter_label;
   logic                         alloc0_valid;
@@ -62,12 +73,21 @@ module blob_labeler
   logic [SW-1:0]                above_left_label;
   logic [SW-1:0]                above_next_label;
   logic [LANES-1:0][SW-1:0]     enter_next_label;
+  logic [NODES-1:0]             class0;
+  logic [NODES-1:0]             class1;
+  logic [SW-1:0]                root0;
+  logic [SW-1:0]                root1;
+  logic                         last_valid;
+  logic [NODES-1:0][SW-1:0]     last_label;
+  logic [NODES-1:0]             last_class0;
+  logic [NODES-1:0]             last_class1;
+  logic [SW-1:0]                last_root0;
+  logic [SW-1:0]                last_root1;
   logic                         union0_valid;
   logic [SW-1:0]                union0_from;
-  logic [SW-1:0]                union0_to;
   logic                         union1_valid;
   logic [SW-1:0]                union1_from;
-  logic [SW-1:0]                union1_to;
+  logic [SW-1:0]                union_to;
   logic                         op0_valid;
   logic                         op0_new;
   logic [SW-1:0]                op0_slot;
@@ -77,8 +97,11 @@ module blob_labeler
   logic [SW-1:0]                op1_slot;
   logic [63:0]                  op1_record;
   logic                         fire;
-  logic                         fired_union0;
-  logic                         fired_union1;
+  logic                         late_union0;
+  logic                         late_union1;
+  logic [SW-1:0]                late_union0_from;
+  logic [SW-1:0]                late_union1_from;
+  logic [SW-1:0]                late_union_to;
 
   // Record updates
   logic                         issue0_valid;
@@ -127,8 +150,26 @@ module blob_labeler
   logic [SW-1:0]                parent;
   logic                         labeling_idle;
 
+  // Find each beat's runs and neighbours as it arrives
+  label_geometry u_geometry (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .push         (push),
+    .beat_fg      (cell_fg),
+    .beat_row     (cell_row),
+    .beat_col     (cell_col),
+    .beat_row_last(cell_row_last),
+    .in_run0      (in_run0),
+    .in_run1      (in_run1),
+    .touch0       (in_touch0),
+    .touch1       (in_touch1),
+    .new0         (in_new0),
+    .new1         (in_new1)
+  );
+
   // Buffer two beats, and take no beat of the next frame before the list has ended
-  assign beat_in = {cell_frame_last, cell_row_last, cell_col, cell_row, cell_bottom, cell_top, cell_excess, cell_fg};
+  assign beat_in = {in_new1, in_new0, in_touch1, in_touch0, in_run1, in_run0, cell_frame_last, cell_row_last,
+                    cell_col, cell_row, cell_bottom, cell_top, cell_excess};
   assign push = cell_valid && cell_ready;
   assign pop = head_valid && fire;
 
@@ -177,40 +218,47 @@ module blob_labeler
     end
   end
 
-  assign {beat_frame_last, beat_row_last, beat_col, beat_row, beat_bottom, beat_top, beat_excess, beat_fg} = head;
+  assign {beat_new1, beat_new0, beat_touch1, beat_touch0, beat_run1, beat_run0, beat_frame_last, beat_row_last,
+          beat_col, beat_row, beat_bottom, beat_top, beat_excess} = head;
 
   // Label the head beat
   label_line_buffer #(.SW(SW)) u_line (
     .clk             (clk),
     .rst_n           (rst_n),
     .shift           (fire),
-    .beat_fg         (beat_fg),
     .lane_label      (lane_label),
     .above_left_label(above_left_label),
     .above_next_label(above_next_label),
     .enter_next_label(enter_next_label),
     .union0_valid    (union0_valid),
     .union0_from     (union0_from),
-    .union0_to       (union0_to),
     .union1_valid    (union1_valid),
     .union1_from     (union1_from),
-    .union1_to       (union1_to),
-    .node_fg         (node_fg),
+    .union_to        (union_to),
     .node_label      (node_label),
     .enter_label     (enter_label)
   );
 
   label_resolve #(.SW(SW)) u_resolve (
-    .beat_fg         (beat_fg),
+    .in_run0         (beat_run0),
+    .in_run1         (beat_run1),
+    .touch0          (beat_touch0),
+    .touch1          (beat_touch1),
+    .new0            (beat_new0),
+    .new1            (beat_new1),
     .beat_excess     (beat_excess),
     .beat_top        (beat_top),
     .beat_bottom     (beat_bottom),
     .beat_row        (beat_row),
     .beat_col        (beat_col),
-    .beat_row_last   (beat_row_last),
-    .node_fg         (node_fg),
     .node_label      (node_label),
     .enter_label     (enter_label),
+    .last_valid      (last_valid),
+    .last_label      (last_label),
+    .last_class0     (last_class0),
+    .last_class1     (last_class1),
+    .last_root0      (last_root0),
+    .last_root1      (last_root1),
     .alloc0_valid    (alloc0_valid),
     .alloc1_valid    (alloc1_valid),
     .alloc0          (alloc0),
@@ -221,12 +269,10 @@ module blob_labeler
     .above_left_label(above_left_label),
     .above_next_label(above_next_label),
     .enter_next_label(enter_next_label),
-    .union0_valid    (union0_valid),
-    .union0_from     (union0_from),
-    .union0_to       (union0_to),
-    .union1_valid    (union1_valid),
-    .union1_from     (union1_from),
-    .union1_to       (union1_to),
+    .class0          (class0),
+    .class1          (class1),
+    .root0           (root0),
+    .root1           (root1),
     .op0_valid       (op0_valid),
     .op0_new         (op0_new),
     .op0_slot        (op0_slot),
@@ -237,10 +283,60 @@ module blob_labeler
     .op1_record      (op1_record)
   );
 
+  // Keep the classes of the labeled beat, and find its unions one clock later off the labeling path
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+      last_label <= '0;
+      last_class0 <= '0;
+      last_class1 <= '0;
+      last_root0 <= '0;
+      last_root1 <= '0;
+    end else begin
+      last_valid <= fire;
+      if (fire) begin
+        last_label <= node_label;
+        last_class0 <= class0;
+        last_class1 <= class1;
+        last_root0 <= root0;
+        last_root1 <= root1;
+      end
+    end
+  end
+
+  label_union #(.SW(SW)) u_union (
+    .beat_valid  (last_valid),
+    .node_label  (last_label),
+    .class0      (last_class0),
+    .class1      (last_class1),
+    .root0       (last_root0),
+    .root1       (last_root1),
+    .union0_valid(union0_valid),
+    .union0_from (union0_from),
+    .union1_valid(union1_valid),
+    .union1_from (union1_from),
+    .union_to    (union_to)
+  );
+
   // Stall a beat only when the live record file has no slot for its new blobs
   assign fire = head_valid && alloc_enough;
-  assign fired_union0 = fire && union0_valid;
-  assign fired_union1 = fire && union1_valid;
+  // Apply unions to the slot states one more clock late; the retired slots then wait two clocks more before a
+  // fold reads them, so every update already issued to them has landed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_union0 <= 1'b0;
+      late_union1 <= 1'b0;
+      late_union0_from <= '0;
+      late_union1_from <= '0;
+      late_union_to <= '0;
+    end else begin
+      late_union0 <= union0_valid;
+      late_union1 <= union1_valid;
+      late_union0_from <= union0_from;
+      late_union1_from <= union1_from;
+      late_union_to <= union_to;
+    end
+  end
 
   label_slot_table #(.SLOTS(SLOTS), .SW(SW)) u_slots (
     .clk          (clk),
@@ -250,12 +346,12 @@ module blob_labeler
     .alloc0       (alloc0),
     .alloc1       (alloc1),
     .alloc_used   (fire ? alloc_used : 2'd0),
-    .union0_valid (fired_union0),
-    .union0_from  (union0_from),
-    .union0_to    (union0_to),
-    .union1_valid (fired_union1),
-    .union1_from  (union1_from),
-    .union1_to    (union1_to),
+    .union0_valid (late_union0),
+    .union0_from  (late_union0_from),
+    .union0_to    (late_union_to),
+    .union1_valid (late_union1),
+    .union1_from  (late_union1_from),
+    .union1_to    (late_union_to),
     .pick_valid   (pick_valid),
     .pick_fold    (pick_fold),
     .pick_slot    (pick_slot),
@@ -379,12 +475,12 @@ module blob_labeler
     .read_slot    (drain_slot),
     .read_record  (drain_record),
     .parent       (parent),
-    .union0_valid (fired_union0),
-    .union0_from  (union0_from),
-    .union0_to    (union0_to),
-    .union1_valid (fired_union1),
-    .union1_from  (union1_from),
-    .union1_to    (union1_to),
+    .union0_valid (late_union0),
+    .union0_from  (late_union0_from),
+    .union0_to    (late_union_to),
+    .union1_valid (late_union1),
+    .union1_from  (late_union1_from),
+    .union1_to    (late_union_to),
     .issue0_valid (issue0_valid),
     .issue0_slot  (issue0_slot),
     .issue1_valid (issue1_valid),

@@ -42,17 +42,13 @@ module label_record_file
     end
   end
 
-  // Read through plain selects, which map far smaller than an indexed part select
+  // Read as an OR of selected words, which balances into a shallow tree
   always_comb begin
     read0_record = '0;
     read1_record = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (read0_slot == SW'(s)) begin
-        read0_record = record[s];
-      end
-      if (read1_slot == SW'(s)) begin
-        read1_record = record[s];
-      end
+      read0_record = read0_record | ({64{read0_slot == SW'(s)}} & record[s]);
+      read1_record = read1_record | ({64{read1_slot == SW'(s)}} & record[s]);
     end
   end
 

@@ -3,7 +3,7 @@
 package obstacle_pkg;
 
   // labeling lanes, cells per clock
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   // disparity map and stripes
   localparam int STRIPES = 4;

@@ -32,3 +32,10 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is the chip reset, asserted asynchronously and released through the partition's own synchronizer"
+
+# Memories of the top, which the bench builds around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
