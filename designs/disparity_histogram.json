@@ -31,11 +31,13 @@
       "rtl/clock_mux.sv",
       "rtl/ground_threshold.sv",
       "rtl/label_closure.sv",
+      "rtl/label_geometry.sv",
       "rtl/label_line_buffer.sv",
       "rtl/label_record_combine.sv",
       "rtl/label_record_file.sv",
       "rtl/label_resolve.sv",
       "rtl/label_slot_table.sv",
+      "rtl/label_union.sv",
       "rtl/label_update_engine.sv",
       "rtl/obstacle_extractor.sv",
       "rtl/readout_sequencer.sv",

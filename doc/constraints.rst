@@ -167,14 +167,11 @@ clock to output, wire and setup time.
      - out
      - 3.0 ns
      - the top's wire and the setup of the top flip-flop
-   * - ``rst_n`` in ``func``
+   * - ``rst_n``
      - in
-     - 2.0 ns
-     - the top's reset synchronizer, reset mux and wire
-   * - ``rst_n`` in ``capture`` and ``shift``
-     - in
-     - 4.0 ns to every register
-     - the top's 5.0 ns bound less 1.0 ns for the top's reset mux and wire
+     - 4.0 ns to every register it reaches
+     - the top's 5.0 ns bound less 1.0 ns for the top's wire; the partition
+       synchronizes its own release
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4.7 ns
@@ -201,7 +198,7 @@ Each exception has its reason written next to it in the constraint file.
      - Reason
    * - ``set_max_delay -ignore_clock_latency 5.0`` from ``rst_n``
      - top, every mode
-     - ``rst_n`` is asynchronous. It clears the five reset synchronizers, and
+     - ``rst_n`` is asynchronous. It clears the top's reset synchronizer and the four partitions' own, and
        in test every register through the reset muxes. A release on the
        falling edge of ``test_clk`` then settles before the next rising edge.
    * - ``set_false_path -hold`` from ``rst_n``

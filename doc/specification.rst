@@ -540,18 +540,15 @@ The design is fully scanned in 20 chains, four per region. Chain 4k+i of region 
 the top's own. The four chains of a region are within 5% of each other in length. Every chain has its own top ports
 ``scan_in[4k+i]`` and ``scan_out[4k+i]``, joined to the partition's ports by buffers only.
 
-No chain passes from one region to another, with one exception. The reset synchronizer of region k < 4 sits in the
-top but takes region k's clock. Its two flip-flops end chain 16 + k, first stage then second, so the chain ends on
-the second stage and never on a first stage. This is safe under the stagger because region k shifts before the top
-in every cycle. The synchronizer passes its bits on at edge k+1, before the top's last flip-flop shifts a new bit
-into it at edge 5. The top's own synchronizer sits inside one of its chains.
+No chain passes from one region to another. Each partition holds its own reset synchronizer and reset mux, so
+the synchronizer's two flip-flops are clocked by the partition's own region clock and sit on one of its own chains.
+The scan stitching places the pair so that no chain ends on a first stage.
 
 The slot ring is not on a chain. It must keep running during shift to deal out the edges, and shifting data through
 it would change which region takes the next edge. A faulty ring makes every chain fail the shift test, so the ring
 is covered without being scanned. The latches inside the clock gates are not scanned either.
 
-The chain definitions are handed over with their stagger order, which is the region of each chain and, for chains 16
-to 19, the position of the synchronizer pair at their ends.
+The chain definitions are handed over with their stagger order, which is the region of each chain.
 
 
 Floorplan and clocking

@@ -16,9 +16,13 @@ set test_clock test_clk
 source [file join [file dirname [info script]] common.sdc]
 
 # Reset
-# Time the reset as in operation, where its release is synchronous. The test modes bound it as asynchronous.
-set_input_delay {*}$functional_edge -min 0.0 [get_ports rst_n]
-set_input_delay {*}$functional_edge -max 2.0 [get_ports rst_n]
+set_input_delay -clock $functional_clock 0.0 [get_ports rst_n]
+# rst_n is the chip reset, asynchronous here. In operation it clears only the partition's reset synchronizer, and in
+# test it reaches every register through the reset mux. Bound it to the top's 5.0 ns less 1.0 ns for the top's wire.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 4.0
+# Drop the removal check of rst_n, because it has no timing relation to the clock. Its release is resynchronized in
+# operation and it is held high through shift and capture.
+set_false_path -hold -from [get_ports rst_n]
 
 # Test controls
 # test_mode and scan_en stay free here, so that placement and repair see shift and capture paths as well as

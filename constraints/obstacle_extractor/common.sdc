@@ -46,7 +46,7 @@ set_output_delay {*}$test_edge -max 4.0 $scan_outputs
 
 # Reset
 set_input_delay -clock $functional_clock 0.0 [get_ports rst_n]
-# rst_n is asynchronous. It clears the five reset synchronizers, and in test mode every register through the reset
+# rst_n is asynchronous. It clears the top's reset synchronizer and the partitions' own, and in test mode every register through the reset
 # muxes. Bound it to half a test clock period, so that a release on the falling edge of test_clk settles before the
 # next rising edge.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 5.0

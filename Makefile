@@ -1,0 +1,126 @@
+# Bandundu-OD implementation
+
+THREADS ?= 4
+RTL_DIR ?= rtl
+BUILD ?= build
+
+PARTITION := disparity_histogram
+TOP := obstacle_extractor
+LEVELS := $(PARTITION) $(TOP)
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all synth place FORCE
+
+all: place
+
+# RTL, package first
+# Both levels read every file and elaborate from their own top. The top
+# keeps the partition as a black box. A level whose netlist comes out the
+# same does not run its later stages again.
+rtl := $(RTL_DIR)/obstacle_pkg.sv $(filter-out $(RTL_DIR)/obstacle_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+# Views of the placed partition that the top reads
+partition_views := $(addprefix $(BUILD)/$(PARTITION)/$(PARTITION),.lef _slow.lib _fast.lib _typ.lib)
+$(PARTITION)_views :=
+$(TOP)_views := $(partition_views)
+
+# Key a stage on the content of its inputs
+# The key file changes only when a hash changes, so a stage whose inputs were
+# rebuilt with the same content does not run again.
+define stage_key
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run one tool step with its log
+# $(1) level, $(2) log name, $(3) command
+define run_step
+	@echo "== $(1) $(2)"; start=$$(date +%s); \
+	  cd $(CURDIR) && env DESIGN=$(1) OUTPUT=$(BUILD)/$(1) THREADS=$(THREADS) PARTITION_DIR=$(BUILD) \
+	  SDC=constraints/$(1)/flow.sdc $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/$(2).log; echo "== $(1) $(2) failed, log in $(BUILD)/$(1)/$(2).log"; exit 1; }; \
+	  grep -h "^Cells \|^Standard-cell area\|^Die \|^Cell area\|^Cells and macros\|^worst slack\|^tns " \
+	  $(BUILD)/$(1)/$(2).log; echo "== $(1) $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+openroad := openroad -exit -no_init
+
+# Stages of one level
+define level_rules
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+pdn-$(1): $(BUILD)/$(1)/pdn.odb
+pins-$(1): $(BUILD)/$(1)/pins.odb
+place-$(1): $(BUILD)/$(1)/place.odb $(BUILD)/$(1)/reports/place_func_slow.rpt
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) pins-$(1) place-$(1)
+
+$(BUILD)/$(1)/synth.key: FORCE
+	$$(call stage_key,flow/synth.tcl flow/abc.script flow/scan_flops.v flow/$(1).tcl $(rtl))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
+	$$(call run_step,$(1),synth,RTL_FILES="$(rtl)" yosys -c flow/synth.tcl)
+
+$(BUILD)/$(1)/floorplan.key: $(BUILD)/$(1)/synth.v $$($(1)_views) FORCE
+	$$(call stage_key,flow/setup.tcl flow/$(1).tcl flow/floorplan.tcl constraints/$(1)/flow.sdc $$(filter-out FORCE,$$^))
+
+$(BUILD)/$(1)/pdn.key: $(BUILD)/$(1)/floorplan.odb FORCE
+	$$(call stage_key,flow/setup.tcl flow/$(1).tcl flow/pdn.tcl $(BUILD)/$(1)/floorplan.odb)
+
+$(BUILD)/$(1)/pins.key: $(BUILD)/$(1)/pdn.odb FORCE
+	$$(call stage_key,flow/setup.tcl flow/$(1).tcl flow/pins.tcl $(BUILD)/$(1)/pdn.odb)
+
+$(BUILD)/$(1)/place.key: $(BUILD)/$(1)/pins.odb FORCE
+	$$(call stage_key,flow/setup.tcl flow/$(1).tcl flow/place.tcl constraints/$(1)/flow.sdc $(BUILD)/$(1)/pins.odb)
+
+$(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.key
+	$$(call run_step,$(1),$$*,$(openroad) flow/$$*.tcl)
+
+$(BUILD)/$(1)/reports/place_func_slow.rpt: $(BUILD)/$(1)/place.odb flow/timing.tcl constraints/$(1)/func.sdc
+	$$(call run_step,$(1),place_func_slow,STAGE=place MODE=func CORNERS=slow $(openroad) flow/timing.tcl)
+
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition views, one corner per session
+$(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/place.odb flow/abstract.tcl
+	$(call run_step,$(PARTITION),abstract_lef,STAGE=place VIEW=lef CORNERS=slow $(openroad) flow/abstract.tcl)
+
+$(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/place.odb flow/abstract.tcl
+	$(call run_step,$(PARTITION),abstract_$*,STAGE=place VIEW=lib CORNERS=$* $(openroad) flow/abstract.tcl)
+
+abstract-$(PARTITION): $(partition_views)
+.PHONY: abstract-$(PARTITION)
+
+# Both levels
+synth: $(foreach level,$(LEVELS),synth-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+
+clean-%:
+	rm -rf $(BUILD)/$*
+
+# Continuous integration
+# The model's tests and cases, the bench with its mutants on both levels, the
+# partition through global placement with its floorplan rules, and the early
+# sign-off of each level's constraints.
+CI_OUT := $(BUILD)/ci
+.PHONY: ci ci-model ci-bench ci-flow ci-early
+
+ci: ci-model ci-bench ci-flow ci-early
+
+ci-model:
+	python3 -m unittest discover -s tests/model -v
+	python3 tests/cases/gen_cases.py --check
+
+ci-bench:
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants --out $(CI_OUT)/$(PARTITION)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)/$(TOP)
+
+ci-flow: place-$(PARTITION) abstract-$(PARTITION) synth-$(TOP)
+	python3 scripts/check_floorplan.py $(BUILD)/$(PARTITION)/place.def $(PARTITION)
+
+ci-early: ci-flow
+	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/place.odb --out $(CI_OUT)/early_$(PARTITION)
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/synth.v --out $(CI_OUT)/early_$(TOP)

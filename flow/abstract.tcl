@@ -1,0 +1,23 @@
+# Partition views
+
+source [file dirname [info script]]/setup.tcl
+set stage $::env(STAGE)
+set corner [lindex $corners 0]
+
+# Read the partition without driving cells
+# write_timing_model counts a port's driving cell into every arc from it, so
+# the top, which drives the pins itself, would see each arc twice.
+read_db $output/$stage.odb
+proc set_driving_cell {args} {}
+read_sdc $sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Write the view
+# Clock latency at the pins is the top's, so the model counts from the pin.
+if {$::env(VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $output/$design.lef
+} else {
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name ${design}_$corner $output/${design}_$corner.lib
+}

@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow or of ``signoff`` that decided something.
+Slack is the worst setup slack at the slow corner in ``func`` unless the row
+says otherwise. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - lanes sweep
+     - d3e8f4f
+     - top
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 658,680 cells at LANES 3
+     - :doc:`synthesis_lanes`
+   * - trial placement
+     - see record
+     - partition
+     - global placement
+     - +0.869
+     - 0.000
+     - not run
+     - 1,919 (estimate)
+     - \-
+     - 27,642 cells, 635,888 with macros
+     - :doc:`trial_netlist`
+   * - trial placement
+     - see record
+     - top
+     - global placement
+     - +0.039
+     - 0.000
+     - not run
+     - 12,787 (estimate, earlier RTL)
+     - \-
+     - 658,680 cells, 4,091,441 with macros
+     - :doc:`trial_netlist`
+   * - bench and mutants
+     - see record
+     - both
+     - RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`trial_netlist`

@@ -1,0 +1,74 @@
+# Bandundu-OD obstacle extractor
+
+Bandundu-OD is the U-disparity obstacle extractor of a stereo SoC, built in IHP SG13G2 at 115 MHz. Four copies of
+the hardened partition `disparity_histogram` each count one 480-column stripe of the 1920x1080 disparity map into a
+U-disparity histogram held in four two-port SRAM banks. In vertical blank the top, `obstacle_extractor`, reads the
+four histograms out, subtracts a per-disparity ground count, thresholds the excess, labels the 60x128 map into
+8-connected blobs at `LANES` = 3 cells per clock and sends one 64-bit record per blob on a valid/ready stream. A
+32-bit request/acknowledge port gives access to control, status, counters and the ground and threshold table.
+
+![Placed top level](doc/images/obstacle_extractor_placed.png)
+
+The picture shows the placed top (commit given below): the four partitions two by two, with the top's logic and its
+two SRAMs in the band across the middle.
+
+## Status
+
+The design is at the trial netlist stage. It is **not signed off**. The RTL of both levels, the reference model,
+the testbench and the constraints of all three modes are in place, and both levels are placed at the real clock.
+Clock trees, scan stitching, routing, GDS, power and IR are not built yet, so the layout, decks and power checks of
+`signoff` have not been run.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clock | 115 MHz (8.695 ns) | placed at 8.695 ns, slow corner, 5% OCV, 250 ps uncertainty | below |
+| partition placed worst setup slack, `func` slow | within 5% of the period (-0.43 ns) | +0.869 ns | `make place-disparity_histogram` |
+| top placed worst setup slack, `func` slow | within 5% of the period (-0.43 ns) | +0.039 ns | `make place-obstacle_extractor` |
+| list latency, workload (`LANES` = 3) | 1,024 + 7,680/3 = 3,584 clocks | 2,582 clocks | `+test=workload` |
+| bench runs on RTL | all pass | 10 of 10 pass at both levels | `signoff run --only bench` |
+| mutants caught, partition | 85% of 30, 70% of 20 control | pass | `signoff run --only mutants` |
+| mutants caught, top | 85% of 30, 70% of 20 control | 80% and 65% (open) | `signoff run --only mutants` |
+| cells, partition | 12,500 (estimate) | 1,008 after synthesis | `runs/synthesis_lanes.rst` |
+| cells, top own | 17,000 (estimate) | 36,081 after synthesis at `LANES` = 3 | `runs/synthesis_lanes.rst` |
+| partition starting utilization | 56% of the core less macros and halos | 55.7% (82.1% with macros counted) | `scripts/check_floorplan.py` |
+| top channels | at most 40 um | 36.2 um middle, 20 um others | `flow/obstacle_extractor.tcl` |
+| hold, all modes | met, hold buffers under 10% of cell area | not run yet | |
+| static IR drop | 2% at 1.25 times each workload | not run yet | |
+| scan | 20 chains, 4 per region, within 5% | not stitched yet | |
+
+Figures are from the commit that adds `runs/trial_netlist.rst`. Open items stand in `signoff/pending`; the runs are recorded in `runs/`.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `obstacle_pkg.sv` holds `LANES` and the sizes |
+| `tb/` | the self-checking top-level testbench and `run_bench.sh` |
+| `model/` | the bit-exact Python reference model |
+| `tests/` | model unit tests, and `tests/cases/` with the bench's scenes and expected lists and their generator |
+| `constraints/` | SDC per level: `func`, `capture`, `shift` for sign-off and `flow` for the implementation |
+| `flow/` | Yosys and OpenROAD Tcl, one script per stage |
+| `signoff/` | sign-off configuration of each level, the specification's locked limits and the pending list |
+| `designs/` | design description of each level for sign-off |
+| `doc/` | specification, interface, labeling, constraints and the design review (reStructuredText) |
+| `runs/` | the run table and a record of each run that decided something |
+| `scripts/` | the floorplan and scan rules check and the layout picture |
+
+## Tools
+
+The flow needs Yosys with `read_slang`, OpenROAD, Verilator 5, KLayout with its Python module, Python 3.11 with numpy,
+GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, and the sign-off command `signoff` (1.6 or later), which is the
+project's sign-off: only `SIGNOFF PASS` from it counts as signed off.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model tests and case check, bench and mutants on both levels, partition through global placement with the floorplan rules, and early sign-off of both levels' constraints |
+| `make place` | synthesis, floorplan, power grid, pins and global placement of both levels |
+| `make abstract-disparity_histogram` | the partition's LEF and its Liberty at slow, typical and fast, one corner per session |
+| `tb/run_bench.sh` | builds the bench with Verilator and runs all ten runs |
+| `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the model |
+
+Set `THREADS` to pin the thread count of the OpenROAD stages (default 4). Each stage reruns only when the content of
+its inputs changes.
