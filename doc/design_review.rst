@@ -27,21 +27,22 @@ names the run or script that checks each fix.
      - serious
      - LANES is set within 2 to 4, for the reason given in the latency budget. A cell count far below the estimate
        at LANES 4 reopens the plan.
-     - first-synthesis cell count at LANES 2, 3 and 4 in runs/ (planned)
+     - ``runs/synthesis_lanes.rst`` (top 36,915, 36,081 and 36,390 cells at LANES 2, 3 and 4)
    * - 3
      - A spine down map column 0 that absorbs 29 new labels every third row uses up the 128 labels by row 12.
        Separately, a closed label that is freed at once is reused in the next row and overwrites its unsent record.
      - serious
      - A closed root's label is freed after its record has left the live record file, and a label retired by a
-       union at the second row end after the union.
+       union once its record has been folded into its root. At most 35 labels are then in use, so the unit has 40
+       labels rather than the requirements' 128; the labeling is the same for every map (see :doc:`labeling`).
      - ``+test=dense`` (densest label pattern), ``+test=backpressure`` (``obs_ready`` low across row ends), an
        assertion on the live-label count (planned)
    * - 4
      - Label 50 is allocated in the first beat of row 41 before the closure of row 40 reaches it, so it is closed and
        freed while in use.
      - serious
-     - The closure captures a vector of closed roots in the clock after the row's last cell and scans only that
-       vector.
+     - The closure picks roots by their last row: a root whose ``disp_max`` is r is closed only once row r+1 is
+       complete, and a label allocated during a later row always has a larger ``disp_max``.
      - ``+test=shapes`` (new labels in the first beat of every row)
    * - 5
      - A blob with cells in row 127 never closes. A frame whose only blob closes at row 36 sends it at once with
@@ -109,8 +110,8 @@ names the run or script that checks each fix.
      - A closed blob still waiting to drain is captured again at the next row end, which sends a duplicate record or,
        after its label is reused, closes a live blob early.
      - serious
-     - A closing flag per label, set at capture and cleared when the label is freed, keeps the label out of every
-       later capture, the final closure included.
+     - A root picked for closure is marked draining until its label is freed, which keeps it out of every later
+       closure, the final closure included.
      - ``+test=dense`` (alternate-row singleton map), ``+test=backpressure``
 
 The first review also worked these cases through without finding a fault: forwarding on a steady stream into one bin,

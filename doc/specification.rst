@@ -268,15 +268,23 @@ Labeling
 ~~~~~~~~
 
 The labeling unit labels the map with 8-connectivity in raster order, LANES cells per clock and 60/LANES beats per
-map row. A foreground cell takes its label from its left neighbour and the three cells above, or a new one, and two
-labels meeting are joined in a 128-label merge table held flat in flip-flops. Extents and mass of every live blob
-sit in a live record file of flip-flops, so map density never causes a memory access or a stall.
+map row. A foreground cell takes its label from its left neighbour and the three cells above, or a new one. The
+labels of the row above and of the current row sit in a line buffer, and every union of roots a < b renames every
+entry that holds b at once, so the line buffer is the flat merge table and a look-up never follows a chain. Extents
+and mass of every live blob sit in a live record file of flip-flops, one entry per label, so map density never
+causes a memory access.
+
+The unit has 40 labels, not the 128 of the requirements. The proof in :doc:`labeling` shows that at most 35 labels
+are ever in use, because a label retired by a union is freed as soon as its record has been folded into its root
+(a few clocks after the union), and a closed label as soon as its record has left. Every map is therefore labeled
+exactly as with 128 labels, and the file is 88 records of 64 bits smaller. This departure from the
+requirements is listed in :doc:`design_review`.
 
 Seen from outside, the unit sends exactly one record per blob. A blob closes at the end of the first map row that
-has none of its cells, found by a closure that captures the closed roots in the clock after the row's last cell and
-scans them, 16 labels per clock, while the next row is labeled. After row 127 a final closure closes every blob
-still open. A per-label closing flag, set at capture and cleared when the label is freed, keeps a closed blob that
-is still draining from being captured again at a later row end or at the final closure. Records leave in
+has none of its cells. The closure works from each root's ``disp_max``: once row r+1 is complete, every root whose
+last row is r is closed, one per clock, while later rows are labeled. After row 127 a final closure closes every
+blob still open. A root picked for closure is marked draining until its label is freed, which keeps a record that
+waits for the output from being picked again at a later row or at the final closure. Records leave in
 non-decreasing ``disp_max``.
 
 The pipeline, merge table, closure, label freeing, live record file and the proof of the live-root bound are in
@@ -351,14 +359,10 @@ pipeline depths that the RTL sets, and the ``+test=workload`` and ``+test=dense`
      - 3
      - 3
      - 3
-   * - Closure of row 127 (capture and scan)
-     - 9
-     - 9
-     - 9
-   * - Final closure
-     - 8
-     - 8
-     - 8
+   * - Closure of row 127 and final closure (estimate)
+     - 17
+     - 17
+     - 17
    * - Up to 30 records at one per clock, and the output register
      - 32
      - 32
@@ -386,7 +390,13 @@ consecutive row ends therefore close at most 30 blobs, which leave at one per cl
 that two rows take, and records before row 127 never delay the end. At the end, at most 30 blobs close at row 127 and at
 the final closure together. The worst maps are those that close 30 blobs there: 30 one-column streaks on alternate
 columns through all 128 rows, and one-cell blobs on alternate columns of every odd row (1,920 records, the most a
-frame can have). Runs, unions and closures work in flip-flops, so no map density adds a stall.
+frame can have). Runs, unions and closures work in flip-flops, so no map density adds a memory access.
+
+The table is an estimate. The bench measures the latency from the frame's last pixel to the list's end at
+``LANES`` = 3: 2,582 clocks on the workload (``+test=workload``) and 2,932 on the alternate-row singleton map
+(``+test=dense`` and ``+test=backpressure``), against the bound of 3,584. The singleton map takes longer than the
+table because its 30 closed records per two rows keep the live record file near full, so labeling waits for free
+labels in some rows. The margin on the worst measured map is 652 clocks.
 
 LANES above 4 gains nothing. The readout returns at most four bins per transfer from one partition, so a map row
 never takes fewer than 16 clocks, and LANES 4 already labels a row in 15 beats. LANES 5 or 6 would take the same
@@ -406,7 +416,8 @@ Region clocks
 own clock, made by a ``clock_mux`` (``test_mode`` selects ``test_clk``) followed by a ``clock_gate`` with the enable
 ``!scan_en | slot[k]``. All ten cells and the slot ring are placed together (see `Clock tree`_).
 
-``slot[4:0]`` is a one-hot ring on the ungated ``test_clk``. It resets to 5'b00001, is held there while ``scan_en`` is
+``slot[4:0]`` is a one-hot ring on the top region's clock after its ``clock_mux`` and before its gate, which is
+``test_clk`` in test and ``clk`` in operation, so the ring is clocked in every mode. It resets to 5'b00001, is held there while ``scan_en`` is
 low, and moves from ``slot[k]`` to ``slot[k+1]`` (and from ``slot[4]`` to ``slot[0]``) at each rising edge of
 ``test_clk`` while ``scan_en`` is high.
 
@@ -732,13 +743,10 @@ confidence, and the first routed run will show them.
 Live record file
 ~~~~~~~~~~~~~~~~
 
-The file holds the open roots and the closed records that have not yet left. Open roots never exceed 30, by the
-two-row argument under `Latency budget`_. With ``obs_ready`` high the peak comes in the row after a row end that
-closed 30 blobs. The closed records then drain at one per clock while new roots arrive at most two per clock, and
-since open roots stay at or under 30 the sum rises to about 45 near the end of that row. The drain starts a few
-clocks after the row end, which adds two or three. The file has 48 entries (``LIVE_SLOTS`` in ``obstacle_pkg``), so
-even the densest record map fills it for at most a few clocks. A full file stalls labeling, which costs time and
-loses nothing. The proof of the live-root bound is in :doc:`labeling`.
+The file holds one record per label, 40 entries of 64 bits (``LIVE_SLOTS`` in ``obstacle_pkg``). Open roots never
+exceed 30, by the two-row argument under `Latency budget`_, and retired labels and records still draining add at
+most five more, so at most 35 entries are in use. A full file stalls labeling, which costs time and loses nothing.
+The proof and the worst maps are in :doc:`labeling`.
 
 Record queue
 ~~~~~~~~~~~~

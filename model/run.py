@@ -72,6 +72,7 @@ class RunModel:
         self.lists = []
         self.previous_start = (-math.inf, -math.inf)
         self.notes = []
+        self.streams = []
 
     # Wanted value of hist_accept as seen by a pixel at a clock
     def accept(self, time):
@@ -119,7 +120,8 @@ class RunModel:
             raise ModelAmbiguity("a readout would read a partition whose frame the model cannot tell")
         if any(partition.state == SWEEP for partition in self.partitions):
             raise ModelAmbiguity("a readout would start during a clear sweep")
-        ready = max(partition.done_time for partition in pending) + WRITE_CLOCKS + START_CLOCKS
+        ready = max(partition.done_time for partition in pending) + WRITE_CLOCKS
+        ready = self.quiet_from(ready) + START_CLOCKS
         start_low = ready
         start_high = ready + START_SLACK
         if self.lists and not self.lists[-1].lost:
@@ -128,6 +130,19 @@ class RunModel:
         if start_low > time:
             return
         self.start_readout(start_low, start_high)
+
+    # First clock from a time on without a valid pixel on any stripe, where the accept flag can fall
+    def quiet_from(self, time):
+        for first, last in self.streams:
+            if first <= time <= last:
+                return last + 1
+        return time
+
+    def add_stream(self, first, last):
+        if self.streams and self.streams[-1][1] + 1 >= first:
+            self.streams[-1] = (self.streams[-1][0], max(self.streams[-1][1], last))
+        else:
+            self.streams.append((first, last))
 
     def start_readout(self, start_low, start_high):
         frames = {partition.frame_number for partition in self.partitions if partition.state == DONE}
@@ -243,9 +258,11 @@ class RunModel:
         cut = None
         if frame.reset is not None and frame.reset.where == scenes.RESET_MID_LINE:
             cut = (frame.reset.line, frame.reset.value)
-        for line in range(scenes.FRAME_LINES):
+        last_line = events.get("stop", scenes.FRAME_LINES - 1)
+        for line in range(last_line + 1):
             bursts = [scenes.line_burst(events, stripe, line, images[stripe][line])
                       for stripe in range(scenes.STRIPES)]
+            self.add_stream(line_start, line_start + max(burst.slots for burst in bursts) - 1)
             self.schedule(line_start)
             query = line_start - 1 if (line == 0 or frame.hblank > 0) else start - 1
 

@@ -29,6 +29,7 @@ EVENT_SHORT_LINE = 3
 EVENT_NO_SOF = 4
 EVENT_EARLY_SOF = 5
 EVENT_DROP_PIXEL = 6
+EVENT_STOP = 7
 EVENT_NAMES = {
     EVENT_NO_EOL: "NO_EOL",
     EVENT_LONG_LINE: "LONG_LINE",
@@ -36,6 +37,7 @@ EVENT_NAMES = {
     EVENT_NO_SOF: "NO_SOF",
     EVENT_EARLY_SOF: "EARLY_SOF",
     EVENT_DROP_PIXEL: "DROP_PIXEL",
+    EVENT_STOP: "STOP",
 }
 
 RESET_MID_LINE = 0
@@ -411,6 +413,8 @@ def event_index(frame):
             index[(event.stripe, "no_sof")] = True
         elif event.kind == EVENT_EARLY_SOF:
             index[(event.stripe, "early_sof")] = event.line
+        elif event.kind == EVENT_STOP:
+            index["stop"] = min(index.get("stop", FRAME_LINES - 1), event.line)
         else:
             index.setdefault((event.stripe, event.line), []).append(event)
     return index

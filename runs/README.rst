@@ -29,7 +29,7 @@ says otherwise. A dash means the stage did not produce the figure.
      - \-
      - \-
      - 658,680 cells at LANES 3
-     - :doc:`synthesis_lanes`
+     - ``synthesis_lanes.rst``
    * - trial placement
      - see record
      - partition
@@ -40,7 +40,7 @@ says otherwise. A dash means the stage did not produce the figure.
      - 1,919 (estimate)
      - \-
      - 27,642 cells, 635,888 with macros
-     - :doc:`trial_netlist`
+     - ``trial_netlist.rst``
    * - trial placement
      - see record
      - top
@@ -51,7 +51,7 @@ says otherwise. A dash means the stage did not produce the figure.
      - 12,787 (estimate, earlier RTL)
      - \-
      - 658,680 cells, 4,091,441 with macros
-     - :doc:`trial_netlist`
+     - ``trial_netlist.rst``
    * - bench and mutants
      - see record
      - both
@@ -62,4 +62,4 @@ says otherwise. A dash means the stage did not produce the figure.
      - \-
      - \-
      - \-
-     - :doc:`trial_netlist`
+     - ``trial_netlist.rst``

@@ -40,6 +40,7 @@ module obstacle_tb;
   localparam int EVENT_NO_SOF = 4;
   localparam int EVENT_EARLY_SOF = 5;
   localparam int EVENT_DROP_PIXEL = 6;
+  localparam int EVENT_STOP = 7;
 
   // register map
   localparam logic [7:0] REG_CONTROL = 8'h00;
@@ -73,6 +74,8 @@ module obstacle_tb;
   localparam int TAIL_CLOCKS = 8192;
   localparam int FRAME_GAP = 64;
   localparam int SHIFT_CYCLES = 800;
+  localparam int CAPTURE_RESETS = 3;
+  localparam int CAPTURE_READY_LATE = 64;
 
   // scan_out is judged only while the chains still shift out their reset zeros, fewer bits than any chain
   // holds, so that the check also holds on the scan-stitched netlist
@@ -85,6 +88,7 @@ module obstacle_tb;
   logic clk = 1'b0;
   logic test_clk = 1'b0;
   bit clk_run = 1'b0;
+  bit test_clk_run = 1'b0;
   int cycle = 0;
 
   // clk stays low while clk_run is clear
@@ -92,6 +96,14 @@ module obstacle_tb;
     forever begin
       #(low_ns) clk = clk_run;
       #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // test_clk stays low while test_clk_run is clear
+  initial begin
+    forever begin
+      #(5.0) test_clk = test_clk_run;
+      #(5.0) test_clk = 1'b0;
     end
   end
 
@@ -216,6 +228,7 @@ module obstacle_tb;
   int event_kind [MAX_EVENTS];
   int event_line [MAX_EVENTS];
   int event_param [MAX_EVENTS];
+  int last_line = FRAME_LINES - 1;
   bit reset_planned = 1'b0;
   int reset_where = 0;
   int reset_line = 0;
@@ -473,6 +486,7 @@ module obstacle_tb;
     rect_total = 0;
     point_total = 0;
     event_total = 0;
+    last_line = FRAME_LINES - 1;
     reset_planned = 1'b0;
     for (int command = frame_first_command[f]; command < frame_end_command[f]; command++) begin
       op = int'(scene_words[4 * command]);
@@ -513,9 +527,11 @@ module obstacle_tb;
           event_kind[event_total] = int'(a[7:0]);
           event_line[event_total] = int'(b);
           event_param[event_total] = int'(c);
-          if (event_kind[event_total] < EVENT_NO_EOL || event_kind[event_total] > EVENT_DROP_PIXEL ||
-              event_stripe[event_total] > 3)
+          if (event_kind[event_total] < EVENT_NO_EOL || event_kind[event_total] > EVENT_STOP ||
+              event_stripe[event_total] > 3 || event_line[event_total] >= FRAME_LINES)
             fail($sformatf("EVENT command %0d out of range", command));
+          if (event_kind[event_total] == EVENT_STOP && event_line[event_total] < last_line)
+            last_line = event_line[event_total];
           event_total++;
         end
         OP_RESET: begin
@@ -663,7 +679,7 @@ module obstacle_tb;
       end
 
       // next line
-      if (play_active && cycle == next_line_cycle && play_line < FRAME_LINES - 1) begin
+      if (play_active && cycle == next_line_cycle && play_line < last_line) begin
         play_line++;
         build_line(play_line);
         line_cycle = cycle;
@@ -702,7 +718,7 @@ module obstacle_tb;
           -> frame_finished;
           $display("frame %0d: reset at line %0d column %0d, cycle %0d", play_frame_index,
                    play_line, reset_argument, cycle);
-        end else if (play_line == FRAME_LINES - 1 && offset == line_span - 1) begin
+        end else if (play_line == last_line && offset == line_span - 1) begin
           play_active = 1'b0;
           frame_last_pixel[play_frame_index] = last_pixel_cycle;
           frame_status[play_frame_index] = FRAME_SENT;
@@ -1073,9 +1089,12 @@ module obstacle_tb;
         complete = done_cycle;
       end
 
-      // records and latency
+      // records and latency; no readout starts while a stripe still streams
       compare_list(index, total);
       list_cycles = complete - frame_last_pixel[f];
+      if (list_cycles <= 128 * 16)
+        fail($sformatf("list %0d (frame %0d) complete %0d clocks after the last pixel, before a readout can end",
+                       index, f, list_cycles));
       if ((frame_flags[f] & FLAG_CHECK_LATENCY) != 0) begin
         if (list_cycles > worst_list_cycles) worst_list_cycles = list_cycles;
         if (list_cycles > latency_bound)
@@ -1175,6 +1194,63 @@ module obstacle_tb;
     end
   endtask
 
+  // capture mode: every region takes rst_n straight, so all partitions end their clear sweeps on one edge
+  task automatic capture_reset_check();
+    logic [31:0] data;
+    int edges;
+    int ready_edge;
+    clk_run = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    test_clk_run = 1'b1;
+    for (int attempt = 0; attempt < CAPTURE_RESETS; attempt++) begin
+      @(negedge test_clk);
+      rst_n = 1'b0;
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+      reg_addr = '0;
+      reg_wdata = '0;
+      repeat (4) @(negedge test_clk);
+      if (obs_valid || reg_ack || reg_rdata != 0) fail("outputs not cleared by reset in capture");
+      rst_n = 1'b1;
+
+      // poll STATUS back to back, from a different first edge in each attempt
+      edges = 0;
+      repeat (attempt) begin
+        @(negedge test_clk);
+        edges++;
+      end
+      reg_req = 1'b1;
+      reg_addr = REG_STATUS;
+      ready_edge = -1;
+      while (ready_edge < 0) begin
+        @(negedge test_clk);
+        edges++;
+        if (reg_ack) begin
+          data = reg_rdata;
+          if (data[11:8] != 4'h0 && data[11:8] != 4'hF)
+            fail($sformatf("STATUS %08h in capture: partitions left their clear sweeps apart", data));
+          if (data[STATUS_READY] != (data[11:8] == 4'hF))
+            fail($sformatf("STATUS %08h in capture: READY differs from READY_N", data));
+          if (data[STATUS_READY]) ready_edge = edges;
+        end
+        if (edges > SWEEP_CLOCKS + CAPTURE_READY_LATE) fail("STATUS.READY not set in capture");
+      end
+      reg_req = 1'b0;
+      reg_addr = '0;
+      if (ready_edge < SWEEP_CLOCKS)
+        fail($sformatf("STATUS.READY set %0d test_clk edges after release in capture", ready_edge));
+      $display("capture: READY %0d test_clk edges after release", ready_edge);
+    end
+
+    // back to func with the design held in reset
+    @(negedge test_clk);
+    rst_n = 1'b0;
+    test_clk_run = 1'b0;
+    #(20.0);
+    test_mode = 1'b0;
+  endtask
+
   // scene-driven runs
   task automatic run_scene();
     logic [31:0] data;
@@ -1198,6 +1274,7 @@ module obstacle_tb;
     join_none
 
     // power-up reset and table set-up
+    if (test_name == "reset") capture_reset_check();
     clk_run = 1'b1;
     reset_pulse(1'b1);
     fork
@@ -1258,12 +1335,7 @@ module obstacle_tb;
   task automatic run_shift();
     logic [31:0] state;
     clk_run = 1'b0;
-    fork
-      forever begin
-        #(5.0) test_clk = 1'b1;
-        #(5.0) test_clk = 1'b0;
-      end
-    join_none
+    test_clk_run = 1'b1;
 
     // shift straight out of reset, so that every chain holds zeros
     test_mode = 1'b1;

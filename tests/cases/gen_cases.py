@@ -63,6 +63,14 @@ class SceneBuilder:
     def ready(self, mode, b=0, c=0):
         self.current.ready = Ready(mode=mode, b=b, c=c)
 
+    # End the frame's pixels after a line; partitions still in the frame end it by time-out
+    def stop(self, line):
+        self.current.events.append(Event(stripe=0, kind=scenes.EVENT_STOP, line=line, param=0))
+
+    # Lines used so far by cell()
+    def last_cell_line(self):
+        return max(self.next_line.values(), default=0)
+
     # Fill map cell (column, row) with width x height pixels of its bin, on lines of its own
     def cell(self, column, row, width=6, height=8, offset=0):
         first_line = self.next_line.get(column, (37 * column) % 64)
@@ -86,6 +94,21 @@ def map_points(builder, cells, spacing=4):
         for index, (column, row) in enumerate(items):
             line = (index // 15) * spacing + index % spacing
             builder.map_point(column, row, line, offset=(row + index) % 32)
+
+
+# Place map cells as single pixels packed into few lines, up to 32 rows of one column per line; returns the
+# last line used
+def pack_cells(builder, cells, first_line=0):
+    per_column = {}
+    for column, row in sorted(set(cells)):
+        per_column.setdefault(column, []).append(row)
+    last = first_line
+    for column, rows in per_column.items():
+        for index, row in enumerate(rows):
+            line = first_line + index // 32
+            builder.point(column // 15, 32 * (column % 15) + index % 32, line, row)
+            last = max(last, line)
+    return last
 
 
 def streak_cells():
@@ -150,6 +173,7 @@ def dense(lanes):
     builder.frame(CHECK_LATENCY, 0, vblank)
     map_points(builder, streak_cells(), spacing=8)
     builder.frame(CHECK_LATENCY, 0, vblank)
+    builder.ready(scenes.READY_AFTER_FIRST, 5, 1)
     map_points(builder, singleton_cells(), spacing=30)
     builder.frame(CHECK_LATENCY, 0, vblank)
     spine_pattern(builder)
@@ -193,11 +217,68 @@ def shape_cells():
     return placed, top
 
 
+# Four streaks that meet in one row: the cell below the first two joins them, and one beat two beats later
+# joins the other three, whose blobs reach out of that beat's window on both sides
+def union_gadget(beat, first_row, generator):
+    columns = (beat - 5, beat - 1, beat + 1, beat + 3)
+    order = list(range(4))
+    generator.shuffle(order)
+    join = first_row + 9
+    cells = []
+    for column, rank in zip(columns, order):
+        start = first_row + 2 * rank + generator.randint(0, 1)
+        cells.extend((column, row) for row in range(start, join))
+
+    # Arms in the row above the join, the joining cells, and cells below the arms
+    cells.extend((column, join - 1) for column in range(beat - 3, beat))
+    cells.extend((column, join - 1) for column in range(beat + 3, beat + 12))
+    cells.extend((column, join) for column in (beat - 4, beat, beat + 1, beat + 2, beat + 8, beat + 11))
+    cells.extend((column, join + 1) for column in (beat - 4, beat + 8, beat + 11))
+
+    # A singleton that frees a low label before the later streaks start
+    cells.append((columns[order.index(3)], first_row))
+    return cells
+
+
+def triple_join_cells(lanes, first_row, generator):
+    cells = []
+    for beat in range(6, 43, 18):
+        cells += union_gadget(beat - beat % lanes, first_row, generator)
+    return cells
+
+
+# Random cells, so that labels are recycled and unions meet in every order
+def random_cells(generator, rows, density):
+    return [(column, row) for row in rows for column in range(60) if generator.random() < density]
+
+
+def unions(lanes):
+    generator = random.Random(0x0A11CE)
+    cells = []
+    for first_row in (1, 13, 25, 37, 49):
+        cells += triple_join_cells(lanes, first_row, generator)
+    cells += random_cells(generator, range(62, 64), 0.6)
+    return cells
+
+
 def shapes(lanes):
     builder = SceneBuilder()
     vblank = latency_bound(lanes) + 500
-    builder.table(range(40, 80), 12, 20)
-    builder.frame(0, 4, vblank)
+
+    # An empty list despite noise
+    builder.table(range(40, 64), 12, 20)
+    builder.table(range(64, 128), 0, 1023)
+    builder.frame(0, 4, vblank + TIMEOUT_EXTRA)
+    builder.noise(0x6D2B79F5, 16, 64, 64)
+    builder.stop(40)
+
+    # Unions of three roots in one beat and random maps on rows 1 to 63, packed into a few lines
+    builder.frame(0, 0, vblank + TIMEOUT_EXTRA)
+    builder.stop(pack_cells(builder, unions(lanes)) + 2)
+
+    builder.frame(0, 4, vblank + TIMEOUT_EXTRA)
+    builder.table(range(64, 80), 12, 20)
+    builder.table(range(80, 128), 0, 0)
     cells, free_row = shape_cells()
 
     # New label in the first beat of every row
@@ -216,15 +297,7 @@ def shapes(lanes):
     cells.append((58, 127))
     for column, row in cells:
         builder.cell(column, row, offset=(column + row) % 26)
-
-    # Single early blob, then an empty list despite noise
-    builder.frame(0, 4, vblank)
-    for column in range(20, 24):
-        for row in range(3, 6):
-            builder.cell(column, row)
-    builder.frame(0, 4, vblank)
-    builder.table(range(64, 128), 0, 1023)
-    builder.noise(0x6D2B79F5, 16, 64, 64)
+    builder.stop(builder.last_cell_line())
     return builder.scene
 
 
@@ -254,19 +327,22 @@ def random_blobs(builder, seed, count):
 def backpressure(lanes):
     builder = SceneBuilder()
     bound = latency_bound(lanes)
-    builder.frame(CHECK_LATENCY, 0, bound + 2000)
-    builder.ready(scenes.READY_AFTER_FIRST, 5, 1)
-    map_points(builder, singleton_cells(), spacing=30)
+
+    # The 1,920-blob map with obs_ready mostly low, so the queue fills and closure stalls
+    builder.frame(0, 0, TIMEOUT_EXTRA + bound + 36000)
+    builder.ready(scenes.READY_RANDOM, 224, 0x5A17)
+    builder.stop(pack_cells(builder, singleton_cells()) + 2)
 
     # Singletons that open and close a label on every row, with obs_ready low over each row end
-    builder.frame(0, 0, bound + 10000)
+    builder.frame(0, 0, TIMEOUT_EXTRA + bound + 10000)
     builder.ready(scenes.READY_ROW_END, 0, 8)
     cells = [(column, row) for row in range(1, 128) for column in range(3 * (row % 2), 60, 6)]
-    map_points(builder, cells, spacing=24)
+    builder.stop(pack_cells(builder, cells) + 2)
 
-    builder.frame(0, 0, bound + 10000)
+    builder.frame(0, 0, TIMEOUT_EXTRA + bound + 10000)
     builder.ready(scenes.READY_RANDOM, 128, 0xACE1)
     random_blobs(builder, 0xB10B, 320)
+    builder.stop(builder.last_cell_line())
     return builder.scene
 
 
@@ -285,33 +361,41 @@ def framing(lanes):
     bound = latency_bound(lanes)
     builder.table(range(4, 100), 45, 20)
 
-    # Missing eol, dropped pixel, long line, short line and early sof
-    builder.frame(0, 8, bound + 500)
+    # Missing eol, dropped pixel, long line, short line, early sof, and a last line without its eol pixel
+    # that ends by time-out
+    builder.frame(0, 8, TIMEOUT_EXTRA + bound + 1000)
     builder.noise(0x1D2C3B4A, 32, 4, 96)
     framing_objects(builder)
     builder.event(0, scenes.EVENT_NO_EOL, 100)
     builder.event(0, scenes.EVENT_DROP_PIXEL, 500, 100)
     builder.event(1, scenes.EVENT_LONG_LINE, 200, 20)
     builder.event(2, scenes.EVENT_SHORT_LINE, 300, 50)
+    builder.event(2, scenes.EVENT_DROP_PIXEL, 1079, 479)
     builder.event(3, scenes.EVENT_EARLY_SOF, 900)
 
-    # Missing sof, and a last line without its eol pixel that ends by time-out
-    builder.frame(0, 8, TIMEOUT_EXTRA + bound + 1000)
+    # Missing sof on three stripes, an early sof ending the fourth while the others stream on without a gap,
+    # so the accept flag cannot fall and no readout starts before the stream stops
+    builder.frame(0, 0, bound + 500)
     builder.noise(0x1F83D9AB, 32, 4, 96)
-    framing_objects(builder)
-    builder.event(0, scenes.EVENT_NO_SOF, 0)
-    builder.event(2, scenes.EVENT_DROP_PIXEL, 1079, 479)
+    builder.rect([2], 80, 100, 130, 10, 40)
+    builder.rect([2], 33, 300, 479, 20, 45)
+    for stripe in (0, 1, 3):
+        builder.event(stripe, scenes.EVENT_NO_SOF, 0)
+    builder.event(2, scenes.EVENT_EARLY_SOF, 50)
+    builder.stop(120)
 
+    # Single early blob in a clean frame
     builder.frame(0, 8, bound + 500)
-    builder.noise(0x5BE0CD19, 32, 4, 96)
-    framing_objects(builder)
+    for column in range(20, 24):
+        for row in range(3, 6):
+            builder.cell(column, row, width=32, height=32)
     return builder.scene
 
 
-def reset_objects(builder, shift):
+def reset_objects(builder, shift, lines=((300, 340), (500, 600))):
     for index, row in enumerate(range(64, 91, 3)):
-        builder.rect([index % 4], row, 40 + shift + 30 * index, 100 + shift + 30 * index, 300, 340)
-    builder.rect([1, 2], 70, 200, 300, 500 + shift, 600)
+        builder.rect([index % 4], row, 40 + shift + 30 * index, 100 + shift + 30 * index, *lines[0])
+    builder.rect([1, 2], 70, 200, 300, lines[1][0] + shift, lines[1][1])
 
 
 def reset(lanes):
@@ -320,19 +404,21 @@ def reset(lanes):
     builder.table(range(64, 91), 20, 10)
 
     # Reset 600 clocks into the readout, before any record leaves; the next sof comes just after it
-    builder.frame(NO_LIST, 2, 640)
+    builder.frame(NO_LIST, 2, TIMEOUT_EXTRA + 640)
     builder.reset(scenes.RESET_MID_READOUT, 0, 600)
-    reset_objects(builder, 0)
+    reset_objects(builder, 0, ((10, 50), (60, 100)))
+    builder.stop(102)
 
     builder.frame(NO_LIST, 2, 3000)
     builder.reset(scenes.RESET_MID_LINE, 60, 200)
     reset_objects(builder, 8)
 
-    builder.frame(0, 2, bound + 500)
+    builder.frame(0, 2, TIMEOUT_EXTRA + bound + 500)
     builder.table(range(100, 111), 5, 3)
-    reset_objects(builder, 16)
+    reset_objects(builder, 16, ((10, 50), (60, 100)))
     for row in range(100, 111):
-        builder.rect([3], row, 10 * (row - 100), 10 * (row - 100) + 40, 700 + 3 * (row - 100), 702 + 3 * (row - 100))
+        builder.rect([3], row, 10 * (row - 100), 10 * (row - 100) + 40, 105 + 3 * (row - 100), 107 + 3 * (row - 100))
+    builder.stop(140)
     return builder.scene
 
 
@@ -341,16 +427,20 @@ def overrun(lanes):
     bound = latency_bound(lanes)
     builder.table(range(4, 100), 45, 20)
 
-    # The second frame arrives 500 clocks into the first one's readout
-    builder.frame(RANDOM_SKEW, 6, 500)
+    # The second frame arrives about 400 clocks into the readout of the first, which ends by time-out
+    builder.frame(RANDOM_SKEW, 6, TIMEOUT_EXTRA + 500)
     builder.noise(0x243F6A88, 32, 4, 96)
-    framing_objects(builder)
+    reset_objects(builder, 12, ((20, 60), (30, 90)))
+    builder.rect([0, 3], 45, 300, 479, 40, 80)
+    builder.stop(96)
     builder.frame(NO_LIST | RANDOM_SKEW, 6, bound + 500)
     builder.noise(0x85A308D3, 32, 4, 96)
     framing_objects(builder)
-    builder.frame(RANDOM_SKEW, 6, bound + 500)
+    builder.stop(10)
+    builder.frame(RANDOM_SKEW, 6, TIMEOUT_EXTRA + bound + 500)
     builder.noise(0x13198A2E, 32, 4, 96)
-    reset_objects(builder, 4)
+    reset_objects(builder, 4, ((10, 50), (60, 100)))
+    builder.stop(102)
     return builder.scene
 
 
@@ -361,17 +451,20 @@ def registers(lanes):
     # Dropped with CONTROL.ENABLE at 0
     builder.frame(NO_LIST, 3, bound + 1000)
     random_blobs(builder, 0x5EED, 40)
+    builder.stop(10)
 
     # Map rows 60 to 70 stay empty until the table rows for them change
-    builder.frame(0, 3, bound + 500)
+    builder.frame(0, 3, TIMEOUT_EXTRA + bound + 500)
     for row in range(10, 51, 4):
-        builder.rect([row // 4 % 4], row, 100, 180, 200 + row, 260 + row)
-    builder.frame(0, 3, bound + 500)
+        builder.rect([row // 4 % 4], row, 100, 180, row, 30 + row)
+    builder.stop(82)
+    builder.frame(0, 3, TIMEOUT_EXTRA + bound + 500)
     builder.table(range(60, 71), 8, 4)
     for row in range(10, 51, 4):
-        builder.rect([row // 4 % 4], row, 120, 200, 300 + row, 360 + row)
+        builder.rect([row // 4 % 4], row, 120, 200, 5 + row, 35 + row)
     for row in range(60, 71):
-        builder.rect([(row + 1) % 4], row, 5 * (row - 60), 5 * (row - 60) + 3, 400, 403)
+        builder.rect([(row + 1) % 4], row, 5 * (row - 60), 5 * (row - 60) + 3, 90, 93)
+    builder.stop(95)
     return builder.scene
 
 
@@ -434,9 +527,10 @@ UNKNOWN_OVERRUNS = {"shift"}
 # Record counts that the scenes are drawn to give (None for any)
 DRAWN_LISTS = {
     "dense": [30, 1920, 30],
-    "shapes": [None, 1, 0],
+    "shapes": [0, None, None],
     "backpressure": [1920, 1270, None],
     "forwarding": [27],
+    "framing": [None, 2, 1],
     "shift": [],
 }
 

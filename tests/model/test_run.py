@@ -68,6 +68,28 @@ class RunTests(unittest.TestCase):
         with self.assertRaises((ModelAmbiguity, scenes.SceneError)):
             run_scene(Scene(frames=[frame(events=[dropped], vblank=BOUND + 100), frame()]), LANES)
 
+    def test_stop_ends_frame_by_timeout(self):
+        stopped = frame(vblank=BOUND + 5000, rects=((0b1111, 20, 0, 40, 10, 30),), events=[(0, scenes.EVENT_STOP, 40, 0)])
+        result = run_scene(Scene(frames=[stopped, frame()]), LANES)
+        first = result.lists[0]
+        report(f"stopped frame: last pixel {first.frame_end}, readout {first.start_low - first.frame_end} clocks later, "
+               f"ERROR_COUNT {result.error_count}")
+        self.assertEqual([item.frame_error for item in result.lists], [True, False])
+        self.assertEqual(result.error_count, 4)
+        self.assertGreater(first.start_low - first.frame_end, 4096)
+
+    def test_readout_waits_for_a_stream_gap(self):
+        early = frame(rects=((0b0100, 20, 0, 40, 10, 30),),
+                      events=[(0, scenes.EVENT_NO_SOF, 0, 0), (1, scenes.EVENT_NO_SOF, 0, 0),
+                              (3, scenes.EVENT_NO_SOF, 0, 0), (2, scenes.EVENT_EARLY_SOF, 50, 0),
+                              (0, scenes.EVENT_STOP, 120, 0)])
+        early.hblank = 0
+        result = run_scene(Scene(frames=[early]), LANES)
+        first = result.lists[0]
+        report(f"readout {first.start_low - first.frame_end} clocks after the last pixel of the stream")
+        self.assertGreater(first.start_low, first.frame_end)
+        self.assertEqual(result.error_count, 1)
+
     def test_reset_mid_line(self):
         scene = Scene(frames=[frame(events=[(0, scenes.EVENT_NO_EOL, 5, 0)]),
                               frame(scenes.FLAG_NO_LIST, vblank=3000, events=[(0, scenes.EVENT_NO_EOL, 5, 0)],
