@@ -66,14 +66,12 @@ load_ff = 10
 
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
 input_ns = [0.0, 4.7]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_out*"
-modes = ["shift"]
 output_ns = [0.0, 4.7]
 driver = "sg13g2_buf_4"
 load_ff = 10
