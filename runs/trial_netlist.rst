@@ -19,13 +19,15 @@ same for the partition, which is tested where it stands in the top's bench:
    figures: bench_lanes=3 bench_list_cycles=2582
 
 All ten runs pass at both levels. The workload's list latency is 2,582 clocks
-against the bound of 1,024 + 7,680/3 = 3,584. The runs take 86 s of processor
-time together, over the 40 s that the bench rules aim at, because every run
-plays full 1080-line frames (about 520,000 clocks each). This slows mutants
-and gate-level simulation and is left open.
+against the bound of 1,024 + 7,680/3 = 3,584. The runs first took 86 s of
+processor time together, over the 40 s that the bench rules aim at, because
+every run played full 1080-line frames (about 520,000 clocks each); see
+Mutants for the cut to about 38 s.
 
 Mutants
 -------
+
+The first top run missed both bars:
 
 .. code-block:: text
 
@@ -34,20 +36,58 @@ Mutants
            fail all: 80 % (at least 85), 24 of 30 caught
            fail control: 65 % (at least 70), 13 of 20 caught
 
-The top's survivors fall in three groups, each of which needs a better test:
+The bench then gained capture-mode resets in which the four partitions' ready
+bits must rise together, a union map that joins three roots in one beat in
+every order, a queue fill on the 1,920-blob map with ``obs_ready`` low seven
+clocks in eight, and a check that no readout starts while a stripe still
+streams. Frames that carry only a label map, or are dropped anyway, now stop
+after the lines they need and end by time-out, which took the ten runs from
+86 s to about 38 s of processor time. The second run passed at both levels:
 
-- test-mode structure (the slot ring's reset value, the stagger gate enable of
-  region 2, the reset mux select of partition 0), which the functional runs
-  never exercise and the shift run cannot see while ``scan_out`` is tied low
-  in the RTL;
-- labeling paths that only two unions in one beat reach (the rename of the
-  second union in the line buffer, the fold target update, the union pick),
-  and the record combine's row minimum;
-- the record queue above 32 entries (address bit 5 stuck at 0), the output
-  buffer's pop, the table fetch of the ground and threshold unit, and the
-  accept condition of the readout start.
+.. code-block:: text
 
-The row stands in ``signoff/pending`` until these tests exist.
+   PASS  mutants      2 of 2 items passed, 220 s        (obstacle_extractor)
+   PASS  mutants      2 of 2 items passed               (disparity_histogram)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all, before
+     - all, after
+     - control, before
+     - control, after
+   * - ``obstacle_extractor``
+     - 24 of 30
+     - 26 of 30
+     - 13 of 20
+     - 15 of 20
+   * - ``disparity_histogram``
+     - pass
+     - 27 of 30
+     - pass
+     - 19 of 20
+
+Survivors left at the top, and why no test catches them yet:
+
+- the slot ring's reset value (13) and the stagger gate enable of region 2
+  (15, 93) change only the clocking in ``shift``, where every flip-flop takes
+  scan data, and the RTL has no scan path, so no port shows them until the
+  chains are stitched and the scan shift simulation runs;
+- ``read_fold`` without reset (0) is read only with ``read_valid``, which is
+  reset and rewrites it, and the union pick (14) needs two different roots
+  above two adjacent cells, which the labeling never leaves;
+- the second union's rename in the line buffer (92) and of a pending fold's
+  target (96) need a fold pending on the middle or right root of a three-root
+  beat one or two beats later; no case builds that pattern yet;
+- the output buffer's pop (99) changes ``obs_data`` only while ``obs_valid`` is
+  low, which the interface leaves undefined, and the table fetch interlock
+  (103) never waits, since a fetch takes 2 clocks and a map row at least 15.
+
+The partition's survivors are the reset synchronizer's first stage and
+``p4_read`` without reset, the reset mux's raw input, and two terms of
+``hist_busy`` and ``writes_pending`` that the pipeline's timing makes
+redundant.
 
 Placement
 ---------

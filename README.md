@@ -26,8 +26,8 @@ Clock trees, scan stitching, routing, GDS, power and IR are not built yet, so th
 | top placed worst setup slack, `func` slow | within 5% of the period (-0.43 ns) | +0.039 ns | `make place-obstacle_extractor` |
 | list latency, workload (`LANES` = 3) | 1,024 + 7,680/3 = 3,584 clocks | 2,582 clocks | `+test=workload` |
 | bench runs on RTL | all pass | 10 of 10 pass at both levels | `signoff run --only bench` |
-| mutants caught, partition | 85% of 30, 70% of 20 control | pass | `signoff run --only mutants` |
-| mutants caught, top | 85% of 30, 70% of 20 control | 80% and 65% (open) | `signoff run --only mutants` |
+| mutants caught, partition | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | `signoff run --only mutants` |
+| mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30, 15 of 20 | `signoff run --only mutants` |
 | cells, partition | 12,500 (estimate) | 1,008 after synthesis | `runs/synthesis_lanes.rst` |
 | cells, top own | 17,000 (estimate) | 36,081 after synthesis at `LANES` = 3 | `runs/synthesis_lanes.rst` |
 | partition starting utilization | 56% of the core less macros and halos | 55.7% (82.1% with macros counted) | `scripts/check_floorplan.py` |
@@ -36,7 +36,7 @@ Clock trees, scan stitching, routing, GDS, power and IR are not built yet, so th
 | static IR drop | 2% at 1.25 times each workload | not run yet | |
 | scan | 20 chains, 4 per region, within 5% | not stitched yet | |
 
-Figures are from the commit that adds `runs/trial_netlist.rst`. Open items stand in `signoff/pending`; the runs are recorded in `runs/`.
+Figures are from the commits recorded in `runs/trial_netlist.rst`. The runs are recorded in `runs/`.
 
 ## Layout of the repository
 
