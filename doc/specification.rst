@@ -540,7 +540,8 @@ count of the lost frame reaches a later one. The port behaviour during and right
 
 In ``test_mode`` each region's reset is ``rst_n`` through a ``reset_mux`` after its synchronizer. The tester then
 controls reset directly, and shifting data through the synchronizer's flip-flops never resets a region in the middle
-of a shift.
+of a shift. Because the reset then reaches every register without a synchronizer, the tester must change ``rst_n``
+only while ``test_clk`` is stopped.
 
 
 Scan

@@ -89,3 +89,9 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is the chip reset, asserted asynchronously and released through one synchronizer in each region"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture", "shift"]
+reason = "in test mode the reset mux passes rst_n straight to every register, and the tester changes it only with test_clk stopped"
