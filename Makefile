@@ -84,12 +84,76 @@ $(BUILD)/$(1)/reports/place_func_slow.rpt: $(BUILD)/$(1)/place.odb flow/timing.t
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Partition views, one corner per session
-$(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/place.odb flow/abstract.tcl
-	$(call run_step,$(PARTITION),abstract_lef,STAGE=place VIEW=lef CORNERS=slow $(openroad) flow/abstract.tcl)
+# Global route of the top
+# Its reports give the congestion and the slack on routed wires of the placed
+# top.
+groute-$(TOP): $(BUILD)/$(TOP)/groute.odb
+.PHONY: groute-$(TOP)
 
-$(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/place.odb flow/abstract.tcl
-	$(call run_step,$(PARTITION),abstract_$*,STAGE=place VIEW=lib CORNERS=$* $(openroad) flow/abstract.tcl)
+$(BUILD)/$(TOP)/groute.key: $(BUILD)/$(TOP)/place.odb FORCE
+	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/groute.tcl constraints/$(TOP)/flow.sdc $(BUILD)/$(TOP)/place.odb)
+
+# Stages after placement
+# Scan stitching, clock tree, routing, fill and the GDS. The GDS is streamed
+# by KLayout from the final DEF, with the kit's cell and SRAM layouts.
+BACKEND_LEVELS := $(PARTITION)
+$(PARTITION)_memories := RM_IHPSG13_2P_512x32_c2_bm_bist
+kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+platform := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+define backend_rules
+
+scan-$(1): $(BUILD)/$(1)/scan.odb
+cts-$(1): $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+final-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
+.PHONY: scan-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1)
+
+$(BUILD)/$(1)/scan.key: $(BUILD)/$(1)/place.odb FORCE
+	$$(call stage_key,flow/setup.tcl flow/$(1).tcl flow/scan.tcl constraints/$(1)/flow.sdc $(BUILD)/$(1)/place.odb)
+
+$(BUILD)/$(1)/chains.txt: $(BUILD)/$(1)/scan.odb ;
+
+$(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/scan.odb FORCE
+	$$(call stage_key,flow/setup.tcl flow/$(1).tcl flow/cts.tcl constraints/$(1)/flow.sdc $(BUILD)/$(1)/scan.odb)
+
+$(BUILD)/$(1)/route.key: $(BUILD)/$(1)/cts.odb FORCE
+	$$(call stage_key,flow/setup.tcl flow/$(1).tcl flow/route.tcl constraints/$(1)/flow.sdc $(BUILD)/$(1)/cts.odb)
+
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/route.odb FORCE
+	$$(call stage_key,flow/setup.tcl flow/$(1).tcl flow/finish.tcl constraints/$(1)/flow.sdc $(BUILD)/$(1)/route.odb)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.key
+	$$(call run_step,$(1),final,$(openroad) flow/finish.tcl)
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb ;
+
+$(BUILD)/$(1)/gds.key: $(BUILD)/$(1)/final.def FORCE
+	$$(call stage_key,flow/gds.py $(BUILD)/$(1)/final.def)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.key
+	$$(call run_step,$(1),gds,klayout -b -r flow/gds.py -rd design=$(1) \
+	  -rd def_file=$(BUILD)/$(1)/final.def -rd out_file=$(BUILD)/$(1)/final.gds \
+	  -rd lyt=$(platform)/sg13g2.lyt -rd layer_map=$(platform)/sg13g2.map \
+	  -rd lefs="$(kit)/sg13g2_stdcell/lef/sg13g2_tech.lef $(kit)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	    $$(foreach memory,$$($(1)_memories),$(kit)/sg13g2_sram/lef/$$(memory).lef)" \
+	  -rd gds_files="$(kit)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    $$(foreach memory,$$($(1)_memories),$(kit)/sg13g2_sram/gds/$$(memory).gds)")
+
+endef
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_rules,$(level))))
+
+# Partition views, one corner per session
+# They come from the routed partition, with its tree and extracted wires.
+# ABSTRACT_STAGE=place gives views of the placed partition without routing it.
+ABSTRACT_STAGE ?= final
+
+$(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/$(ABSTRACT_STAGE).odb flow/abstract.tcl
+	$(call run_step,$(PARTITION),abstract_lef,STAGE=$(ABSTRACT_STAGE) VIEW=lef CORNERS=slow $(openroad) flow/abstract.tcl)
+
+$(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/$(ABSTRACT_STAGE).odb flow/abstract.tcl
+	$(call run_step,$(PARTITION),abstract_$*,STAGE=$(ABSTRACT_STAGE) VIEW=lib CORNERS=$* $(openroad) flow/abstract.tcl)
 
 abstract-$(PARTITION): $(partition_views)
 .PHONY: abstract-$(PARTITION)
@@ -118,7 +182,10 @@ ci-bench:
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants --out $(CI_OUT)/$(PARTITION)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)/$(TOP)
 
-ci-flow: place-$(PARTITION) abstract-$(PARTITION) synth-$(TOP)
+# The top's early check needs the partition's views, which CI takes from the
+# placed partition so that it does not route it.
+ci-flow:
+	$(MAKE) ABSTRACT_STAGE=place place-$(PARTITION) abstract-$(PARTITION) synth-$(TOP)
 	python3 scripts/check_floorplan.py $(BUILD)/$(PARTITION)/place.def $(PARTITION)
 
 ci-early: ci-flow

@@ -4,6 +4,12 @@ source [file dirname [info script]]/setup.tcl
 set stage $::env(STAGE)
 set corner [lindex $corners 0]
 
+# Time a routed partition on its built tree and extracted wires
+set routed [expr {$stage ne "place"}]
+if {$routed} {
+  set ::clock_tree_built 1
+}
+
 # Read the partition without driving cells
 # write_timing_model counts a port's driving cell into every arc from it, so
 # the top, which drives the pins itself, would see each arc twice.
@@ -11,7 +17,12 @@ read_db $output/$stage.odb
 proc set_driving_cell {args} {}
 read_sdc $sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the view
 # Clock latency at the pins is the top's, so the model counts from the pin.

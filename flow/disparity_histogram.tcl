@@ -11,9 +11,13 @@ set clock_period 8.695
 # channel's rows carries its buses along the banks' pins, and the corridor
 # between the bank column and the logic column carries them to the logic and
 # the pins. The margin below the core carries pin wires along the bottom bank.
+# At a clearance of 12 um the channels overflowed in global routing, and
+# nets crossed the banks instead, so each clearance is 24 um. Three rows
+# hold a channel's read registers, and the logic column takes the rest; with
+# four, the channels stayed half empty and the column was packed over 90%.
 set cell_utilization 0.56
-set channel_rows 4
-set pin_clearance 12.0
+set channel_rows 3
+set pin_clearance 24.0
 set pair_gap 2.0
 set corridor 80.0
 set logic_width_min 20.0
@@ -35,3 +39,35 @@ set pin_span 300.0
 
 # placement
 set place_density 0.70
+set port_buffers_per_row 3
+set port_buffer_step 9.0
+
+# scan
+# The reset synchronizer's first stage is found by name, so that the
+# stitching keeps its second stage next on the chain.
+set scan_chains 4
+set scan_spread_pct 5.0
+set scan_flop_pattern sg13g2_sdfrbpq_*
+set scan_port_buffer sg13g2_buf_1
+set reset_first_stage {u_reset_sync*first_stage*}
+
+# clock tree
+set cts_root_buffer sg13g2_buf_8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set slew_margin 30
+set cap_margin 40
+set hold_margin 0.05
+set hold_buffer_percent 10
+set repair_displacement {2000 400}
+
+# routing
+# Metal2 keeps 0.3 of its tracks back for pin access. The upper layers keep
+# none, because each channel's buses need every track of its height.
+set bottom_signal_layer Metal2
+set layer_adjustments {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

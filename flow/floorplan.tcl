@@ -205,20 +205,31 @@ if {$design eq "disparity_histogram"} {
   lappend macro_plan [list $northwest $west $north R0] [list $northeast $east $north R0] \
     [list $southwest $west $south MX] [list $southeast $east $south MX]
 
-  # Stack the memories near the east end of the band
-  # They face each other across a channel of channel_rows rows, like the
-  # partition's banks, with the register port and the obstacle stream beyond
-  # them. The upper one stands 10 nm more than the halo off the channel.
+  # Stack the memories back to back at the north-east of the band
+  # The lower one stands as drawn and the upper one is mirrored, so that each
+  # memory's pins face open rows, with the register port and the obstacle
+  # stream beyond them. Wires over a memory have only TopMetal1 to cross it,
+  # so the stack stands only memory_north_strip below the band's north edge:
+  # the few rows above it hold little logic whose wires must cross. The upper
+  # one stands 10 nm more than the two halos off the lower one.
   lassign $memories lower upper
   lassign [master_size $lower] lower_width lower_height
   lassign [master_size $upper] upper_width upper_height
-  set channel_bottom [snap [expr {$lower_height + $halo_y}] $row_height]
-  set upper_offset [expr {ceil(($channel_bottom + $channel_rows * $row_height + $halo_y) * 100 + 1) / 100.0}]
-  set lower_y [snap [expr {($core_height - $upper_offset - $upper_height) / 2.0}] $row_height]
+  set stack_height [expr {$lower_height + 2 * $halo_y + $upper_height}]
+  set lower_y [expr {floor(($core_height - $memory_north_strip - $stack_height) / $row_height) * $row_height}]
+  set upper_y [expr {ceil(($lower_y + $lower_height + 2 * $halo_y) * 100 + 1) / 100.0}]
   set stack_x [expr {$core_width - max($lower_width, $upper_width) - $memory_inset}]
   set stack_x [expr {floor($stack_x / $site_width) * $site_width}]
-  lappend macro_plan [list [lindex [instances_of $lower] 0] $stack_x $lower_y MX] \
-    [list [lindex [instances_of $upper] 0] $stack_x [expr {$lower_y + $upper_offset}] R0]
+  lappend macro_plan [list [lindex [instances_of $lower] 0] $stack_x $lower_y R0] \
+    [list [lindex [instances_of $upper] 0] $stack_x $upper_y MX]
+
+  # Keep cells off the strips in front of the memories' pins
+  # Every pin leaves on Metal2 into the band, so the rows just in front of
+  # the pin edges stay free for the escape wires.
+  set escape_strips [list \
+    [list $stack_x [expr {$lower_y - $halo_y - $memory_escape}] [expr {$stack_x + $lower_width}] [expr {$lower_y - $halo_y}]] \
+    [list $stack_x [expr {$upper_y + $upper_height + $halo_y}] [expr {$stack_x + $upper_width}] \
+      [expr {$upper_y + $upper_height + $halo_y + $memory_escape}]]]
 }
 
 # Outline
@@ -258,6 +269,15 @@ foreach macro $macro_plan {
     -orientation $orientation -status FIRM
 }
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Block the escape strips
+if {$design eq "obstacle_extractor"} {
+  foreach strip $escape_strips {
+    lassign $strip x1 y1 x2 y2
+    odb::dbBlockage_create $block [expr {round(($left + $x1) * $dbu)}] [expr {round(($bottom + $y1) * $dbu)}] \
+      [expr {round(($left + $x2) * $dbu)}] [expr {round(($bottom + $y2) * $dbu)}]
+  }
+}
 
 # Report utilization
 set macro_area 0.0

@@ -16,9 +16,10 @@ set channel_min 15.0
 set channel_max 40.0
 set halo_x 5.0
 set halo_y 2.0
-set channel_rows 4
 set band_margin 2.4
 set memory_inset 30.0
+set memory_escape 7.56
+set memory_north_strip 60.48
 
 
 # power grid
@@ -33,3 +34,8 @@ set test_pin_span 200.0
 
 # placement
 set place_density 0.70
+
+# global route
+set bottom_signal_layer Metal2
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set groute_iterations 30

@@ -72,18 +72,38 @@ if {$design eq "disparity_histogram"} {
     return -1
   }
 
-  # Move the port buffers to the pins' end of the logic column
+  # Spread the port buffers over the pins' end of the logic column
+  # They stand port_buffers_per_row to a row, so that the column's end keeps
+  # room for the input registers and hold buffers.
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set step [expr {int($port_buffer_step * $dbu)}]
+  set count 0
   foreach inst [$block getInsts] {
     if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
-      $inst setLocation $logic_left $core_bottom
+      set column [expr {$count % $port_buffers_per_row}]
+      set row [expr {$count / $port_buffers_per_row}]
+      $inst setLocation [expr {$logic_left + $column * $step}] [expr {$core_bottom + $row * $row_height}]
+      incr count
     }
   }
 
   # Drive each channel's loads of a shared net from the logic column
+  # Clock nets are left to the tree builder, which skips a net that already
+  # has a buffer on it (CTS-0105).
   set split 0
   foreach net [get_nets *] {
     set db_net [sta::sta_to_db_net $net]
     if {[$db_net getSigType] ne "SIGNAL" || [llength [get_pins -of_objects $net -filter "direction == input"]] < 2} {
+      continue
+    }
+    set clock_net 0
+    foreach pin [get_pins -of_objects $net] {
+      if {[sta::is_clock $pin]} {
+        set clock_net 1
+        break
+      }
+    }
+    if {$clock_net} {
       continue
     }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]

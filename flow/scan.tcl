@@ -1,0 +1,169 @@
+# Scan stitching
+
+source [file dirname [info script]]/setup.tcl
+open_stage place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Collect the scan flip-flops with their centres
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match $scan_flop_pattern [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flop_count [llength $flops]
+puts "Found $flop_count scan flip-flops"
+
+# Find the port ends of each chain
+proc port_center {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Find the reset synchronizer's stages
+# The second stage is cut out with the first and put right after it on the
+# chain, so the first stage feeds nothing but the second, and no chain ends
+# on it.
+set first_stage ""
+foreach flop $flops {
+  if {[string match $reset_first_stage [[lindex $flop 0] getName]]} {
+    set first_stage [lindex $flop 0]
+  }
+}
+if {$first_stage eq ""} {
+  error "reset synchronizer first stage $reset_first_stage not found"
+}
+set second_stage ""
+foreach iterm [[[$first_stage findITerm Q] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"
+      && [string match $scan_flop_pattern [[[$iterm getInst] getMaster] getName]]} {
+    set second_stage [$iterm getInst]
+  }
+}
+if {$second_stage eq ""} {
+  error "no second stage follows [$first_stage getName]"
+}
+set at [lsearch -exact -index 0 $flops $second_stage]
+set flops [lreplace $flops $at $at]
+
+# Cut the flip-flops into slices by height
+# Chain i takes slice i counted from the pin edge, so a chain stays in one
+# band of the partition and runs along the channel or column it crosses.
+set flops [lsort -integer -index 2 [lsort -integer -index 1 $flops]]
+set chains {}
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set first [expr {round(double($i) * [llength $flops] / $scan_chains)}]
+  set last [expr {round(double($i + 1) * [llength $flops] / $scan_chains) - 1}]
+  set slice [lrange $flops $first $last]
+
+  # Order the slice as a loop around its centre, starting towards its pins
+  # Both ends of every chain are on the pin edge, so a loop keeps the way
+  # back to scan_out as short as the way out from scan_in.
+  set center_x 0.0
+  set center_y 0.0
+  foreach flop $slice {
+    set center_x [expr {$center_x + [lindex $flop 1]}]
+    set center_y [expr {$center_y + [lindex $flop 2]}]
+  }
+  set center_x [expr {$center_x / [llength $slice]}]
+  set center_y [expr {$center_y / [llength $slice]}]
+  lassign [port_center "scan_in\[$i\]"] pin_x pin_y
+  set start [expr {atan2($pin_y - $center_y, $pin_x - $center_x)}]
+  set pi [expr {acos(-1)}]
+  set ordered {}
+  foreach flop $slice {
+    lassign $flop inst x y
+    set angle [expr {fmod(atan2($y - $center_y, $x - $center_x) - $start + 4 * $pi, 2 * $pi)}]
+    lappend ordered [list $inst $angle]
+  }
+  set chain {}
+  foreach flop [lsort -real -index 1 $ordered] {
+    lappend chain [lindex $flop 0]
+    if {[lindex $flop 0] eq $first_stage} {
+      lappend chain $second_stage
+      puts "Reset synchronizer on chain $i at positions [expr {[llength $chain] - 2}] and [expr {[llength $chain] - 1}]"
+    }
+  }
+  lappend chains $chain
+}
+
+# Check the balance
+set lengths {}
+foreach chain $chains {
+  lappend lengths [llength $chain]
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+set spread [expr {100.0 * ($longest - $shortest) / $shortest}]
+puts [format "Chain lengths %s, spread %.1f%%" [join $lengths " "] $spread]
+if {$spread > $scan_spread_pct} {
+  error "chains differ by more than $scan_spread_pct%"
+}
+if {[tcl::mathop::+ {*}$lengths] != $flop_count} {
+  error "chains hold [tcl::mathop::+ {*}$lengths] of $flop_count flip-flops"
+}
+
+# Stitch each chain between its ports
+# The scan ports carry no logic in the RTL, so each gets a port buffer of its
+# own here. scan_out is taken off its tie cell first.
+set port_buffer [[ord::get_db] findMaster $scan_port_buffer]
+set core_bottom [[$block getCoreArea] yMin]
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set chain [lindex $chains $i]
+
+  set input_buffer [odb::dbInst_create $block $port_buffer "scan_input_$i"]
+  set input_port [$block findBTerm "scan_in\[$i\]"]
+  [$input_buffer findITerm A] connect [$input_port getNet]
+  set data [odb::dbNet_create $block "scan_data_$i"]
+  [$input_buffer findITerm X] connect $data
+  $input_buffer setLocation [lindex [port_center "scan_in\[$i\]"] 0] $core_bottom
+  $input_buffer setPlacementStatus PLACED
+
+  foreach flop $chain {
+    set scan_data [$flop findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $data
+    set data [[$flop findITerm Q] getNet]
+  }
+
+  set output_port [$block findBTerm "scan_out\[$i\]"]
+  $output_port disconnect
+  set output_net [odb::dbNet_create $block "scan_out\[$i\]"]
+  $output_port connect $output_net
+  set output_buffer [odb::dbInst_create $block $port_buffer "scan_output_$i"]
+  [$output_buffer findITerm A] connect $data
+  [$output_buffer findITerm X] connect $output_net
+  $output_buffer setLocation [lindex [port_center "scan_out\[$i\]"] 0] $core_bottom
+  $output_buffer setPlacementStatus PLACED
+}
+
+# Write the chain definitions
+set channel [open $output/chains.txt w]
+puts $channel "# chain scan_in scan_out length, then its flip-flops from scan_in to scan_out, named as in the database"
+for {set i 0} {$i < $scan_chains} {incr i} {
+  set chain [lindex $chains $i]
+  puts $channel "chain $i scan_in\[$i\] scan_out\[$i\] [llength $chain]"
+  foreach flop $chain {
+    puts $channel "  [$flop getName]"
+  }
+}
+close $channel
+
+# Repair the new wires and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_design_area
+
+save_stage scan
