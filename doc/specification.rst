@@ -573,8 +573,10 @@ The four banks stand in one column as two mirrored pairs. In each pair the upper
 one in MX, so both banks' pins, which are on the macro's bottom edge, face one shared channel. The channel holds both
 banks' P4 registers and update logic, sliced by bit under the pins, so that the one-clock update path stays short.
 ``u_bank_1`` stands above ``u_bank_0`` and ``u_bank_3`` above ``u_bank_2``, with the first pair next to the pin edge.
-The channel is four cell rows (15 um) with 1 um clear to each bank, and a 30 um corridor without cells separates the
-bank column from the logic column and carries the bank buses.
+The channel is three cell rows with 24 um clear to each bank, which carries the channel's buses along the banks'
+pins, and an 80 um corridor without cells separates the bank column from the logic column and carries the bank buses.
+With 12 um clearances and four rows, global routing overflowed and pushed nets across the banks
+(``runs/partition_backend.rst``).
 
 A logic column beside the bank column holds the input stage, the framing state machine, the address and forwarding
 control, the readout multiplexer and the status outputs. Its end touches the pin edge. All pins are on one edge,
@@ -595,7 +597,10 @@ The partitions stand two by two. ``u_histogram_0`` (north-west) and ``u_histogra
 with their pins facing south, and ``u_histogram_2`` (south-west) and ``u_histogram_3`` (south-east) in MX with their
 pins facing north. The top's own logic and its two SRAMs fill a band across the middle of the die, which every
 partition's pins face. The band reaches the west edge, where the stripes enter, and the east edge, where the obstacle
-stream and the register port leave. The queue is placed at the east end of the band next to the stream pins.
+stream and the register port leave. The two SRAMs stand back to back near the north edge of the band's east half, the
+table with its pins facing south and the queue mirrored with its pins facing north, and the two rows in front of
+each pin edge are kept free of cells. A stack of SRAMs blocks Metal1 to Metal4, so it is kept out of the middle of the
+band, where the record file's nets would have to cross it (``runs/top_congestion.rst``).
 
 Channels between the partitions and to the die edge are plain and at most 40 um wide. ``clk`` and ``rst_n`` enter on
 the north edge at the centre and reach the band through the channel between ``u_histogram_0`` and ``u_histogram_1``.
@@ -657,7 +662,10 @@ front, because the clock-to-output leaves little of the period.
 Sizes and margins
 -----------------
 
-The figures below are estimates until the first synthesis and the first routed run measure them.
+The figures below are the plan's estimates. The measured sizes are in the run records: the partition has 1,008
+cells (27,642 um\ :sup:`2`) on a die of 802.16 x 1052.84 um, and the top's own logic 36,081 cells
+(658,680 um\ :sup:`2`) on a die of 1668.96 x 2881.68 um, both at 56% starting utilization of their rows. The
+partition's logic column is therefore far narrower than below, and the top's band far denser.
 
 Partition core
 ~~~~~~~~~~~~~~

@@ -63,3 +63,25 @@ says otherwise. A dash means the stage did not produce the figure.
      - \-
      - \-
      - ``trial_netlist.rst``
+   * - partition back end
+     - 48fc0f7
+     - partition
+     - sign-off (26 checks pass, antenna and a capture-mode reset bound fail)
+     - -0.158 (recovery, ``capture``)
+     - -1.239
+     - +0.050
+     - 0
+     - 0
+     - 37,720 cells, die 844,550
+     - ``partition_backend.rst``
+   * - top congestion
+     - 48fc0f7
+     - top
+     - global route
+     - -3.05 on routed wires (-0.010 placed)
+     - -175.4
+     - not run
+     - 543
+     - \-
+     - 658,680 cells
+     - ``top_congestion.rst``

@@ -14,15 +14,18 @@ two SRAMs in the band across the middle.
 
 ## Status
 
-The design is at the trial netlist stage. It is **not signed off**. The RTL of both levels, the reference model,
-the testbench and the constraints of all three modes are in place, and both levels are placed at the real clock.
-Clock trees, scan stitching, routing, GDS, power and IR are not built yet, so the layout, decks and power checks of
-`signoff` have not been run.
+The design is **not signed off**. The RTL of both levels, the reference model, the testbench and the constraints
+of all three modes are in place, and both levels are placed at the real clock. The partition has been taken through
+scan stitching, clock tree, routing and GDS, and `signoff` on it passes 26 checks (DRC, LVS, bench on the netlists,
+mutants, power and IR among them) and fails two: 82 to 87 nets break the antenna rule, and the test-mode reset misses
+its 4.0 ns bound by 0.158 ns at eight registers. The top has been taken through global routing only: its worst slack
+on routed wires is -3.05 ns, set by the labeling unit's record file path (about 26 cell levels), which needs a
+pipeline stage in the RTL. The top's clock tree, scan, routing, GDS, power and IR are not built yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 115 MHz (8.695 ns) | placed at 8.695 ns, slow corner, 5% OCV, 250 ps uncertainty | below |
-| partition placed worst setup slack, `func` slow | within 5% of the period (-0.43 ns) | +0.869 ns | `make place-disparity_histogram` |
+| partition placed worst setup slack, `func` slow | within 5% of the period (-0.43 ns) | +0.919 ns | `make place-disparity_histogram` |
 | top placed worst setup slack, `func` slow | within 5% of the period (-0.43 ns) | +0.039 ns | `make place-obstacle_extractor` |
 | list latency, workload (`LANES` = 3) | 1,024 + 7,680/3 = 3,584 clocks | 2,582 clocks | `+test=workload` |
 | bench runs on RTL | all pass | 10 of 10 pass at both levels | `signoff run --only bench` |
@@ -30,13 +33,14 @@ Clock trees, scan stitching, routing, GDS, power and IR are not built yet, so th
 | mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30, 15 of 20 | `signoff run --only mutants` |
 | cells, partition | 12,500 (estimate) | 1,008 after synthesis | `runs/synthesis_lanes.rst` |
 | cells, top own | 17,000 (estimate) | 36,081 after synthesis at `LANES` = 3 | `runs/synthesis_lanes.rst` |
-| partition starting utilization | 56% of the core less macros and halos | 55.7% (82.1% with macros counted) | `scripts/check_floorplan.py` |
+| partition starting utilization | 56% of the core less macros and halos | 55.5% (78.9% with macros counted) | `scripts/check_floorplan.py` |
 | top channels | at most 40 um | 36.2 um middle, 20 um others | `flow/obstacle_extractor.tcl` |
-| hold, all modes | met, hold buffers under 10% of cell area | not run yet | |
+| hold, all modes | met, hold buffers under 10% of cell area | partition +0.050 ns with 36 hold buffers; top not run | `runs/partition_backend.rst` |
+| top global route | no overflow, timing nearly met | 543 overflow, -3.05 ns on routed wires | `runs/top_congestion.rst` |
 | static IR drop | 2% at 1.25 times each workload | not run yet | |
-| scan | 20 chains, 4 per region, within 5% | not stitched yet | |
+| scan | 20 chains, 4 per region, within 5% | partition 82/82/81/81 (1.2%); top not stitched | `runs/partition_backend.rst` |
 
-Figures are from the commits recorded in `runs/trial_netlist.rst`. The runs are recorded in `runs/`.
+Placement figures are from commit 48fc0f7, the bench and mutant figures from 5d3760e, and the back-end figures from the commits named in `runs/README.rst`, where every run is recorded.
 
 ## Layout of the repository
 
@@ -66,7 +70,9 @@ project's sign-off: only `SIGNOFF PASS` from it counts as signed off.
 |---|---|
 | `make ci` | the test command: model tests and case check, bench and mutants on both levels, partition through global placement with the floorplan rules, and early sign-off of both levels' constraints |
 | `make place` | synthesis, floorplan, power grid, pins and global placement of both levels |
-| `make abstract-disparity_histogram` | the partition's LEF and its Liberty at slow, typical and fast, one corner per session |
+| `make gds-disparity_histogram` | the partition through scan, clock tree, routing, fill and GDS |
+| `make groute-obstacle_extractor` | the top's global route with congestion and routed-wire timing reports |
+| `make abstract-disparity_histogram` | the partition's LEF and its Liberty at slow, typical and fast, one corner per session, from the routed partition (`ABSTRACT_STAGE=place` takes the placed one) |
 | `tb/run_bench.sh` | builds the bench with Verilator and runs all ten runs |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the model |
 
