@@ -194,6 +194,13 @@ of its own.
 Results
 -------
 
+.. image:: ../doc/images/disparity_histogram_routed.png
+   :width: 400
+
+The routed partition of the last run: the four banks in two mirrored pairs,
+the channels between each pair's pin edges, and the logic column on the east
+side with the pins at its south end.
+
 .. list-table::
    :header-rows: 1
 

@@ -9,8 +9,8 @@ four histograms out, subtracts a per-disparity ground count, thresholds the exce
 
 ![Placed top level](doc/images/obstacle_extractor_placed.png)
 
-The picture shows the placed top (commit given below): the four partitions two by two, with the top's logic and its
-two SRAMs in the band across the middle.
+The picture shows the placed top of commit 48fc0f7: the four partitions two by two (their abstract views), with the
+top's logic and its two SRAMs, back to back near the band's north edge, in the band across the middle.
 
 ## Status
 
