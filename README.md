@@ -26,8 +26,8 @@ pipeline stage in the RTL. The top's clock tree, scan, routing, GDS, power and I
 |---|---|---|---|
 | clock | 115 MHz (8.695 ns) | placed at 8.695 ns, slow corner, 5% OCV, 250 ps uncertainty | below |
 | partition placed worst setup slack, `func` slow | within 5% of the period (-0.43 ns) | +0.919 ns | `make place-disparity_histogram` |
-| top placed worst setup slack, `func` slow | within 5% of the period (-0.43 ns) | +0.039 ns | `make place-obstacle_extractor` |
-| list latency, workload (`LANES` = 3) | 1,024 + 7,680/3 = 3,584 clocks | 2,582 clocks | `+test=workload` |
+| top placed worst setup slack, `func` slow | within 5% of the period (-0.43 ns) | -0.010 ns | `make place-obstacle_extractor` |
+| list latency (`LANES` = 3) | 1,024 + 7,680/3 = 3,584 clocks | 2,582 clocks on the workload, 2,932 on the worst map | `+test=workload`, `+test=dense` |
 | bench runs on RTL | all pass | 10 of 10 pass at both levels | `signoff run --only bench` |
 | mutants caught, partition | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | `signoff run --only mutants` |
 | mutants caught, top | 85% of 30, 70% of 20 control | 26 of 30, 15 of 20 | `signoff run --only mutants` |
