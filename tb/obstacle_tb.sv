@@ -308,7 +308,7 @@ module obstacle_tb;
   bit ack_prev = 1'b0;
   bit checks_on = 1'b0;
 
-  // helpers
+  // bench tasks
   function automatic logic [31:0] xorshift(input logic [31:0] value);
     logic [31:0] r;
     r = value;
