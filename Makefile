@@ -134,7 +134,7 @@ $(BUILD)/$(1)/cts.key: $(BUILD)/$(1)/scan.odb FORCE
 	$$(call stage_key,flow/setup.tcl flow/$(1).tcl flow/cts.tcl constraints/$(1)/flow.sdc $(BUILD)/$(1)/scan.odb)
 
 $(BUILD)/$(1)/route.key: $$($(1)_route_from) FORCE
-	$$(call stage_key,flow/setup.tcl flow/$(1).tcl $$($(1)_route_script) constraints/$(1)/flow.sdc $$($(1)_route_from))
+	$$(call stage_key,flow/setup.tcl flow/$(1).tcl $$($(1)_route_script) flow/route_procs.tcl constraints/$(1)/flow.sdc $$($(1)_route_from))
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.key
 	$$(call run_step,$(1),route,$(openroad) $$($(1)_route_script))

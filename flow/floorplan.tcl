@@ -216,31 +216,64 @@ if {$design eq "disparity_histogram"} {
   lappend macro_plan [list $northwest $west $north R0] [list $northeast $east $north R0] \
     [list $southwest $west $south MX] [list $southeast $east $south MX]
 
-  # Stack the memories back to back at the north-east of the band
-  # The lower one stands as drawn and the upper one is mirrored, so that each
-  # memory's pins face open rows, with the register port and the obstacle
-  # stream beyond them. Wires over a memory have only TopMetal1 to cross it,
-  # so the stack stands only memory_north_strip below the band's north edge:
-  # the few rows above it hold little logic whose wires must cross. The upper
-  # one stands 10 nm more than the two halos off the lower one.
+  # Stack the memories in the band
+  # Wires over a memory have only Metal5 and TopMetal1 to cross it, so the
+  # stack stands either memory_north_strip below the band's north edge or
+  # halfway up the band, as memory_stack_row says, and either at the east end
+  # or across the middle, as memory_stack_column says. A memory above a halo
+  # stands 10 nm more than the halo off it, because rows that touch a halo
+  # are cut.
   lassign $memories lower upper
   lassign [master_size $lower] lower_width lower_height
   lassign [master_size $upper] upper_width upper_height
-  set stack_height [expr {$lower_height + 2 * $halo_y + $upper_height}]
-  set lower_y [expr {floor(($core_height - $memory_north_strip - $stack_height) / $row_height) * $row_height}]
-  set upper_y [expr {ceil(($lower_y + $lower_height + 2 * $halo_y) * 100 + 1) / 100.0}]
-  set stack_x [expr {$core_width - max($lower_width, $upper_width) - $memory_inset}]
+  set channel_height [expr {$memory_channel_rows * $row_height}]
+  if {$memory_channel_rows > 0} {
+    set stack_height [expr {$lower_height + 2 * $halo_y + $row_height + $channel_height + 2 * $halo_y + $upper_height}]
+  } else {
+    set stack_height [expr {$lower_height + 2 * $halo_y + $upper_height}]
+  }
+  set stack_width [expr {max($lower_width, $upper_width)}]
+  if {$memory_stack_row eq "north"} {
+    set lower_y [expr {$core_height - $memory_north_strip - $stack_height}]
+  } else {
+    set lower_y [expr {($core_height - $stack_height) / 2.0}]
+  }
+  set lower_y [expr {floor($lower_y / $row_height) * $row_height}]
+  if {$memory_stack_column eq "east"} {
+    set stack_x [expr {$core_width - $stack_width - $memory_inset}]
+  } else {
+    set stack_x [expr {($core_width - $stack_width) / 2.0}]
+  }
   set stack_x [expr {floor($stack_x / $site_width) * $site_width}]
-  lappend macro_plan [list [lindex [instances_of $lower] 0] $stack_x $lower_y R0] \
-    [list [lindex [instances_of $upper] 0] $stack_x $upper_y MX]
 
-  # Keep cells off the strips in front of the memories' pins
-  # Every pin leaves on Metal2 into the band, so the rows just in front of
-  # the pin edges stay free for the escape wires.
-  set escape_strips [list \
-    [list $stack_x [expr {$lower_y - $halo_y - $memory_escape}] [expr {$stack_x + $lower_width}] [expr {$lower_y - $halo_y}]] \
-    [list $stack_x [expr {$upper_y + $upper_height + $halo_y}] [expr {$stack_x + $upper_width}] \
-      [expr {$upper_y + $upper_height + $halo_y + $memory_escape}]]]
+  # Face the memories' pins
+  # Back to back, the lower memory stands as drawn and the upper one is
+  # mirrored, so that their pins face the rows below and above the stack.
+  # With memory_channel_rows, the lower one is mirrored instead and both face
+  # a channel of that many rows between them, which leaves the rows above the
+  # stack to the partition's pins.
+  if {$memory_channel_rows > 0} {
+    set channel_bottom [snap [expr {$lower_y + $lower_height + $halo_y}] $row_height]
+    set channel_top [expr {$channel_bottom + $channel_height}]
+    set upper_y [expr {ceil(($channel_top + $halo_y) * 100 + 1) / 100.0}]
+    lappend macro_plan [list [lindex [instances_of $lower] 0] $stack_x $lower_y MX] \
+      [list [lindex [instances_of $upper] 0] $stack_x $upper_y R0]
+    set escape_strips [list \
+      [list $stack_x $channel_bottom [expr {$stack_x + $lower_width}] [expr {$channel_bottom + $memory_escape}]] \
+      [list $stack_x [expr {$channel_top - $memory_escape}] [expr {$stack_x + $upper_width}] $channel_top]]
+  } else {
+    set upper_y [expr {ceil(($lower_y + $lower_height + 2 * $halo_y) * 100 + 1) / 100.0}]
+    lappend macro_plan [list [lindex [instances_of $lower] 0] $stack_x $lower_y R0] \
+      [list [lindex [instances_of $upper] 0] $stack_x $upper_y MX]
+
+    # Keep cells off the strips in front of the memories' pins
+    # Every pin leaves on Metal2 into the band, so the rows just in front of
+    # the pin edges stay free for the escape wires.
+    set escape_strips [list \
+      [list $stack_x [expr {$lower_y - $halo_y - $memory_escape}] [expr {$stack_x + $lower_width}] [expr {$lower_y - $halo_y}]] \
+      [list $stack_x [expr {$upper_y + $upper_height + $halo_y}] [expr {$stack_x + $upper_width}] \
+        [expr {$upper_y + $upper_height + $halo_y + $memory_escape}]]]
+  }
 }
 
 # Outline

@@ -23,23 +23,20 @@ report_tns -max -digits 3
 # Repair on the routed wires
 # Placement judged the long nets on estimated lengths, and the routes around
 # the memories and partitions are longer. The incremental reroute after the
-# repair's legalization did not end within 15 minutes on the top, so a level
-# runs this only with groute_repair set.
+# repair's legalization did not end within 15 minutes on the top, so the
+# repaired placement is routed again from the start instead.
 if {$groute_repair} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  global_route -start_incremental
-  detailed_placement -max_displacement $repair_displacement
-  global_route -end_incremental -congestion_report_file $reports/groute_design_congestion.rpt
-
-  # Setup repair is held to groute_repair_passes passes. Hold is left as the
-  # clock stage repaired it: on routes that still detour, a clock net can read
-  # nanoseconds late and would draw thousands of hold buffers.
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns $groute_repair_tns -max_passes $groute_repair_passes -verbose
-  global_route -start_incremental
   detailed_placement -max_displacement $repair_displacement
-  global_route -end_incremental -congestion_report_file $reports/groute_timing_congestion.rpt
   check_placement -verbose
+
+  # Route the repaired placement
+  # Hold is left as the clock stage repaired it, because a clock net that
+  # still detours can read nanoseconds late and would draw hold buffers.
+  global_route -congestion_iterations $groute_iterations -allow_congestion -verbose \
+    -congestion_report_file $reports/groute_repaired_congestion.rpt
 }
 
 # Protect long nets with diodes

@@ -22,10 +22,15 @@ set halo_y 2.0
 set band_margin 2.4
 set memory_inset 30.0
 set memory_escape 7.56
-# The stack stands 16 rows below the band's north edge. A strip of 32 rows,
-# for the wires that pass west above the stack, overflowed by 5,491 against
-# 1,991 with 16 rows (runs/top_backend.rst).
+# The stack stands 16 rows below the band's north edge, back to back. A strip
+# of 32 rows, for the wires that pass west above the stack, overflowed by
+# 5,491 against 1,991 with 16 rows, the stack halfway up the band by 26,431,
+# and the memories facing a channel of 24 rows between them by 8,630
+# (runs/top_backend.rst).
+set memory_stack_row north
+set memory_stack_column east
 set memory_north_strip 60.48
+set memory_channel_rows 0
 
 
 # power grid
@@ -58,10 +63,17 @@ set groute_repair_passes 2
 
 # detailed routing
 # The first routed top had 40,137 markers after the router's first pass,
-# which took 11.5 minutes at eight threads, and each later pass about as
-# long, so this run stops after one repair pass and leaves the markers for
-# the report.
-set droute_end_iteration 1
+# which took 11.5 minutes at eight threads, and 16,303 after its second. With
+# the global route still overflowing, the router's passes are capped, and
+# what is left is reported.
+set droute_end_iteration 4
+
+# antennas
+# Diodes go in after detailed routing, because diode insertion on the global
+# routes reroutes incrementally. Each round reruns the router's first passes.
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+set antenna_rounds 1
 
 # scan
 # The top's own chains take ports 16 to 19, after the partitions' sixteen.
