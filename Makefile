@@ -186,46 +186,62 @@ clean-%:
 	rm -rf $(BUILD)/$*
 
 # Sign-off
-# signoff runs every check of each level, and of each level's shift-power
-# variant its power and IR. The project's own checks follow: scan shift
-# through every chain, the four-state reset check, flat timing across the
-# hierarchy in every mode at both corners, the physical figures of both
-# levels and the IR budget across the levels. Every step runs, and the target
-# fails at the end if any of them failed.
+# The levels are built to GDS first. signoff then runs every check of each
+# level, and of each level's shift-power variant its power and IR. The
+# project's own checks follow: scan shift through every chain, the four-state
+# reset check, flat timing across the hierarchy in every mode at both
+# corners, the physical figures of both levels, the IR budget across the
+# levels and the floorplan rules. Every step runs and leaves its verdict and
+# log in $(SIGNOFF_OUT)/steps, so that make -j runs them side by side, and
+# the target fails at the end if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff
-.PHONY: signoff
+STEPS_OUT := $(SIGNOFF_OUT)/steps
+.PHONY: signoff signoff-built
 
-signoff:
-	@failed=""; \
-	step() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
-	step signoff-$(PARTITION) signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_OUT)/$(PARTITION); \
-	step signoff-$(TOP) signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP); \
-	step shift-power-$(PARTITION) signoff run signoff/$(PARTITION)_shift.toml --only power,ir --out $(SIGNOFF_OUT)/$(PARTITION)_shift; \
-	step shift-power-$(TOP) signoff run signoff/$(TOP)_shift.toml --only power,ir --out $(SIGNOFF_OUT)/$(TOP)_shift; \
-	step scan-$(PARTITION) python3 scripts/scan_shift.py --top $(PARTITION) --netlist $(BUILD)/$(PARTITION)/final.v \
-	  --chains $(BUILD)/$(PARTITION)/chains.txt --build $(BUILD)/checks/scan_$(PARTITION); \
-	step scan-$(TOP) python3 scripts/scan_shift.py --top $(TOP) --netlist $(BUILD)/$(TOP)/final.v \
-	  --netlist $(BUILD)/$(PARTITION)/final.v --chains $(BUILD)/$(TOP)/chains.txt --build $(BUILD)/checks/scan_$(TOP); \
-	step reset-rtl-$(PARTITION) python3 scripts/reset_check.py --top $(PARTITION) --rtl $(RTL_DIR) \
-	  --build $(BUILD)/checks/reset_rtl_$(PARTITION); \
-	step reset-netlist-$(PARTITION) python3 scripts/reset_check.py --top $(PARTITION) --netlist $(BUILD)/$(PARTITION)/final.v \
-	  --build $(BUILD)/checks/reset_netlist_$(PARTITION); \
-	step reset-rtl-$(TOP) python3 scripts/reset_check.py --top $(TOP) --rtl $(RTL_DIR) --build $(BUILD)/checks/reset_rtl_$(TOP); \
-	step reset-netlist-$(TOP) python3 scripts/reset_check.py --top $(TOP) --netlist $(BUILD)/$(TOP)/final.v \
-	  --netlist $(BUILD)/$(PARTITION)/final.v --build $(BUILD)/checks/reset_netlist_$(TOP); \
-	for corner in slow fast; do for mode in func capture shift; do \
-	  step flat-$$mode-$$corner env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(BUILD)/checks/flat_timing \
-	    sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl; \
-	done; done; \
-	for level in $(PARTITION) $(TOP); do \
-	  step physical-$$level sh -c "PHYS_LEVEL=$$level openroad -no_init -no_splash -threads 2 -exit scripts/physical_report.tcl \
-	    && python3 scripts/physical_judge.py build/reports/physical_$$level.tsv"; \
-	done; \
-	step ir-budget python3 scripts/ir_budget.py; \
-	for level in $(PARTITION) $(TOP); do \
-	  step floorplan-$$level python3 scripts/check_floorplan.py $(BUILD)/$$level/final.def $$level; \
-	done; \
-	if [ -n "$$failed" ]; then echo "== failed:$$failed"; exit 1; fi; echo "== every sign-off step passed"
+signoff-built: $(foreach level,$(BACKEND_LEVELS),gds-$(level)) $(if $(PARTITION_FROZEN),,abstract-$(PARTITION))
+
+step_signoff-$(PARTITION) := signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_OUT)/$(PARTITION)
+step_signoff-$(TOP) := signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP)
+step_shift-power-$(PARTITION) := signoff run signoff/$(PARTITION)_shift.toml --only power,ir --out $(SIGNOFF_OUT)/$(PARTITION)_shift
+step_shift-power-$(TOP) := signoff run signoff/$(TOP)_shift.toml --only power,ir --out $(SIGNOFF_OUT)/$(TOP)_shift
+step_scan-$(PARTITION) := python3 scripts/scan_shift.py --top $(PARTITION) --netlist $(BUILD)/$(PARTITION)/final.v \
+  --chains $(BUILD)/$(PARTITION)/chains.txt --build $(BUILD)/checks/scan_$(PARTITION)
+step_scan-$(TOP) := python3 scripts/scan_shift.py --top $(TOP) --netlist $(BUILD)/$(TOP)/final.v \
+  --netlist $(BUILD)/$(PARTITION)/final.v --chains $(BUILD)/$(TOP)/chains.txt --build $(BUILD)/checks/scan_$(TOP)
+step_reset-rtl-$(PARTITION) := python3 scripts/reset_check.py --top $(PARTITION) --rtl $(RTL_DIR) \
+  --build $(BUILD)/checks/reset_rtl_$(PARTITION)
+step_reset-netlist-$(PARTITION) := python3 scripts/reset_check.py --top $(PARTITION) --netlist $(BUILD)/$(PARTITION)/final.v \
+  --build $(BUILD)/checks/reset_netlist_$(PARTITION)
+step_reset-rtl-$(TOP) := python3 scripts/reset_check.py --top $(TOP) --rtl $(RTL_DIR) --build $(BUILD)/checks/reset_rtl_$(TOP)
+step_reset-netlist-$(TOP) := python3 scripts/reset_check.py --top $(TOP) --netlist $(BUILD)/$(TOP)/final.v \
+  --netlist $(BUILD)/$(PARTITION)/final.v --build $(BUILD)/checks/reset_netlist_$(TOP)
+flat_steps := $(foreach corner,slow fast,$(foreach mode,func capture shift,flat-$(mode)-$(corner)))
+$(foreach step,$(flat_steps),$(eval step_$(step) := env FLAT_MODE=$(word 2,$(subst -, ,$(step))) \
+  FLAT_CORNER=$(word 3,$(subst -, ,$(step))) FLAT_OUT=$(BUILD)/checks/flat_timing \
+  sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl))
+$(foreach level,$(LEVELS),$(eval step_physical-$(level) := sh -c "PHYS_LEVEL=$(level) openroad -no_init -no_splash \
+  -threads 2 -exit scripts/physical_report.tcl && python3 scripts/physical_judge.py build/reports/physical_$(level).tsv"))
+step_ir-budget := python3 scripts/ir_budget.py
+$(foreach level,$(LEVELS),$(eval step_floorplan-$(level) := python3 scripts/check_floorplan.py $(BUILD)/$(level)/final.def $(level)))
+
+signoff_steps := signoff-$(PARTITION) signoff-$(TOP) shift-power-$(PARTITION) shift-power-$(TOP) \
+  scan-$(PARTITION) scan-$(TOP) reset-rtl-$(PARTITION) reset-netlist-$(PARTITION) reset-rtl-$(TOP) \
+  reset-netlist-$(TOP) $(flat_steps) $(foreach level,$(LEVELS),physical-$(level)) ir-budget \
+  $(foreach level,$(LEVELS),floorplan-$(level))
+.PHONY: $(addprefix step-,$(signoff_steps))
+
+# The IR budget reads the sign-off runs' drops.
+step-ir-budget: $(addprefix step-,signoff-$(PARTITION) signoff-$(TOP) shift-power-$(PARTITION) shift-power-$(TOP))
+
+$(addprefix step-,$(signoff_steps)): step-%: signoff-built
+	@mkdir -p $(STEPS_OUT); echo "== $* started"; \
+	  if $(step_$*) > $(STEPS_OUT)/$*.log 2>&1; then echo pass > $(STEPS_OUT)/$*; else echo fail > $(STEPS_OUT)/$*; fi; \
+	  tail -2 $(STEPS_OUT)/$*.log; echo "== $* $$(cat $(STEPS_OUT)/$*), log in $(STEPS_OUT)/$*.log"
+
+signoff: $(addprefix step-,$(signoff_steps))
+	@failed=""; for step in $(signoff_steps); do \
+	  grep -qx pass $(STEPS_OUT)/$$step 2>/dev/null || failed="$$failed $$step"; done; \
+	  if [ -n "$$failed" ]; then echo "== failed:$$failed"; exit 1; fi; echo "== every sign-off step passed"
 
 # Continuous integration
 # The model's tests and cases, the bench with its mutants on both levels, the

@@ -597,10 +597,12 @@ The partitions stand two by two. ``u_histogram_0`` (north-west) and ``u_histogra
 with their pins facing south, and ``u_histogram_2`` (south-west) and ``u_histogram_3`` (south-east) in MX with their
 pins facing north. The top's own logic and its two SRAMs fill a band across the middle of the die, which every
 partition's pins face. The band reaches the west edge, where the stripes enter, and the east edge, where the obstacle
-stream and the register port leave. The two SRAMs stand back to back near the north edge of the band's east half, the
-table with its pins facing south and the queue mirrored with its pins facing north, and the two rows in front of
-each pin edge are kept free of cells. A stack of SRAMs blocks Metal1 to Metal4, so it is kept out of the middle of the
-band, where the record file's nets would have to cross it (``runs/top_congestion.rst``).
+stream and the register port leave. The two SRAMs stand upright (turned by 90 degrees), side by side and back to
+back, at the band's west end, where no partition has its pins. The table is the outer one, with its pins facing a
+60 um strip along the west edge, and the queue the inner one, with its pins facing the band. The rows in front of
+each pin edge are kept free of cells. An SRAM blocks Metal1 to Metal4 and has its pins along one long edge. Placed as
+drawn, the stack covered some partition's pins wherever it stood along the band's edges, and the wires that crossed
+it had only TopMetal1 (``runs/top_floorplan.rst``). Upright, it is crossed on Metal5.
 
 Channels between the partitions and to the die edge are plain and at most 40 um wide. ``clk`` and ``rst_n`` enter on
 the north edge at the centre and reach the band through the channel between ``u_histogram_0`` and ``u_histogram_1``.
@@ -613,8 +615,8 @@ Power grid
 Power enters through five TopMetal2 taps per rail, fixed by the chip owner. Three are on the north edge at 1/6, 1/2
 and 5/6 of the die width, and two on the south edge at 1/4 and 3/4. Each is a 40 x 40 um landing at the die edge,
 with VDD and VSS side by side. TopMetal2 straps run north to south across the whole die and join each partition's
-TopMetal1 pins and the band's grid, which has the partition's structure (Metal1 rails, Metal5 stripes, TopMetal1
-straps).
+TopMetal1 pins and the band's grid of Metal1 rails and TopMetal1 straps. Over each upright SRAM, TopMetal1 stripes
+under the TopMetal2 straps cross its Metal4 power pins.
 
 Clock tree
 ~~~~~~~~~~

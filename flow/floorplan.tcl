@@ -217,12 +217,12 @@ if {$design eq "disparity_histogram"} {
     [list $southwest $west $south MX] [list $southeast $east $south MX]
 
   # Stack the memories in the band
-  # Wires over a memory have only Metal5 and TopMetal1 to cross it, so the
-  # stack stands either memory_north_strip below the band's north edge or
-  # halfway up the band, as memory_stack_row says, and either at the east end
-  # or across the middle, as memory_stack_column says. A memory above a halo
-  # stands 10 nm more than the halo off it, because rows that touch a halo
-  # are cut.
+  # Wires over a memory as drawn have only TopMetal1 to cross it upright and
+  # Metal5 across. The stack stands either memory_north_strip below the
+  # band's north edge or halfway up the band, as memory_stack_row says, and
+  # at the east end, across the middle or turned upright at the west end, as
+  # memory_stack_column says. A memory above a halo stands 10 nm more than
+  # the halo off it, because rows that touch a halo are cut.
   lassign $memories lower upper
   lassign [master_size $lower] lower_width lower_height
   lassign [master_size $upper] upper_width upper_height
@@ -246,13 +246,28 @@ if {$design eq "disparity_histogram"} {
   }
   set stack_x [expr {floor($stack_x / $site_width) * $site_width}]
 
+  # Stand the stack upright at the band's west end
+  # Both memories are turned, side by side and back to back: the outer one
+  # faces the strip along the west edge and the inner one the band. Wires
+  # then cross the stack on Metal5, and no partition's pins face it.
+  if {$memory_stack_column eq "west"} {
+    set outer_x [snap $memory_west_strip $site_width]
+    set inner_x [snap [expr {$outer_x + $lower_height + 2 * $halo_x}] $site_width]
+    set stack_y [expr {floor(($core_height - $stack_width) / 2.0 / $row_height) * $row_height}]
+    lappend macro_plan [list [lindex [instances_of $lower] 0] $outer_x $stack_y R270] \
+      [list [lindex [instances_of $upper] 0] $inner_x $stack_y R90]
+    set escape_strips [list \
+      [list [expr {$outer_x - $halo_x - $memory_escape}] $stack_y [expr {$outer_x - $halo_x}] [expr {$stack_y + $lower_width}]] \
+      [list [expr {$inner_x + $upper_height + $halo_x}] $stack_y [expr {$inner_x + $upper_height + $halo_x + $memory_escape}] \
+        [expr {$stack_y + $upper_width}]]]
+
   # Face the memories' pins
   # Back to back, the lower memory stands as drawn and the upper one is
   # mirrored, so that their pins face the rows below and above the stack.
   # With memory_channel_rows, the lower one is mirrored instead and both face
   # a channel of that many rows between them, which leaves the rows above the
   # stack to the partition's pins.
-  if {$memory_channel_rows > 0} {
+  } elseif {$memory_channel_rows > 0} {
     set channel_bottom [snap [expr {$lower_y + $lower_height + $halo_y}] $row_height]
     set channel_top [expr {$channel_bottom + $channel_height}]
     set upper_y [expr {ceil(($channel_top + $halo_y) * 100 + 1) / 100.0}]

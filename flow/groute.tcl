@@ -29,12 +29,11 @@ if {$groute_repair} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns $groute_repair_tns -max_passes $groute_repair_passes -verbose
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
   detailed_placement -max_displacement $repair_displacement
   check_placement -verbose
 
   # Route the repaired placement
-  # Hold is left as the clock stage repaired it, because a clock net that
-  # still detours can read nanoseconds late and would draw hold buffers.
   global_route -congestion_iterations $groute_iterations -allow_congestion -verbose \
     -congestion_report_file $reports/groute_repaired_congestion.rpt
 }

@@ -22,13 +22,17 @@ set halo_y 2.0
 set band_margin 2.4
 set memory_inset 30.0
 set memory_escape 7.56
-# The stack stands 16 rows below the band's north edge, back to back. A strip
-# of 32 rows, for the wires that pass west above the stack, overflowed by
-# 5,491 against 1,991 with 16 rows, the stack halfway up the band by 26,431,
-# and the memories facing a channel of 24 rows between them by 8,630
-# (runs/top_backend.rst).
+# The stack stands upright at the band's west end, where no partition has
+# its pins. Placed as drawn, the stack covered a partition's pins in every
+# position tried, and the wires that crossed it on TopMetal1 overflowed in
+# global routing: 1,991 at the north-east with a strip of 16 rows, 5,491 with
+# 32 rows, 3,525 and 4,651 with the stack 130 and 250 um from the east end,
+# 8,630 with the memories facing a channel between them, and 26,431 halfway
+# up the band. Upright at the west end it routed without overflow
+# (runs/top_floorplan.rst).
 set memory_stack_row north
-set memory_stack_column east
+set memory_stack_column west
+set memory_west_strip 60.0
 set memory_north_strip 60.48
 set memory_channel_rows 0
 
@@ -56,17 +60,17 @@ set bottom_signal_layer Metal2
 # 1,991 after 20 rounds with these, on 0.6 m less wire.
 set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set groute_iterations 20
-set groute_repair 0
+set groute_repair 1
 set groute_antennas 0
 set groute_repair_tns 10
 set groute_repair_passes 2
 
 # detailed routing
-# The first routed top had 40,137 markers after the router's first pass,
-# which took 11.5 minutes at eight threads, and 16,303 after its second. With
-# the global route still overflowing, the router's passes are capped, and
-# what is left is reported.
-set droute_end_iteration 4
+# The router's passes are capped, so that a crowded top ends with its
+# markers reported instead of running for hours. The first routed top, with
+# its memories as drawn at the north-east, had 40,137 markers after the
+# router's first pass and 16,303 after its second.
+set droute_end_iteration 20
 
 # antennas
 # Diodes go in after detailed routing, because diode insertion on the global

@@ -101,12 +101,31 @@ if {$design eq "disparity_histogram"} {
   define_pdn_grid -macro -name partitions -cells $partitions -grid_over_boundary
   add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
-  # Cross the memories' Metal4 supply pins with Metal5 stripes
-  define_pdn_grid -macro -name memories -cells $memories -grid_over_boundary
-  add_pdn_stripe -grid memories -layer Metal5 -width $memory_stripe_width -spacing $memory_stripe_width \
-    -pitch $memory_stripe_pitch -offset $memory_stripe_offset
-  add_pdn_connect -grid memories -layers {Metal4 Metal5}
-  add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+  # Join the memories' Metal4 supply pins
+  # Upright memories have their pins across the die, so TopMetal1 stripes
+  # under the TopMetal2 straps cross them. Memories as drawn take Metal5
+  # stripes up to the band's TopMetal1.
+  if {$memory_stack_column eq "west"} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni $memories} {
+        continue
+      }
+      set name [[$inst getMaster] getName]
+      set inst_x [[$inst getBBox] xMin]
+      set inst_offset [expr {fmod(double($core_x - $inst_x) / $dbu + $strap_offset + 10 * $strap_pitch, $strap_pitch)}]
+      define_pdn_grid -macro -name memory_$name -cells [list $name] -grid_over_boundary -starts_with $starts_with
+      add_pdn_stripe -grid memory_$name -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
+        -pitch $strap_pitch -offset $inst_offset
+      add_pdn_connect -grid memory_$name -layers {Metal4 TopMetal1}
+      add_pdn_connect -grid memory_$name -layers {TopMetal1 TopMetal2}
+    }
+  } else {
+    define_pdn_grid -macro -name memories -cells $memories -grid_over_boundary
+    add_pdn_stripe -grid memories -layer Metal5 -width $memory_stripe_width -spacing $memory_stripe_width \
+      -pitch $memory_stripe_pitch -offset $memory_stripe_offset
+    add_pdn_connect -grid memories -layers {Metal4 Metal5}
+    add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+  }
 }
 
 

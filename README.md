@@ -81,11 +81,11 @@ module, Python 3.11 with numpy, GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, 
 | `make ci` | the test command: model tests and case check, bench and mutants on both levels, the self-tests of the project's own sign-off scripts, partition through global placement with the floorplan rules, and early sign-off of both levels' constraints |
 | `make gds-disparity_histogram abstract-disparity_histogram` | the partition through scan, clock tree, routing, fill and GDS, and its LEF and Liberty at slow, typical and fast, one corner per session |
 | `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, detailed routing, fill and GDS, after the partition |
-| `make signoff` | `signoff run` on both levels and on their shift-power variants, then the project's own checks: scan shift through every chain, the four-state reset check, flat timing across the levels in every mode at both corners, the physical figures and the IR budget across the levels |
+| `make -j4 signoff` | builds both levels to GDS, then runs `signoff run` on both levels and on their shift-power variants and the project's own checks side by side: scan shift through every chain, the four-state reset check, flat timing across the levels in every mode at both corners, the physical figures, the IR budget across the levels and the floorplan rules; each step's verdict and log are left in `build/signoff/steps/` |
 | `make place` | synthesis, floorplan, power grid, pins and global placement of both levels |
 | `tb/run_bench.sh` | builds the bench with Verilator and runs all ten runs |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the model |
 
 Set `THREADS` to pin the thread count of the OpenROAD stages (default 4; the partition's figures come from 4 and
-the top's from 8 up to global routing and 12 for detailed routing and the final stage). Each stage reruns only when the content of its inputs changes. `PARTITION_FROZEN=1`
+the top's from 12). Each stage reruns only when the content of its inputs changes. `PARTITION_FROZEN=1`
 builds the top against the partition's views, chain file and GDS as they stand in the build folder.
