@@ -190,8 +190,8 @@ clean-%:
 # level, and of each level's shift-power variant its power and IR. The
 # project's own checks follow: scan shift through every chain, the four-state
 # reset check, flat timing across the hierarchy in every mode at both
-# corners, the physical figures of both levels, the IR budget across the
-# levels and the floorplan rules. Every step runs and leaves its verdict and
+# corners, the physical figures of both levels, the top's shift IR solved
+# slot by slot, the IR budget across the levels and the floorplan rules. Every step runs and leaves its verdict and
 # log in $(SIGNOFF_OUT)/steps, so that make -j runs them side by side, and
 # the target fails at the end if any of them failed.
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -221,17 +221,24 @@ $(foreach step,$(flat_steps),$(eval step_$(step) := env FLAT_MODE=$(word 2,$(sub
   sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl))
 $(foreach level,$(LEVELS),$(eval step_physical-$(level) := sh -c "PHYS_LEVEL=$(level) openroad -no_init -no_splash \
   -threads 2 -exit scripts/physical_report.tcl && python3 scripts/physical_judge.py build/reports/physical_$(level).tsv"))
-step_ir-budget := python3 scripts/ir_budget.py
+step_shift-ir-$(TOP) := env SHIFT_IR_ODB=$(SIGNOFF_OUT)/$(TOP)_shift/layout/final.odb \
+  SHIFT_IR_POWER=$(SIGNOFF_OUT)/$(TOP)_shift/power/instances.tsv \
+  SHIFT_IR_PARTITION=$(SIGNOFF_OUT)/$(PARTITION)_shift/report.json SHIFT_IR_OUT=$(BUILD)/checks/shift_ir \
+  openroad -no_init -no_splash -threads 2 -exit scripts/shift_ir.tcl
+step_ir-budget := python3 scripts/ir_budget.py --top-shift-slots $(BUILD)/checks/shift_ir/slots.tsv
 $(foreach level,$(LEVELS),$(eval step_floorplan-$(level) := python3 scripts/check_floorplan.py $(BUILD)/$(level)/final.def $(level)))
 
 signoff_steps := signoff-$(PARTITION) signoff-$(TOP) shift-power-$(PARTITION) shift-power-$(TOP) \
   scan-$(PARTITION) scan-$(TOP) reset-rtl-$(PARTITION) reset-netlist-$(PARTITION) reset-rtl-$(TOP) \
-  reset-netlist-$(TOP) $(flat_steps) $(foreach level,$(LEVELS),physical-$(level)) ir-budget \
+  reset-netlist-$(TOP) $(flat_steps) $(foreach level,$(LEVELS),physical-$(level)) shift-ir-$(TOP) ir-budget \
   $(foreach level,$(LEVELS),floorplan-$(level))
 .PHONY: $(addprefix step-,$(signoff_steps))
 
-# The IR budget reads the sign-off runs' drops.
-step-ir-budget: $(addprefix step-,signoff-$(PARTITION) signoff-$(TOP) shift-power-$(PARTITION) shift-power-$(TOP))
+# The shift IR by slot reads the shift runs' powers, and the IR budget reads
+# the sign-off runs' drops and the slots.
+step-shift-ir-$(TOP): $(addprefix step-,shift-power-$(PARTITION) shift-power-$(TOP))
+step-ir-budget: $(addprefix step-,signoff-$(PARTITION) signoff-$(TOP) shift-power-$(PARTITION) shift-power-$(TOP) \
+  shift-ir-$(TOP))
 
 $(addprefix step-,$(signoff_steps)): step-%: signoff-built
 	@mkdir -p $(STEPS_OUT); echo "== $* started"; \
