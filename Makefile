@@ -110,8 +110,18 @@ $(TOP)_scan_inputs := $(BUILD)/$(PARTITION)/chains.txt
 $(TOP)_route_from := $(BUILD)/$(TOP)/groute.odb
 $(TOP)_route_script := flow/droute.tcl
 
+# The top repairs timing on its extracted wires after routing, and finishes
+# from that database.
+$(PARTITION)_final_from := route
+$(TOP)_final_from := eco
+
+$(BUILD)/$(TOP)/eco.key: $(BUILD)/$(TOP)/route.odb FORCE
+	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/eco.tcl flow/route_procs.tcl flow/extract.tcl \
+	  constraints/$(TOP)/flow.sdc $(BUILD)/$(TOP)/route.odb)
+
 groute-$(TOP): $(BUILD)/$(TOP)/groute.odb
-.PHONY: groute-$(TOP)
+eco-$(TOP): $(BUILD)/$(TOP)/eco.odb
+.PHONY: groute-$(TOP) eco-$(TOP)
 
 $(BUILD)/$(TOP)/groute.key: $(BUILD)/$(TOP)/cts.odb FORCE
 	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/groute.tcl constraints/$(TOP)/flow.sdc $(BUILD)/$(TOP)/cts.odb)
@@ -139,11 +149,12 @@ $(BUILD)/$(1)/route.key: $$($(1)_route_from) FORCE
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.key
 	$$(call run_step,$(1),route,$(openroad) $$($(1)_route_script))
 
-$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/route.odb FORCE
-	$$(call stage_key,flow/setup.tcl flow/$(1).tcl flow/finish.tcl constraints/$(1)/flow.sdc $(BUILD)/$(1)/route.odb)
+$(BUILD)/$(1)/final.key: $(BUILD)/$(1)/$$($(1)_final_from).odb FORCE
+	$$(call stage_key,flow/setup.tcl flow/$(1).tcl flow/finish.tcl flow/extract.tcl constraints/$(1)/flow.sdc \
+	  $(BUILD)/$(1)/$$($(1)_final_from).odb)
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.key
-	$$(call run_step,$(1),final,$(openroad) flow/finish.tcl)
+	$$(call run_step,$(1),final,FINAL_FROM=$$($(1)_final_from) $(openroad) flow/finish.tcl)
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb ;
 
@@ -234,8 +245,13 @@ signoff_steps := signoff-$(PARTITION) signoff-$(TOP) shift-power-$(PARTITION) sh
   $(foreach level,$(LEVELS),floorplan-$(level))
 .PHONY: $(addprefix step-,$(signoff_steps))
 
-# The shift IR by slot reads the shift runs' powers, and the IR budget reads
+# The top's sign-off reads the partition's passing run on the same GDS, flat
+# timing and the physical figures read the sign-off runs' parasitics,
+# the shift IR by slot reads the shift runs' powers, and the IR budget reads
 # the sign-off runs' drops and the slots.
+step-signoff-$(TOP): step-signoff-$(PARTITION)
+$(addprefix step-,$(flat_steps)): $(addprefix step-,signoff-$(PARTITION) signoff-$(TOP))
+$(foreach level,$(LEVELS),$(eval step-physical-$(level): step-signoff-$(level)))
 step-shift-ir-$(TOP): $(addprefix step-,shift-power-$(PARTITION) shift-power-$(TOP))
 step-ir-budget: $(addprefix step-,signoff-$(PARTITION) signoff-$(TOP) shift-power-$(PARTITION) shift-power-$(TOP) \
   shift-ir-$(TOP))

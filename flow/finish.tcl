@@ -2,7 +2,8 @@
 
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-open_stage route
+# A level with a repair stage after routing finishes from it.
+open_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "route"}]
 set reports $output/reports
 
 # Fill the rows
@@ -19,39 +20,9 @@ save_stage final
 write_def $output/final.def
 write_verilog -remove_cells $fill_cells $output/final.v
 
-# Give every cut the technology LEF's resistance
-# The platform's wire settings, sourced at every stage, leave the vias at a
-# tenth of it in the database, and the extraction rules hold none.
-set stream [open [lindex $lefs 0]]
-set tech_text [read $stream]
-close $stream
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] ne "CUT"} {
-    continue
-  }
-  set name [$layer getName]
-  if {[regexp "LAYER $name\\s*\\n(.*?)\\nEND $name" $tech_text -> body]
-      && [regexp -line {^\s*RESISTANCE\s+([0-9.]+)} $body -> ohms]} {
-    $layer setResistance $ohms
-  }
-}
-
-# Extract and annotate each corner
-# The kit's rules are nominal. As in sign-off, the slow and fast corners
-# take every capacitance 12% above and below them, the spread of the kit's
-# other rule sets. extract_parasitics alone annotates no net for the timer,
-# so each corner is written as SPEF and read back, and the partition views
-# read the same files.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-set capacitance_scale {slow 1.12 fast 0.88 typ 1.0}
-dict for {corner scale} $capacitance_scale {
-  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
-  write_spef $output/final_$corner.spef
-  if {$corner in $corners} {
-    read_spef -corner $corner $output/final_$corner.spef
-  }
-}
+# Extract the routed wires
+source [file dirname [info script]]/extract.tcl
+extract_corners final
 
 # Report setup at the slow corner and hold at the fast one
 # The flow constraints leave the test controls free, so these paths cover

@@ -9,22 +9,22 @@ four histograms out, subtracts a per-disparity ground count, thresholds the exce
 
 ![Routed top level](doc/images/obstacle_extractor_routed.png)
 
-The picture shows the routed top of commit 7685e5c: the four signed-off partitions two by two (their abstract
-views), and the band across the middle with the top's logic, the clock cells at its centre and the two SRAMs back to
-back near its north-east edge.
+The picture shows the routed top built at commit 19dfadb: the four signed-off partitions two by two (their abstract
+views), and the band across the middle with the top's logic, the clock cells at its centre and the two SRAMs turned
+upright, side by side, at its west end.
 
 ## Status
 
 The design is **not signed off**. The partition `disparity_histogram` is signed off: `signoff run` on it prints
-`SIGNOFF PASS` (28 checks, commit f166afd, recorded in `runs/signoff.csv`). The top `obstacle_extractor` has been
-taken through scan, clock tree, routing and GDS for the first time and is not signed off. Its detailed route was
-stopped after one repair pass with 16,303 router markers, and its first sign-off fails on routing, DRC and LVS (the
-router's markers), antennas (282 nets), setup (-8.365 ns) and hold (-3.390 ns), clock skew and slew, and slew and
-capacitance limits. The misses come from long wires behind small drivers and from clock nets that detour around the
-memory stack, because repair on the routed wires is not yet in the flow (its incremental reroute did not end).
-Placement, the power grid, macros, equivalence with the RTL, crossings, the bench on the RTL and both netlists,
-power and IR pass.
-`runs/top_backend.rst` lists every check, what was run and what comes next.
+`SIGNOFF PASS` (29 checks, on the partition of commit f166afd, run again by `make signoff` at commit 19dfadb and
+recorded in `runs/signoff.csv`). The top `obstacle_extractor` was rebuilt by make at commit 19dfadb with its SRAMs
+upright at the band's west end, where no partition has pins. It now routes with no global-route overflow and no
+detailed-router marker, and its clocks, hold in every mode, power, IR, gate simulation, equivalence and crossings
+pass. Its sign-off still fails on setup (-2.038 ns in `func`, in the labeling unit, where small gates drive the
+detailed wires), on slew, capacitance and the fanout of 21 clock buffers, on 22 antenna nets, and on one VDD-VSS
+short under a supply tap (routing and LVS), which `flow/pdn.tcl` fixes from the next rebuild on.
+`runs/top_upright_build.rst` lists every check, what was run and what comes next, and `runs/top_floorplan.rst` how
+the SRAMs' place was chosen.
 
 The RTL is frozen at commit 3871d79. After freeze an RTL change needs a reason from a report, a review or a failing
 test. The partition's outline is 802.16 x 1052.84 um and the top's die 1673.76 x 3085.80 um.
@@ -32,10 +32,10 @@ test. The partition's outline is 802.16 x 1052.84 um and the top's die 1673.76 x
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 115 MHz (8.695 ns) | signed off at 8.695 ns on the partition, slow and fast corners, 5% OCV | `signoff run signoff/disparity_histogram.toml` |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks | `runs/partition_backend.rst` |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `runs/partition_backend.rst`, `make signoff` at 19dfadb |
 | partition setup / hold, every mode | met | +0.829 / +0.035 ns | same run |
-| top sign-off | `SIGNOFF PASS` | not signed off: 22 checks pass; routing, DRC, LVS, antenna, slack, clocks and electrical fail | `runs/top_backend.rst` |
-| top setup / hold, every mode | met | setup -8.365 ns (1,009 of 13,436 endpoints, slow, `func`), hold -3.390 ns | same run |
+| top sign-off | `SIGNOFF PASS` | not signed off: 23 checks pass; slack (setup), electrical, antenna, routing and LVS fail | `runs/top_upright_build.rst` |
+| top setup / hold, every mode | met | setup -2.038 ns (116 of 13,436 endpoints, slow, `func`), -0.733 ns in `capture` and `shift`; hold met in every mode | same run |
 | list latency (`LANES` = 3) | 1,024 + 7,680/3 = 3,584 clocks | 2,583 clocks on the workload, 2,933 on the worst map | `+test=workload`, `+test=dense` |
 | bench runs on RTL | all pass | 10 of 10 pass at both levels | `signoff run --only bench` |
 | mutants caught, partition | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | partition sign-off |
@@ -80,7 +80,7 @@ module, Python 3.11 with numpy, GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, 
 |---|---|
 | `make ci` | the test command: model tests and case check, bench and mutants on both levels, the self-tests of the project's own sign-off scripts, partition through global placement with the floorplan rules, and early sign-off of both levels' constraints |
 | `make gds-disparity_histogram abstract-disparity_histogram` | the partition through scan, clock tree, routing, fill and GDS, and its LEF and Liberty at slow, typical and fast, one corner per session |
-| `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, detailed routing, fill and GDS, after the partition |
+| `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, detailed routing with a round of diodes, repair on the extracted wires and a second route (`eco`), fill and GDS, after the partition |
 | `make -j4 signoff` | builds both levels to GDS, then runs `signoff run` on both levels and on their shift-power variants and the project's own checks side by side: scan shift through every chain, the four-state reset check, flat timing across the levels in every mode at both corners, the physical figures, the IR budget across the levels and the floorplan rules; each step's verdict and log are left in `build/signoff/steps/` |
 | `make place` | synthesis, floorplan, power grid, pins and global placement of both levels |
 | `tb/run_bench.sh` | builds the bench with Verilator and runs all ten runs |
