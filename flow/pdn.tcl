@@ -167,16 +167,26 @@ if {$design eq "obstacle_extractor"} {
     }
 
     # Drop the vias and short straps that the cut strap left behind
+    # A via array that joins a partition's TopMetal1 pin to the cut strap
+    # carries its own TopMetal2 along the pin, so it goes too where it
+    # reaches under the landing.
+    set dropped {}
     foreach swire [$other getSWires] {
       foreach wire [$swire getWires] {
         foreach cut $cuts {
           lassign $cut cut_x1 cut_y1 cut_x2 cut_y2
-          if {[$wire xMin] >= $cut_x1 && [$wire xMax] <= $cut_x2 && [$wire yMin] >= $cut_y1 && [$wire yMax] <= $cut_y2} {
-            odb::dbSBox_destroy $wire
+          set inside [expr {[$wire xMin] >= $cut_x1 && [$wire xMax] <= $cut_x2 && [$wire yMin] >= $cut_y1 && [$wire yMax] <= $cut_y2}]
+          set under [expr {[$wire isVia] && [$wire xMax] > $cut_x1 && [$wire xMin] < $cut_x2 \
+            && [$wire yMax] > $cut_y1 && [$wire yMin] < $cut_y2}]
+          if {$inside || $under} {
+            lappend dropped $wire
             break
           }
         }
       }
+    }
+    foreach wire $dropped {
+      odb::dbSBox_destroy $wire
     }
     set net [$block findNet $net_name]
     odb::dbSBox_create [lindex [$net getSWires] 0] $layer $x1 $y1 $x2 $y2 STRIPE
