@@ -9,19 +9,7 @@
 sta::set_thread_count 2
 set failures {}
 
-proc setting {name default} {
-  if {[info exists ::env($name)]} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc need_file {path} {
-  if {![file readable $path]} {
-    error "cannot read $path"
-  }
-  return $path
-}
+source [file join [file dirname [file normalize [info script]]] script_procs.tcl]
 
 proc ns {seconds} {
   format %.3f [expr {$seconds * 1e9}]

@@ -3,19 +3,7 @@
 # Writes what scripts/physical_judge.py judges, one fact a line: the outline, the rows, the macros, every
 # instance with its area, and the clock arrival at every register and macro clock pin.
 
-proc setting {name default} {
-  if {[info exists ::env($name)]} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc need_file {path} {
-  if {![file readable $path]} {
-    error "cannot read $path"
-  }
-  return $path
-}
+source [file join [file dirname [file normalize [info script]]] script_procs.tcl]
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 cd $root

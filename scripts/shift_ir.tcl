@@ -2,19 +2,7 @@
 
 package require json
 
-proc setting {name default} {
-  if {[info exists ::env($name)]} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc need_file {path} {
-  if {![file readable $path]} {
-    error "cannot read $path"
-  }
-  return $path
-}
+source [file join [file dirname [file normalize [info script]]] script_procs.tcl]
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 cd $root
