@@ -140,3 +140,47 @@ says otherwise. A dash means the stage did not produce the figure.
      - 16,303 router markers after one repair pass
      - 834,296 cells, die 5,164,900
      - ``top_backend.rst``
+   * - top, memory stack trials (five arrangements as drawn, one upright)
+     - 82847c4
+     - top
+     - global route (no repair)
+     - -24.478 to -0.765 on routed wires
+     - \-
+     - -8.836 to -0.018
+     - 26,431 to 0; 0 with the stack upright at the west end
+     - \-
+     - die 5,164,900
+     - ``top_floorplan.rst``
+   * - top, kept floorplan, repair then a second global route
+     - 82847c4
+     - top
+     - global route
+     - -6.355 on routed wires
+     - -267.5
+     - -3.185
+     - 2,238
+     - \-
+     - die 5,164,900
+     - ``top_floorplan.rst``
+   * - top, upright memory stack, routed and signed off
+     - 19dfadb
+     - top
+     - GDS, sign-off (slack, electrical, antenna, routing, LVS fail)
+     - -2.038
+     - -56.74 (sign-off, ``func``)
+     - met in every mode
+     - 0
+     - 0 router markers; one supply short
+     - 846,031 cells, die 5,164,900
+     - ``top_upright_build.rst``
+   * - top, repair stage on the extracted wires
+     - d6f4b0d
+     - top
+     - GDS, partial sign-off (slack, electrical, clocks, antenna, routing fail)
+     - -0.778
+     - -5.35 (sign-off, ``func``)
+     - met in every mode
+     - 0
+     - 0 router markers; one supply short
+     - 850,224 cells, die 5,164,900
+     - ``top_upright_build.rst``

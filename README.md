@@ -9,22 +9,24 @@ four histograms out, subtracts a per-disparity ground count, thresholds the exce
 
 ![Routed top level](doc/images/obstacle_extractor_routed.png)
 
-The picture shows the routed top built at commit 19dfadb: the four signed-off partitions two by two (their abstract
-views), and the band across the middle with the top's logic, the clock cells at its centre and the two SRAMs turned
-upright, side by side, at its west end.
+The picture shows the routed top built at commit 19dfadb and repaired by the stage of d6f4b0d: the four signed-off
+partitions two by two (their abstract views), and the band across the middle with the top's logic, the clock cells
+at its centre and the two SRAMs turned upright, side by side, at its west end.
 
 ## Status
 
 The design is **not signed off**. The partition `disparity_histogram` is signed off: `signoff run` on it prints
-`SIGNOFF PASS` (29 checks, on the partition of commit f166afd, run again by `make signoff` at commit 19dfadb and
-recorded in `runs/signoff.csv`). The top `obstacle_extractor` was rebuilt by make at commit 19dfadb with its SRAMs
-upright at the band's west end, where no partition has pins. It now routes with no global-route overflow and no
-detailed-router marker, and its clocks, hold in every mode, power, IR, gate simulation, equivalence and crossings
-pass. Its sign-off still fails on setup (-2.038 ns in `func`, in the labeling unit, where small gates drive the
-detailed wires), on slew, capacitance and the fanout of 21 clock buffers, on 22 antenna nets, and on one VDD-VSS
-short under a supply tap (routing and LVS), which `flow/pdn.tcl` fixes from the next rebuild on.
-`runs/top_upright_build.rst` lists every check, what was run and what comes next, and `runs/top_floorplan.rst` how
-the SRAMs' place was chosen.
+`SIGNOFF PASS` (29 checks, on the partition of commit f166afd, run again by `make signoff` at commit 19dfadb, within
+the figures recorded in `runs/signoff.csv`). The top `obstacle_extractor` was rebuilt by make at commit 19dfadb with
+its SRAMs upright at the band's west end, where no partition has pins, and now routes with no global-route overflow
+and no detailed-router marker. Its full sign-off on that routed database passes clocks, hold in every mode, power,
+IR, gate simulation, equivalence and crossings, and fails setup (-2.038 ns in `func`), slew, capacitance and clock
+fanout, 22 antenna nets and one VDD-VSS short under a supply tap (routing and LVS). The repair stage on the
+extracted wires (commit d6f4b0d) then brought `func` setup to -0.778 ns (22 endpoints, in the labeling unit) and met
+setup in `capture` and `shift`, with hold still met, 5 antenna nets and no fanout miss, but one register's clock slew
+of 183 ps against 150 ps. That repaired top had a partial sign-off run only (no DRC, gate simulation, power or IR).
+The short is fixed in `flow/pdn.tcl` at commit 6c162a1, from the next rebuild on. `runs/top_upright_build.rst`
+lists every check, what was run and what comes next, and `runs/top_floorplan.rst` how the SRAMs' place was chosen.
 
 The RTL is frozen at commit 3871d79. After freeze an RTL change needs a reason from a report, a review or a failing
 test. The partition's outline is 802.16 x 1052.84 um and the top's die 1673.76 x 3085.80 um.
@@ -34,8 +36,8 @@ test. The partition's outline is 802.16 x 1052.84 um and the top's die 1673.76 x
 | clock | 115 MHz (8.695 ns) | signed off at 8.695 ns on the partition, slow and fast corners, 5% OCV | `signoff run signoff/disparity_histogram.toml` |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `runs/partition_backend.rst`, `make signoff` at 19dfadb |
 | partition setup / hold, every mode | met | +0.829 / +0.035 ns | same run |
-| top sign-off | `SIGNOFF PASS` | not signed off: 23 checks pass; slack (setup), electrical, antenna, routing and LVS fail | `runs/top_upright_build.rst` |
-| top setup / hold, every mode | met | setup -2.038 ns (116 of 13,436 endpoints, slow, `func`), -0.733 ns in `capture` and `shift`; hold met in every mode | same run |
+| top sign-off | `SIGNOFF PASS` | not signed off: slack (setup), electrical, antenna, routing and LVS fail on the routed top (19dfadb); after repair (d6f4b0d, partial run) slack, electrical, clocks, antenna and routing fail | `runs/top_upright_build.rst` |
+| top setup / hold, every mode | met | after repair: setup -0.778 ns in `func` (22 of 13,436 endpoints, slow), met in `capture` and `shift`; hold met in every mode | `signoff run --only ...` on the repaired top |
 | list latency (`LANES` = 3) | 1,024 + 7,680/3 = 3,584 clocks | 2,583 clocks on the workload, 2,933 on the worst map | `+test=workload`, `+test=dense` |
 | bench runs on RTL | all pass | 10 of 10 pass at both levels | `signoff run --only bench` |
 | mutants caught, partition | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | partition sign-off |
@@ -44,13 +46,13 @@ test. The partition's outline is 802.16 x 1052.84 um and the top's die 1673.76 x
 | cells, top own | 17,000 (estimate) | 39,288 after synthesis at `LANES` = 3 | top sign-off (`size`) |
 | partition starting utilization | 56% of the core less macros and halos | 57.8% (79.9% with macros) | `scripts/physical_report.tcl` |
 | top channels | at most 40 um | 29.4 um at every partition | `scripts/physical_report.tcl` |
-| hold buffers | under 10% of cell area | partition 1.74% (43 cells); top 0.51% (259 cells) | `scripts/physical_report.tcl` |
-| scan | 20 chains, 4 per region, within 5% | partition 81/83/81/81 (2.5%); top 1,624/1,624/1,623/1,625 (0.1%); all 20 chains shift through the final netlists under the stagger | `scripts/scan_shift.py` |
+| hold buffers | under 10% of cell area | partition 1.74% (43 cells); top 0.48% (252 cells, repaired top) | `scripts/physical_report.tcl` |
+| scan | 20 chains, 4 per region, within 5% | partition 81/83/81/81 (2.5%); top 1,625/1,624/1,623/1,624 (0.1%); all 20 chains shift through the final netlists of 19dfadb under the stagger | `scripts/scan_shift.py` |
 | no control output unknown after reset | four-state simulation | passes on both levels' RTL and the partition's netlist; passes on the top's final netlist | `scripts/reset_check.py` |
-| static IR drop | 2% at 1.25 times each workload (0.4% partition, 1.2% top at own power) | partition 0.165% functional, 0.030% shift (0.152% with its power drawn in one slot of five); top 1.10% functional (limit 1.2%), 0.33% shift (1.63% with its power drawn in one slot of five, bound) | sign-off `ir`, `scripts/ir_budget.py` |
+| static IR drop | 2% at 1.25 times each workload (0.4% partition, 1.2% top at own power) | partition 0.165% functional, 0.030% shift (0.152% with its power drawn in one slot of five); top (19dfadb) worst shift slot 0.545% solved slot by slot; functional and sum: see `runs/top_upright_build.rst` | sign-off `ir`, `scripts/shift_ir.tcl`, `scripts/ir_budget.py` |
 
-The partition's figures come from commit f166afd, the top's from commit 7685e5c, and the bench and mutant figures
-from 7685e5c. `runs/README.rst` lists every run.
+The partition's figures come from commit f166afd, the top's from the database built at 19dfadb and repaired by the
+stage of d6f4b0d, and the bench and mutant figures from 19dfadb. `runs/README.rst` lists every run.
 
 ## Layout of the repository
 
