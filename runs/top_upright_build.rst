@@ -87,7 +87,7 @@ the GDS's time stamp).
      - figure or first failure
    * - lock, design, size, placement, bench, grid, structure, coverage, crossings, parasitics, corners, macros, exceptions, constrained, sdc, equiv, rtl, power, gatesim, ir, mutants
      - pass
-     - gate simulation 20 of 20, crossings 7 of 7
+     - gate simulation 20 of 20, crossings 7 of 7; static drop 0.48% (VDD) and 0.13% (VSS) on the functional workload, 0.11% on the shift workload (top shift power 15.7 mW)
    * - clocks
      - pass (15 of 15); failed before on port skew (1.66 ns) and clock slew (2.2 ns)
      - \-
@@ -114,6 +114,19 @@ the pin. With the stack at the west end, one of them reached under the tap.
 The tap code now drops those via arrays too; a pdn stage run with it shows no
 shape of the other net under any tap (14 were there before). It takes effect
 at the next rebuild, so this database still has the short.
+
+DRC had not ended when this record was written: after two hours and
+three quarters, one of its decks (``extra3``) was still running. The decks
+that had ended flagged the supply taps only:
+
+.. code-block:: text
+
+   TM2.b      5   TopMetal2 spacing between a tap landing and the strap of its own net beside it (0.465 um)
+   Slt.c.TM2  10  every 40 x 40 um tap landing, too wide for TopMetal2 without slots
+
+Both come from ``flow/pdn.tcl``'s taps: a landing must either merge with the
+strap beside it or keep its distance, and must be slotted or built from
+narrower straps. The DRC figure of this run is therefore incomplete.
 
 The clock buffers over the fanout limit are the tree builder's root buffers
 of small gated clocks: it drives a gated clock of up to 32 registers from
@@ -211,6 +224,9 @@ Run by ``make signoff`` on the routed top of 19dfadb unless said otherwise:
    * - ``scripts/shift_ir.tcl``
      - pass
      - worst shift slot 0.545% (slot 4, the top's own), each partition's slot under 0.19%
+   * - ``scripts/ir_budget.py``
+     - not run to its end
+     - it reads the top's sign-off report, which the unfinished DRC had not yet written
    * - ``scripts/flat_timing.tcl``
      - fast corners pass, slow corners fail
      - the setup misses above; the boundary nets' SPEF still joins with 'not connected' warnings, so its boundary wires are not trusted
@@ -230,4 +246,6 @@ What comes next
   round of diodes for the last 5 antenna nets.
 - Place the clock split buffers nearer their loads, or use a stronger one,
   for the register whose clock slew is 183 ps at typical.
-- Run the full sign-off, DRC included, on the repaired top.
+- Rebuild the supply taps to pass TM2.b and Slt.c.TM2: merge each landing
+  with its own net's strap beside it and slot it.
+- Run the full sign-off, DRC to its end included, on the repaired top.
