@@ -115,18 +115,18 @@ The tap code now drops those via arrays too; a pdn stage run with it shows no
 shape of the other net under any tap (14 were there before). It takes effect
 at the next rebuild, so this database still has the short.
 
-DRC had not ended when this record was written: after two hours and
-three quarters, one of its decks (``extra3``) was still running. The decks
-that had ended flagged the supply taps only:
+DRC ended after 2 hours 48 minutes with only the supply taps flagged:
 
 .. code-block:: text
 
-   TM2.b      5   TopMetal2 spacing between a tap landing and the strap of its own net beside it (0.465 um)
-   Slt.c.TM2  10  every 40 x 40 um tap landing, too wide for TopMetal2 without slots
+   rule/Slt.c.TM2  10 of 'Max. TopMetal2 width without requiring a slit = 30.00', every 40 x 40 um tap landing
+   rule/TM2.b       5 of 'Min. TopMetal2 space or notch: 2.0 um', a landing 0.465 um from its own net's strap
 
 Both come from ``flow/pdn.tcl``'s taps: a landing must either merge with the
 strap beside it or keep its distance, and must be slotted or built from
-narrower straps. The DRC figure of this run is therefore incomplete.
+narrower straps. The run's ``levels`` check failed because the top's run
+read the partition's run folder while that run was still going, and
+``record`` has no row for the top, since none has been recorded.
 
 The clock buffers over the fanout limit are the tree builder's root buffers
 of small gated clocks: it drives a gated clock of up to 32 registers from
@@ -225,8 +225,8 @@ Run by ``make signoff`` on the routed top of 19dfadb unless said otherwise:
      - pass
      - worst shift slot 0.545% (slot 4, the top's own), each partition's slot under 0.19%
    * - ``scripts/ir_budget.py``
-     - not run to its end
-     - it reads the top's sign-off report, which the unfinished DRC had not yet written
+     - pass (run by hand after the sign-off runs)
+     - functional 0.81% (VDD) and 0.31% (VSS) of 2% at 1.25 times both levels; shift 0.87% and 0.82% with the top's worst slot
    * - ``scripts/flat_timing.tcl``
      - fast corners pass, slow corners fail
      - the setup misses above; the boundary nets' SPEF still joins with 'not connected' warnings, so its boundary wires are not trusted

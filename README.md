@@ -21,10 +21,9 @@ the figures recorded in `runs/signoff.csv`). The top `obstacle_extractor` was re
 its SRAMs upright at the band's west end, where no partition has pins, and now routes with no global-route overflow
 and no detailed-router marker. Its sign-off on that routed database passes clocks, hold in every mode, power,
 IR, gate simulation, equivalence and crossings, and fails setup (-2.038 ns in `func`), slew, capacitance and clock
-fanout, 22 antenna nets and one VDD-VSS short under a supply tap (routing and LVS). Its DRC had not ended when
-this was written; the decks that had ended flagged only the supply taps' TopMetal2 (spacing and slotting). The
-repair stage on the extracted wires (commit d6f4b0d) then brought `func` setup to -0.778 ns (22 endpoints, in the labeling unit) and met
-setup in `capture` and `shift`, with hold still met, 5 antenna nets and no fanout miss, but one register's clock slew
+fanout, 22 antenna nets, one VDD-VSS short under a supply tap (routing and LVS), and DRC, which flags only the
+supply taps' TopMetal2 (15 spacing and slot errors). The repair stage on the extracted wires (commit d6f4b0d) then
+brought `func` setup to -0.778 ns (22 endpoints, in the labeling unit) and met setup in `capture` and `shift`, with hold still met, 5 antenna nets and no fanout miss, but one register's clock slew
 of 183 ps against 150 ps. That repaired top had a partial sign-off run only (no DRC, gate simulation, power or IR).
 The short is fixed in `flow/pdn.tcl` at commit 6c162a1, from the next rebuild on. `runs/top_upright_build.rst`
 lists every check, what was run and what comes next, and `runs/top_floorplan.rst` how the SRAMs' place was chosen.
@@ -37,7 +36,7 @@ test. The partition's outline is 802.16 x 1052.84 um and the top's die 1673.76 x
 | clock | 115 MHz (8.695 ns) | signed off at 8.695 ns on the partition, slow and fast corners, 5% OCV | `signoff run signoff/disparity_histogram.toml` |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `runs/partition_backend.rst`, `make signoff` at 19dfadb |
 | partition setup / hold, every mode | met | +0.829 / +0.035 ns | same run |
-| top sign-off | `SIGNOFF PASS` | not signed off: slack (setup), electrical, antenna, routing and LVS fail on the routed top (19dfadb); after repair (d6f4b0d, partial run) slack, electrical, clocks, antenna and routing fail | `runs/top_upright_build.rst` |
+| top sign-off | `SIGNOFF PASS` | not signed off (19dfadb): 23 checks pass; slack (setup), electrical, antenna, routing, LVS, DRC (supply taps), levels and record fail; after repair (d6f4b0d, partial run) slack, electrical, clocks, antenna and routing fail | `runs/top_upright_build.rst` |
 | top setup / hold, every mode | met | after repair: setup -0.778 ns in `func` (22 of 13,436 endpoints, slow), met in `capture` and `shift`; hold met in every mode | `signoff run --only ...` on the repaired top |
 | list latency (`LANES` = 3) | 1,024 + 7,680/3 = 3,584 clocks | 2,583 clocks on the workload, 2,933 on the worst map | `+test=workload`, `+test=dense` |
 | bench runs on RTL | all pass | 10 of 10 pass at both levels | `signoff run --only bench` |
@@ -50,7 +49,7 @@ test. The partition's outline is 802.16 x 1052.84 um and the top's die 1673.76 x
 | hold buffers | under 10% of cell area | partition 1.74% (43 cells); top 0.48% (252 cells, repaired top) | `scripts/physical_report.tcl` |
 | scan | 20 chains, 4 per region, within 5% | partition 81/83/81/81 (2.5%); top 1,625/1,624/1,623/1,624 (0.1%); all 20 chains shift through the final netlists of 19dfadb under the stagger | `scripts/scan_shift.py` |
 | no control output unknown after reset | four-state simulation | passes on both levels' RTL and the partition's netlist; passes on the top's final netlist | `scripts/reset_check.py` |
-| static IR drop | 2% at 1.25 times each workload (0.4% partition, 1.2% top at own power) | partition 0.165% functional, 0.030% shift (0.152% with its power drawn in one slot of five); top (19dfadb) 0.48% functional on VDD, 0.11% shift, worst shift slot solved slot by slot 0.545%; the budget script was not run to its end, because the top's sign-off run had not finished | sign-off `ir`, `scripts/shift_ir.tcl`, `scripts/ir_budget.py` |
+| static IR drop | 2% at 1.25 times each workload (0.4% partition, 1.2% top at own power) | functional 0.81% (VDD, both levels summed at 1.25 times); shift 0.87% with the top's worst slot 0.542% solved slot by slot; partition 0.165% functional, 0.152% in its own shift slot (top of 19dfadb) | sign-off `ir`, `scripts/shift_ir.tcl`, `scripts/ir_budget.py` |
 
 The partition's figures come from commit f166afd, the top's from the database built at 19dfadb and repaired by the
 stage of d6f4b0d, and the bench and mutant figures from 19dfadb. `runs/README.rst` lists every run.
