@@ -41,7 +41,7 @@ set memory_channel_rows 0
 set memory_stripe_width 2.0
 set memory_stripe_pitch 20.0
 set memory_stripe_offset 6.0
-set tap_size 40.0
+set tap_height 40.0
 set tap_spacing 5.0
 
 # pins

@@ -154,7 +154,7 @@ if {$design eq "obstacle_extractor"} {
         if {[$wire isVia] || [$wire getTechLayer] ne $layer} {
           continue
         }
-        if {[$wire xMax] + $spacing <= $x1 || [$wire xMin] - $spacing >= $x2 \
+        if {[$wire xMax] <= $x1 || [$wire xMin] >= $x2 \
           || [$wire yMax] + $spacing <= $y1 || [$wire yMin] - $spacing >= $y2} {
           continue
         }
@@ -201,15 +201,59 @@ if {$design eq "obstacle_extractor"} {
     odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
     $bpin setPlacementStatus FIRM
   }
+  # Lay each landing from one strap of its net to the next
+  # A landing wider than 30 um would need slits (Slt.c.TM2), and one that
+  # ends beside a strap of its own net breaks the spacing rule (TM2.b). Two
+  # neighbouring straps of the net and the pitch between them make a landing
+  # of one pitch and a strap width, whose edges are those straps' outer edges.
+  # Only the other net's straps inside it are cut; those outside stand a
+  # strap spacing away.
+  proc net_straps {net_name} {
+    global block layer
+    set die [$block getDieArea]
+    set straps {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $layer \
+          && [$wire yMin] == [$die yMin] && [$wire yMax] == [$die yMax]} {
+          lappend straps [list [$wire xMin] [$wire xMax]]
+        }
+      }
+    }
+    return [lsort -integer -index 0 $straps]
+  }
+  proc landing {net_name edge from side} {
+    global block tap_height dbu
+    set die [$block getDieArea]
+    set straps [net_straps $net_name]
+    set pitches [lmap a [lrange $straps 0 end-1] b [lrange $straps 1 end] {expr {[lindex $b 0] - [lindex $a 0]}}]
+    set pitch [lindex [lsort -integer $pitches] 0]
+    # The pair nearest the centre on the given side, both straps whole
+    set chosen {}
+    foreach a [lrange $straps 0 end-1] b [lrange $straps 1 end] {
+      if {[lindex $b 0] - [lindex $a 0] != $pitch} {
+        continue
+      }
+      if {($side eq "west" && [lindex $b 1] <= $from) || ($side eq "east" && [lindex $a 0] >= $from)} {
+        if {$side eq "west" || $chosen eq ""} {
+          set chosen [list [lindex $a 0] [lindex $b 1]]
+        }
+      }
+    }
+    if {$chosen eq ""} {
+      error "no pair of whole $net_name straps $side of [expr {double($from) / $dbu}] um for a tap"
+    }
+    set height [expr {int($tap_height * $dbu)}]
+    set y1 [expr {$edge eq "north" ? [$die yMax] - $height : [$die yMin]}]
+    return [list [lindex $chosen 0] $y1 [lindex $chosen 1] [expr {$y1 + $height}]]
+  }
   set die [$block getDieArea]
-  set size [expr {int($tap_size * $dbu)}]
   set gap [expr {int($tap_spacing * $dbu / 2)}]
   foreach {edge fraction} {north 1/6 north 1/2 north 5/6 south 1/4 south 3/4} {
     set center [expr {[$die xMin] + [$die dx] * double([lindex [split $fraction /] 0]) / [lindex [split $fraction /] 1]}]
     set center [expr {int($center / 10) * 10}]
-    set y1 [expr {$edge eq "north" ? [$die yMax] - $size : [$die yMin]}]
-    add_tap VDD [list [expr {$center - $gap - $size}] $y1 [expr {$center - $gap}] [expr {$y1 + $size}]]
-    add_tap VSS [list [expr {$center + $gap}] $y1 [expr {$center + $gap + $size}] [expr {$y1 + $size}]]
+    add_tap VDD [landing VDD $edge [expr {$center - $gap}] west]
+    add_tap VSS [landing VSS $edge [expr {$center + $gap}] east]
   }
 }
 
