@@ -9,6 +9,16 @@ source [file dirname [info script]]/extract.tcl
 set_routing_layers -signal $bottom_signal_layer-$top_signal_layer -clock $bottom_signal_layer-$top_signal_layer
 set droute_args [list -droute_end_iter $droute_end_iteration]
 
+# Settings of this stage
+# Margins of the buffering on extracted wires below, in percent of the
+# limits: two drivers at 93% and 98% of the slew limit here came out over it
+# once routed again. Rerouting the whole level after repair left 5 antenna
+# nets after one round of diodes, so this stage takes two.
+set extracted_slew_margin 15
+set extracted_cap_margin 10
+set extracted_buffer sg13g2_buf_4
+set eco_antenna_rounds 2
+
 # Time the routed wires
 # The global routes read lighter than the detailed ones and the diodes, so
 # drivers that placement sized for a short net now drive slow edges.
@@ -40,6 +50,26 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# Group placed loads by halving along the longer side
+# Groups cut from one sorted list spanned the whole die in the other
+# direction, and one register sat 183 ps of clock slew from its buffer.
+# Each element of placed is {pin x y}.
+proc place_groups {placed size} {
+  if {[llength $placed] <= $size} {
+    return [list $placed]
+  }
+  set xs [lmap load $placed {lindex $load 1}]
+  set ys [lmap load $placed {lindex $load 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$x_span >= $y_span ? 1 : 2}] $placed]
+  # Halve at a multiple of the group size, so that few groups come out short
+  set groups [expr {([llength $placed] + $size - 1) / $size}]
+  set half [expr {($groups + 1) / 2 * $size}]
+  return [concat [place_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [place_groups [lrange $sorted $half end] $size]]
+}
+
 # Split the clock nets over the fanout limit
 # The tree builder drives a gated clock of a few dozen registers from one
 # root buffer, past the kit's fanout limit of 8. Its loads go to buffers of
@@ -69,9 +99,7 @@ foreach net [get_nets *] {
       set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
       lappend placed [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    set placed [lsort -integer -index 2 [lsort -integer -index 1 $placed]]
-    for {set first 0} {$first < [llength $placed]} {incr first $clock_fanout_max} {
-      set group [lrange $placed $first [expr {$first + $clock_fanout_max - 1}]]
+    foreach group [place_groups $placed $clock_fanout_max] {
       set x 0
       set y 0
       foreach load $group {
@@ -89,11 +117,76 @@ foreach net [get_nets *] {
 }
 puts "Split clock loads with $split buffers"
 
+# Buffer the nets that the extracted wires show within the margins
+# repair_design judges its own wire estimate, not the extracted wires
+# (EST-0027): a nand4_1 that drives 253 um of routed wire, or an o21ai_1
+# that drives a clock gate's enable 260 um away, stayed at 2.7 to 3.1 ns
+# after it. The limits are tightened by the margins for one report at the
+# slow corner, and each net on it gets a strong buffer beside its driver.
+proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # The slow library's default limits, which every cell's output takes
+  set lib_slew 2.5074
+  set lib_cap 0.3
+  set_max_transition [expr {$lib_slew * (100 - $slew_margin) / 100.0}] [current_design]
+  set_max_capacitance [expr {$lib_cap * (100 - $cap_margin) / 100.0}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -corner slow
+  set text [sta::redirect_string_end]
+  set_max_transition $lib_slew [current_design]
+  set_max_capacitance $lib_cap [current_design]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set count 0
+  set skipped {}
+  puts "[dict size $nets] nets over the margins on extracted wires"
+  dict for {name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    # Loads on kept cells (the clock muxes, the port buffers) stay on the net
+    set loads {}
+    set clock 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        set clock 1
+      }
+      if {![[sta::sta_to_db_inst [get_cells -of_objects $pin]] isDoNotTouch]} {
+        lappend loads $pin
+      }
+    }
+    if {[$db_net isDoNotTouch] || [llength $drivers] != 1 || $clock || [llength $loads] == 0} {
+      lappend skipped $name
+      continue
+    }
+    # Beside the driving pin, which for a partition's output is at its edge
+    set box [[sta::sta_to_db_pin $drivers] getBBox]
+    set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads -location $location \
+      -buffer_name extracted_buffer_$count -net_name extracted_net_$count
+    incr count
+  }
+  puts "Buffered $count nets over the margins on extracted wires; left [llength $skipped]: [lrange $skipped 0 9]"
+}
+
 # Repair slew, capacitance, setup and hold
 # Only new and resized cells move when they are legalized.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
 set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
 detailed_placement -max_displacement $repair_displacement
 unlock $locked
@@ -121,6 +214,6 @@ global_connect
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$droute_args
 
 # Repair antennas on the detailed routes
-repair_routed_antennas $reports $antenna_rounds
+repair_routed_antennas $reports $eco_antenna_rounds
 
 save_stage eco
