@@ -103,6 +103,8 @@ if {[catch {
   # Read one SPEF's nets
   # Gives the units in pF and ohm, and each net that keep_net accepts as {name conn caps resistors}. Names
   # come out of the name map. Coupling capacitors are grounded on the net's own node, as the timer does.
+  set ::foreign_caps 0
+  set ::foreign_cap_total 0.0
   proc parse_spef {path keep_net} {
     set channel [open $path]
     set map {}
@@ -161,8 +163,28 @@ if {[catch {
           }
         }
         *CAP {
-          if {[llength $words] >= 3} {
-            lappend caps [list [apply $unmap [lindex $words 1]] [expr {[lindex $words end] * $cap_unit}]]
+          # A coupling capacitor may name another net's node first, or
+          # only other nets' nodes: it is grounded on this net's node, and
+          # one with no node of this net is left out and counted.
+          set value [expr {[lindex $words end] * $cap_unit}]
+          if {[llength $words] == 3} {
+            lappend caps [list [apply $unmap [lindex $words 1]] $value]
+          } elseif {[llength $words] == 4} {
+            set own ""
+            foreach node [list [apply $unmap [lindex $words 1]] [apply $unmap [lindex $words 2]]] {
+              if {[string first $net: $node] == 0 || [lsearch -exact -index 1 $conn $node] >= 0} {
+                set own $node
+                break
+              }
+            }
+            if {$own ne ""} {
+              lappend caps [list $own $value]
+            } else {
+              incr ::foreign_caps
+              set ::foreign_cap_total [expr {$::foreign_cap_total + $value}]
+            }
+          } else {
+            error "$path: unreadable capacitor line: $line"
           }
         }
         *RES {
@@ -282,6 +304,7 @@ if {[catch {
     }
     close $channel
     puts "joined $count nets across the boundary into $path"
+    puts [format "left out %d coupling capacitors with no node on their own net, %.6f pF in all" $::foreign_caps $::foreign_cap_total]
   }
 
   proc read_parasitics {} {
@@ -292,7 +315,17 @@ if {[catch {
     }
     read_spef $::top_spef
     if {$::block ne $::top} {
+      # Every node of the joined nets must land on its net
+      sta::redirect_string_begin
       read_spef $::joined_spef
+      set warnings [sta::redirect_string_end]
+      set stray [regexp -all {not connected to net} $warnings]
+      puts "joined nets: $stray nodes not connected to their net"
+      # The parasitics are read twice (before and after the SDC): one entry
+      if {$stray > 0 && [lsearch -glob $::failures "* not connected to their net"] < 0} {
+        lappend ::failures "$stray nodes of the joined boundary nets are not connected to their net"
+        puts [join [lrange [split [string trim $warnings] \n] 0 9] \n]
+      }
     }
   }
   file mkdir $out

@@ -34,6 +34,8 @@ flat wrong_design "SPEF of 'flat_top', not of flat_block" FLAT_BLOCK_SPEF=$cases
 flat unannotated "loaded drivers without full parasitics" FLAT_BLOCK_SPEF=$cases/flat_block_partial.spef
 flat missing_netlist "no netlist defines flat_block" FLAT_NETLISTS=$cases/flat_top.v
 flat setup_miss "setup violations" FLAT_SDC=$cases/flat_tight.sdc
+flat coupled pass FLAT_TOP_SPEF=$cases/flat_top_coupled.spef
+flat stray "not connected to their net" FLAT_TOP_SPEF=$cases/flat_top_stray.spef
 
 # Check that the clean run saw both instances and a path across each boundary
 if grep -q "u_block_0, u_block_1" "$out/clean.log" && grep -q "u_launch/Q (flat_top) -> u_block_0/u_register/D (u_block_0)" "$out/clean.log"; then
