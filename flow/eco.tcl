@@ -12,12 +12,15 @@ set droute_args [list -droute_end_iter $droute_end_iteration]
 # Settings of this stage
 # Margins of the buffering on extracted wires below, in percent of the
 # limits: two drivers at 93% and 98% of the slew limit here came out over it
-# once routed again. Rerouting the whole level after repair left 5 antenna
+# once routed again, and at a margin of 15% others from under 85% did. Rerouting the whole level after repair left 5 antenna
 # nets after one round of diodes, so this stage takes two.
-set extracted_slew_margin 15
+set extracted_slew_margin 25
 set extracted_cap_margin 10
 set extracted_buffer sg13g2_buf_4
 set eco_antenna_rounds 2
+# Clock ports that reach logic with no buffer, and the buffer they get
+set port_buffered_clocks {test_clk}
+set port_clock_buffer sg13g2_buf_16
 
 # Time the routed wires
 # The global routes read lighter than the detailed ones and the diodes, so
@@ -36,6 +39,52 @@ proc cell_places {} {
   return $places
 }
 set before [cell_places]
+
+# Buffer the test clock's port
+# The clock stage leaves test_clk running from its port at the south edge
+# straight to the five region multiplexers at the band's centre, 1.5 mm
+# away, with 25 diodes that antenna repair hung on it: sign-off found logic
+# on a port with no buffer between (port_buffers), and 30 loads on it. The
+# diodes go and a buffer beside the multiplexers drives them, as clk has
+# one; the antenna rounds below judge the port's wire again.
+foreach port $port_buffered_clocks {
+  set pins {}
+  set x 0
+  set y 0
+  foreach pin [get_pins -of_objects [get_nets $port] -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $diode_cell} {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend pins $pin
+    }
+  }
+  set diodes 0
+  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $diode_cell} {
+      odb::dbInst_destroy [$iterm getInst]
+      incr diodes
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [llength $pins]
+  set location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
+  # The clock stage keeps the port's net and its multiplexers; they are kept
+  # again once the buffer stands between them.
+  set port_db_net [[[ord::get_db_block] findBTerm $port] getNet]
+  set load_insts [lmap pin $pins {sta::sta_to_db_inst [get_cells -of_objects $pin]}]
+  set kept [lmap inst $load_insts {$inst isDoNotTouch}]
+  foreach inst $load_insts {
+    $inst setDoNotTouch 0
+  }
+  $port_db_net setDoNotTouch 0
+  insert_buffer -buffer_cell $port_clock_buffer -net [get_nets $port] -load_pins $pins -location $location \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+  foreach inst $load_insts keep $kept {
+    $inst setDoNotTouch $keep
+  }
+  puts "Buffered port $port before its $count loads, $diodes diodes removed"
+}
 
 # Keep the port nets and their buffers
 # Repair leaves them as the clock stage built them.
@@ -171,14 +220,45 @@ proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
       lappend skipped $name
       continue
     }
-    # Beside the driving pin, which for a partition's output is at its edge
-    set box [[sta::sta_to_db_pin $drivers] getBBox]
-    set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
-    insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads -location $location \
-      -buffer_name extracted_buffer_$count -net_name extracted_net_$count
-    incr count
+    # Up to the fanout limit, one buffer beside the driving pin, which for a
+    # partition's output is at its edge. Over it (a partition's output that
+    # fans out to 126 gates), one buffer for each group of loads by place,
+    # until the driver is within the limit: a single buffer there broke the
+    # fanout limit instead.
+    if {[llength $loads] <= $::clock_fanout_max} {
+      set box [[sta::sta_to_db_pin $drivers] getBBox]
+      set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+      insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads -location $location \
+        -buffer_name extracted_buffer_$count -net_name extracted_net_$count
+      incr count
+    }
+    while {[llength $loads] > $::clock_fanout_max} {
+      set placed {}
+      foreach pin $loads {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        lappend placed [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      foreach group [place_groups $placed $::clock_fanout_max] {
+        set x 0
+        set y 0
+        foreach load $group {
+          incr x [lindex $load 1]
+          incr y [lindex $load 2]
+        }
+        set location [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
+        insert_buffer -buffer_cell $buffer_cell -net $net -load_pins [lmap load $group {lindex $load 0}] \
+          -location $location -buffer_name extracted_buffer_$count -net_name extracted_net_$count
+        incr count
+      }
+      set loads {}
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![[sta::sta_to_db_inst [get_cells -of_objects $pin]] isDoNotTouch]} {
+          lappend loads $pin
+        }
+      }
+    }
   }
-  puts "Buffered $count nets over the margins on extracted wires; left [llength $skipped]: [lrange $skipped 0 9]"
+  puts "Inserted $count buffers on [expr {[dict size $nets] - [llength $skipped]}] nets over the margins on extracted wires; left [llength $skipped]: [lrange $skipped 0 9]"
 }
 
 # Repair slew, capacitance, setup and hold
