@@ -18,9 +18,6 @@ set extracted_slew_margin 25
 set extracted_cap_margin 10
 set extracted_buffer sg13g2_buf_4
 set eco_antenna_rounds 2
-# Clock ports that reach logic with no buffer, and the buffer they get
-set port_buffered_clocks {test_clk}
-set port_clock_buffer sg13g2_buf_16
 
 # Time the routed wires
 # The global routes read lighter than the detailed ones and the diodes, so
@@ -39,52 +36,6 @@ proc cell_places {} {
   return $places
 }
 set before [cell_places]
-
-# Buffer the test clock's port
-# The clock stage leaves test_clk running from its port at the south edge
-# straight to the five region multiplexers at the band's centre, 1.5 mm
-# away, with 25 diodes that antenna repair hung on it: sign-off found logic
-# on a port with no buffer between (port_buffers), and 30 loads on it. The
-# diodes go and a buffer beside the multiplexers drives them, as clk has
-# one; the antenna rounds below judge the port's wire again.
-foreach port $port_buffered_clocks {
-  set pins {}
-  set x 0
-  set y 0
-  foreach pin [get_pins -of_objects [get_nets $port] -filter "direction == input"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne $diode_cell} {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-      lappend pins $pin
-    }
-  }
-  set diodes 0
-  foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $diode_cell} {
-      odb::dbInst_destroy [$iterm getInst]
-      incr diodes
-    }
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set count [llength $pins]
-  set location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
-  # The clock stage keeps the port's net and its multiplexers; they are kept
-  # again once the buffer stands between them.
-  set port_db_net [[[ord::get_db_block] findBTerm $port] getNet]
-  set load_insts [lmap pin $pins {sta::sta_to_db_inst [get_cells -of_objects $pin]}]
-  set kept [lmap inst $load_insts {$inst isDoNotTouch}]
-  foreach inst $load_insts {
-    $inst setDoNotTouch 0
-  }
-  $port_db_net setDoNotTouch 0
-  insert_buffer -buffer_cell $port_clock_buffer -net [get_nets $port] -load_pins $pins -location $location \
-    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
-  foreach inst $load_insts keep $kept {
-    $inst setDoNotTouch $keep
-  }
-  puts "Buffered port $port before its $count loads, $diodes diodes removed"
-}
 
 # Keep the port nets and their buffers
 # Repair leaves them as the clock stage built them.
