@@ -184,3 +184,36 @@ says otherwise. A dash means the stage did not produce the figure.
      - 0 router markers; one supply short
      - 850,224 cells, die 5,164,900
      - ``top_upright_build.rst``
+   * - top, slit-free supply taps, repair with buffering on extracted wires
+     - 8de516b
+     - top
+     - GDS, full sign-off (slack, electrical, record fail)
+     - -0.906
+     - -7.04 (sign-off, ``func``)
+     - met in every mode
+     - 0
+     - clean (DRC, LVS, routing, antenna)
+     - 851,453 cells, die 5,164,889
+     - ``top_signoff_build.rst``
+   * - top, repair stage with the test clock's port buffer
+     - 29b5067
+     - top
+     - repair stage (crashed in the first antenna round)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``top_signoff_build.rst``
+   * - top, repair with buffering split by place
+     - 04859c7
+     - top
+     - GDS, full sign-off (slack, clocks, electrical, record fail)
+     - -0.789
+     - -4.92 (sign-off, ``func``)
+     - met in every mode
+     - 0
+     - clean (DRC, LVS, routing, antenna)
+     - 852,316 cells, die 5,164,889
+     - ``top_signoff_build.rst``
