@@ -267,9 +267,9 @@ signoff: $(addprefix step-,$(signoff_steps))
 	  if [ -n "$$failed" ]; then echo "== failed:$$failed"; exit 1; fi; echo "== every sign-off step passed"
 
 # Continuous integration
-# The model's tests and cases, the bench with its mutants on both levels, the
-# partition through global placement with its floorplan rules, and the early
-# sign-off of each level's constraints.
+# The model's tests and cases, the bench with its coverage and mutants on both
+# levels, the partition through global placement with its floorplan rules,
+# and the early sign-off of each level's constraints.
 CI_OUT := $(BUILD)/ci
 .PHONY: ci ci-model ci-bench ci-checks ci-flow ci-early
 
@@ -288,8 +288,8 @@ ci-checks:
 	sh tests/cases/ir/run.sh
 
 ci-bench:
-	signoff run signoff/$(PARTITION).toml --only lock,design,bench,mutants --out $(CI_OUT)/$(PARTITION)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)/$(TOP)
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$(PARTITION)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$(TOP)
 
 # The top's early check needs the partition's views, which CI takes from the
 # placed partition so that it does not route it.

@@ -89,7 +89,7 @@ module, Python 3.11 with numpy, GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests and case check, bench and mutants on both levels, the self-tests of the project's own sign-off scripts, partition through global placement with the floorplan rules, and early sign-off of both levels' constraints |
+| `make ci` | the test command: model tests and case check, bench, coverage and mutants on both levels, the self-tests of the project's own sign-off scripts, partition through global placement with the floorplan rules, and early sign-off of both levels' constraints |
 | `make gds-disparity_histogram abstract-disparity_histogram` | the partition through scan, clock tree, routing, fill and GDS, and its LEF and Liberty at slow, typical and fast, one corner per session |
 | `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, detailed routing with a round of diodes, repair on the extracted wires (clock nets split to the fanout limit, slew, capacitance, setup and hold repair, buffers on the nets that the extracted wires show near their limits) with a second route and two rounds of diodes (`eco`), fill and GDS, after the partition |
 | `make -j6 signoff` | builds both levels to GDS, then runs `signoff run` on both levels and on their shift-power variants and the project's own checks side by side: scan shift through every chain, the four-state reset check, flat timing across the levels in every mode at both corners, the physical figures, the IR budget across the levels and the floorplan rules; each step's verdict and log are left in `build/signoff/steps/` |
