@@ -300,3 +300,66 @@ ci-flow:
 ci-early: ci-flow
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/place.odb --out $(CI_OUT)/early_$(PARTITION)
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/synth.v --out $(CI_OUT)/early_$(TOP)
+
+# Hand-off views
+# Both levels go into one folder from their final databases and extracted
+# wires: database, GDS, abstract, Liberty at each corner, netlists without
+# and with supply pins, SPEF, each mode's constraints and the chain
+# definitions. The manifest lists each file with its size, its hash and the
+# commit, and is written again at every call.
+HANDOFF := $(BUILD)/handoff
+handoff_corners := slow typ fast
+handoff_modes := func capture shift
+handoff_files := $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level),.odb .gds .lef .v _power.v .chains \
+  $(foreach corner,$(handoff_corners),_$(corner).lib _$(corner).spef) $(foreach mode,$(handoff_modes),_$(mode).sdc)))
+.PHONY: handoff
+
+define handoff_rules
+
+$(BUILD)/$(1)/handoff.key: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/chains.txt $$($(1)_views) \
+  FORCE | $(HANDOFF)
+	$$(call stage_key,flow/setup.tcl flow/$(1).tcl flow/handoff.tcl $(sort $(wildcard constraints/$(1)/*.sdc)) \
+	  $(foreach corner,$(handoff_corners),$(BUILD)/$(1)/final_$(corner).spef) $$(filter-out FORCE,$$^))
+
+$(HANDOFF)/$(1).odb: $(BUILD)/$(1)/handoff.key
+	cp $(BUILD)/$(1)/final.odb $$@
+
+$(HANDOFF)/$(1).gds: $(BUILD)/$(1)/handoff.key
+	cp $(BUILD)/$(1)/final.gds $$@
+
+$(HANDOFF)/$(1).chains: $(BUILD)/$(1)/handoff.key
+	cp $(BUILD)/$(1)/chains.txt $$@
+
+$(HANDOFF)/$(1)_%.spef: $(BUILD)/$(1)/handoff.key
+	cp $(BUILD)/$(1)/final_$$*.spef $$@
+
+$(HANDOFF)/$(1).lef: $(BUILD)/$(1)/handoff.key
+	$$(call run_step,$(1),handoff_layout,HANDOFF=$(HANDOFF) VIEW=layout CORNERS=slow $(openroad) flow/handoff.tcl)
+
+$(HANDOFF)/$(1).v $(HANDOFF)/$(1)_power.v: $(HANDOFF)/$(1).lef ;
+
+$(HANDOFF)/$(1)_%.lib: $(BUILD)/$(1)/handoff.key
+	$$(call run_step,$(1),handoff_$$*,HANDOFF=$(HANDOFF) VIEW=lib CORNERS=$$* $(openroad) flow/handoff.tcl)
+
+$(HANDOFF)/$(1)_%.sdc: $(BUILD)/$(1)/handoff.key
+	$$(call run_step,$(1),handoff_$$*,HANDOFF=$(HANDOFF) VIEW=sdc MODE=$$* $(openroad) flow/handoff.tcl)
+
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+$(HANDOFF):
+	mkdir -p $@
+
+$(HANDOFF)/manifest.tsv: $(handoff_files) FORCE
+	python3 scripts/handoff_manifest.py --out $@ $(handoff_files)
+
+handoff: $(HANDOFF)/manifest.tsv
+
+# IR maps
+# The static drop per rail of both workloads, both levels added, drawn into
+# doc/images from the voltage files of the last make signoff and its shift
+# solve. Run it after make signoff.
+.PHONY: ir-maps
+ir-maps:
+	python3 scripts/ir_maps.py --signoff $(SIGNOFF_OUT) --slots $(BUILD)/checks/shift_ir --build $(BUILD) \
+	  --run "make signoff at $$(git rev-parse --short HEAD)"

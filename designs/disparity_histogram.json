@@ -33,6 +33,7 @@
       "rtl/label_closure.sv",
       "rtl/label_geometry.sv",
       "rtl/label_line_buffer.sv",
+      "rtl/label_merge_table.sv",
       "rtl/label_record_combine.sv",
       "rtl/label_record_file.sv",
       "rtl/label_resolve.sv",

@@ -118,3 +118,90 @@ The first review also worked these cases through without finding a fault: forwar
 a burst crossing a bin boundary, an object across two stripes, the stagger order with chains inside their regions,
 the bank read path, the one-clock update with bit-sliced logic, the port budgets across the boundary, and the hold
 buffer area. It estimated the IR-drop shares within budget with low confidence.
+
+
+Labeling unit with the 128-label merge table
+--------------------------------------------
+
+After RTL freeze the labeling unit was changed from 40 labels, each the index of its record, with a drain-row
+closure, to the 128-label merge table closed at each row end that the requirements set (see :doc:`labeling`). The
+changed chapters were reviewed in the same way, by working concrete cases through them clock by clock. The cases
+below were found, and the chapters and the RTL were fixed. Rows marked as planned name bench runs that do not exist
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At LANES 3, 29 one-cell blobs in row 126 and one cell at column 59 of row 127. The row-127 closure sends the
+       29 records while the final closure ends, so by the specification's release rule (next record or end of the
+       final closure) record 29 leaves with ``obs_last`` and record 30 after the end of the list.
+     - serious
+     - The RTL already releases the held record only on ``list_end``, which the unit raises once the final closure
+       has ended and no closed, draining or picked record is left. The specification said otherwise and now states
+       this rule.
+     - ``+test=shapes`` with this map (planned)
+   * - 2
+     - The rule that stops picks while a fold is pending did not say which retired slots count. With 29 teeth
+       retired by one bar row, a root picked between two folds would leave without some teeth.
+     - minor
+     - Stated: no closed record is picked from the clock in which a union is found until its fold has been written,
+       which covers the union on its way to the slot table, retired slots not yet ready or picked, and folds in the
+       fold register or an engine. The RTL also counts unions on their way. The fold rate (one per clock at most) is
+       stated.
+     - ``+test=dense`` (spine map); an assertion that no slot is picked while a retired slot targets it (planned)
+   * - 3
+     - The latency budget left out the waits for record slots, claimed that records before row 127 never delay the
+       end, and gave no measured figure of the changed unit.
+     - minor
+     - The budget names the slot waits and the worst map, the sentence is removed, and the measured figures of the
+       changed unit stand in the latency budget.
+     - ``+test=dense`` at LANES 2, 3 and 4 (run record Synthesis cell count against LANES)
+   * - 4
+     - The closure length and the end-of-frame clocks were given differently in the chapter and the specification
+       (capture in L+3, marks up to L+12, "ninth clock", 12 clocks to the first final record).
+     - minor
+     - The chapter gives one timeline with clock numbers. The capture moved to L+2, with the labels retired in the
+       same clock masked, and the slot table marks slots in the scan clock, so the closure is the capture clock and
+       eight scan clocks. The specification takes its figures from the timeline.
+     - ``+test=shapes`` (empty frame, blob in row 127), LIST_LATENCY in every run
+   * - 5
+     - The queue rules said that closure stalls when the queue is full, while in the changed unit only the picks of
+       closed records wait. The two readings give different ``cell_ready`` traces.
+     - minor
+     - The specification says that picks stall, and that captures and scans never wait for ``obs_ready``.
+     - ``+test=backpressure``
+   * - 6
+     - The size proofs had misstatements: up to 34 live roots while the roots of row d-2 wait for their scan, three
+       rows of unions held under the wording "freed by the capture of row k+1", and no rule for a union that lands in
+       a capture clock.
+     - minor
+     - The live-root proof counts roots not yet captured and shows that captured ones close without a beat. A union
+       that goes into the table in a capture clock counts that capture, in the RTL and the chapter, so only two rows
+       of unions hold labels. With the file cut to 36 slots the bound is 36 + 58 = 94 labels.
+     - ``+test=dense``; an assertion on the labels in use (planned)
+   * - 7
+     - With ``rec_ready`` low, a draining slot of ``disp_max`` r and a later pick of ``disp_max`` r+1 could leave in
+       the wrong order if several slots drain at once.
+     - minor
+     - None needed in the RTL: one slot is picked at a time, and the next pick comes only in the clock in which the
+       picked record is read. The chapter now states it.
+     - ``+test=backpressure``
+   * - 8
+     - The requirements place blob extents and mass in the 256x64 table, while the design keeps live records in a
+       40-slot flip-flop file and queues only closed records in the macro.
+     - minor
+     - The deviation and its reason (finding 1 above) are stated in the specification.
+     - none (a reading of the requirements)
+
+The same review worked these cases through without finding a fault: 30 roots closed by one scan, a row end during a
+record drain, a closed label freed and reallocated within one row, retired labels and their folds, the row flags of
+roots in the last beat, a reused label that wins a union against an older root, ``obs_ready`` low across row ends,
+reset during a closure or a record drain, the bounds on slots and labels, and the dense streak map at the end
+of the frame.

@@ -10,4 +10,5 @@ Bandundu-OD is the U-disparity obstacle extractor of the stereo SoC, built in IH
    interface
    labeling
    constraints
+   integration
    design_review

@@ -457,7 +457,7 @@ release, and with ENABLE still 0 STATUS then reads 0x00000F01.
      - Meaning
    * - [3:0]
      - LANES
-     - map cells labeled per clock (4 in the planned build, 2 to 4 allowed)
+     - map cells labeled per clock (2 in this build, 2 to 4 allowed)
    * - other
      -
      - 0
@@ -534,11 +534,15 @@ every ``scan_out`` after edge 5m + 4. A chain of length L then returns each bit 
 In capture every region takes every edge. The functional outputs come from flip-flops that are on the chains, so in
 shift they carry shifted data and must be ignored, ``obs_valid`` and ``reg_ack`` included.
 
-The flow writes the chain definitions with their stagger order to ``chains.txt`` beside the top's database. Its first
-line is a comment. Each chain starts with a line
+The flow writes the chain definitions with their stagger order to ``chains.txt`` beside each level's database, and
+the hand-off copies of both levels are kept in ``views/chains``, where sign-off compares them with the files just
+built. Lines that begin with ``#`` are comments, the first of them saying that the file is generated. The top's file
+then gives the stagger in one line, ``stagger slot 0 u_histogram_0 slot 1 u_histogram_1 slot 2 u_histogram_2 slot 3
+u_histogram_3 slot 4 top``, the slots in the order of the ``test_clk`` edges. Each chain starts with a line
 ``chain N scan_in[N] scan_out[N] LENGTH region REGION slot K``, where REGION is ``u_histogram_k`` (slot k) or
 ``top`` (slot 4), followed by LENGTH lines that name its flip-flops in order from ``scan_in`` to ``scan_out``. The
-partition's own file has the same form without the region and slot fields.
+partition's own file has the same form without the stagger line and the region and slot fields, because the top's
+file gives each instance its slot.
 
 
 Where requests meet

@@ -268,27 +268,28 @@ Labeling
 ~~~~~~~~
 
 The labeling unit labels the map with 8-connectivity in raster order, LANES cells per clock and 60/LANES beats per
-map row. A foreground cell takes its label from its left neighbour and the three cells above, or a new one. The
+map row. A foreground cell takes its label from its left neighbour and the three cells above, or a new one. Labels
+are 7 bits, and their state sits in a 128-label union-find merge table of flip-flops. The table is kept flat: the
 labels of the row above and of the current row sit in a line buffer, and every union of roots a < b renames every
-entry that holds b at once, so the line buffer is the flat merge table and a look-up never follows a chain. Extents
-and mass of every live blob sit in a live record file of flip-flops, one entry per label, so map density never
-causes a memory access.
+line entry that holds b, so the line holds only roots and a look-up never follows a chain. Each live label owns a
+slot of the record file, 36 records of flip-flops that hold the extents and mass of every live blob, so map density
+never causes a memory access.
 
-The unit has 40 labels, not the 128 of the requirements. The proof in :doc:`labeling` shows that at most 35 labels
-are ever in use, because a label retired by a union is freed as soon as its record has been folded into its root
-(a few clocks after the union), and a closed label as soon as its record has left. Every map is therefore labeled
-exactly as with 128 labels, and the file is 88 records of 64 bits smaller. This departure from the
-requirements is listed in :doc:`design_review`.
+The unit was changed after RTL freeze. Its earlier form had 40 labels, each the index of its own record, and closed
+one root per clock from a drain row. That was below the 128-label merge table, closed at each row end, that the
+requirements set, and its closure did not follow their eight clocks per row. The change is listed in
+:doc:`design_review`.
 
 Seen from outside, the unit sends exactly one record per blob. A blob closes at the end of the first map row that
-has none of its cells. The closure works from each root's ``disp_max``: once row r+1 is complete, every root whose
-last row is r is closed, one per clock, while later rows are labeled. After row 127 a final closure closes every
-blob still open. A root picked for closure is marked draining until its label is freed, which keeps a record that
-waits for the output from being picked again at a later row or at the final closure. Records leave in
-non-decreasing ``disp_max``.
+has none of its cells. Two clocks after the last beat of row d is labeled, the closure captures a 128-bit vector of
+the roots that have no cell in row d and are not new in row d+1, and scans it 16 labels per clock over the next
+eight clocks, marking their record slots closed. Labels allocated or merged while the scan runs are not in the
+vector, so they are never closed by it. After row 127 a final closure captures every root. The closed records leave
+in non-decreasing ``disp_max``, one per clock. A closed label is freed once its record has left the file, and a
+label retired by a union at the second row end after the union, so at most 94 of the 128 labels are ever in use (98
+at LANES 4).
 
-The pipeline, merge table, closure, label freeing, live record file and the proof of the live-root bound are in
-:doc:`labeling`.
+The pipeline, merge table, closure, label freeing, record slots and the proofs of the bounds are in :doc:`labeling`.
 
 Record output and queue
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,17 +300,25 @@ closed records waiting for the stream, and it follows four rules:
 #. While the queue is empty and ``obs_ready`` is high, records bypass it.
 #. Queue reads have priority whenever the output can take a record.
 #. A record is written into the queue only when the output cannot take it. While the queue is not empty and the
-   output is reading it, new closed records wait in the live record file. This stalls closure, and labeling only if
-   the file fills.
-#. When the queue is full, closure stalls.
+   output is reading it, new closed records wait in the record file. This stalls the picks of closed records, and
+   labeling only if the file fills.
+#. When the queue is full, the picks of closed records stall.
+
+The row-end captures and scans of the labeling unit never wait for ``obs_ready``. They go on, and closed records
+collect in their slots, until the record file is full and the head beat waits for a free slot.
+
+The requirements place blob extents and mass in the 256x64 table. Here the records of live blobs sit in the
+flip-flop record file and the table holds only closed records. Runs, unions and closures then need no access of the
+single-port macro, which would not keep the list latency for dense maps (finding 1 of :doc:`design_review`).
 
 With one port, a queue that took every record in turn would spend two accesses per record and fall behind for the
 rest of the frame after one clock of ``obs_ready`` low. Under these rules each clock of ``obs_ready`` low costs at
 most one clock.
 
-The output register holds back the newest record until the next record exists or the final closure has ended, so
-``obs_last`` always rides on the true last record. A frame without a blob sends nothing, and the list is then
-complete in the clock after the final closure ends.
+The output register holds back the newest record until the next record exists or the labeling unit raises
+``list_end``, so ``obs_last`` always rides on the true last record. The unit raises ``list_end`` only once the final
+closure has ended and no closed, draining or picked record is left in the record file. A frame without a blob sends
+nothing, and the list is then complete in the clock after ``list_end``.
 
 Register port
 ~~~~~~~~~~~~~
@@ -355,53 +364,83 @@ pipeline depths that the RTL sets, and the ``+test=workload`` and ``+test=dense`
      - 2,048
      - 2,560
      - 3,840
-   * - Labeling pipeline to the end of row 127 (estimate)
-     - 3
-     - 3
-     - 3
-   * - Closure of row 127 and final closure (estimate)
-     - 17
-     - 17
-     - 17
+   * - Labeling pipeline to the capture of row 127
+     - 2
+     - 2
+     - 2
+   * - Closure of row 127 and final closure up to the first final pick
+     - 11
+     - 11
+     - 11
    * - Up to 30 records at one per clock, and the output register
      - 32
      - 32
      - 32
    * - Total
-     - 2,117
-     - 2,629
-     - 3,909
+     - 2,110
+     - 2,622
+     - 3,902
    * - Bound
      - 2,944
      - 3,584
      - 4,864
    * - Margin
-     - 827
-     - 955
-     - 955
+     - 834
+     - 962
+     - 962
 
 A map row takes the longer of the readout's 16 requests and the labeling's 60/LANES beats. At LANES 4 the readout
 sets the pace (16 clocks against 15 beats), and at LANES 3 and 2 the labeling does (20 and 30 beats), with the
 readout running ahead into its answer buffer.
 
-The map enters the total only through the records at its end. Two blobs that both have cells in two consecutive map
-rows have column spans that neither overlap nor touch, so two consecutive rows hold at most 30 blobs. Any two
-consecutive row ends therefore close at most 30 blobs, which leave at one per clock within the 32 or more clocks
-that two rows take, and records before row 127 never delay the end. At the end, at most 30 blobs close at row 127 and at
-the final closure together. The worst maps are those that close 30 blobs there: 30 one-column streaks on alternate
-columns through all 128 rows, and one-cell blobs on alternate columns of every odd row (1,920 records, the most a
-frame can have). Runs, unions and closures work in flip-flops, so no map density adds a memory access.
+The map enters the total through the records at its end and through waits for free record slots. Two blobs that
+both have cells in two consecutive map rows have column spans that neither overlap nor touch, so two consecutive
+rows hold at most 30 blobs, and at most 30 blobs close at row 127 and at the final closure together. A row end can
+close 30 blobs while the next row allocates up to 30 new ones, and the 36 record slots cannot hold both, so
+labeling waits for slots that the output frees at one per clock. The alternate-row singleton map (one-cell blobs on
+alternate columns of every odd row, 1,920 records) does this at every other row end. At ``LANES`` 2 a beat takes at
+most one new label, as fast as slots are freed, and the map runs without a wait. Runs, unions and closures work in
+flip-flops, so no map density adds a memory access.
 
-The table is an estimate. The bench measures the latency from the frame's last pixel to the list's end at
-``LANES`` = 3: 2,583 clocks on the workload (``+test=workload``) and 2,933 on the alternate-row singleton map
-(``+test=dense`` and ``+test=backpressure``), against the bound of 3,584. The singleton map takes longer than the
-table because its 30 closed records per two rows keep the live record file near full, so labeling waits for free
-labels in some rows. The margin on the worst measured map is 651 clocks.
+The table leaves out the waits for record slots. The bench measures the latency from the frame's last pixel to the
+list's end, and the worst measured map is the alternate-row singleton map of ``+test=dense``. The figures below are
+those of the changed labeling unit, at each ``LANES`` with the bench cases generated for it. At ``LANES`` 4 only the
+two cases of the table were generated, and the file has 40 slots there, because with 36 the singleton map took
+2,991 clocks against the bound of 2,944.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 24 22
+
+   * - LANES
+     - Slots
+     - ``+test=workload``
+     - ``+test=dense``
+     - Bound
+   * - 2
+     - 36
+     - 3,880
+     - 3,901
+     - 4,864
+   * - 3
+     - 36
+     - 2,600
+     - 3,251
+     - 3,584
+   * - 4
+     - 40
+     - 2,088
+     - 2,739
+     - 2,944
+
+At ``LANES`` 2 the singleton map needs no more time than the streak map, because a beat takes one new label at most
+and the output frees one slot per clock. At 3 and 4 it waits for slots in every other row, about 630 clocks per
+frame.
 
 LANES above 4 gains nothing. The readout returns at most four bins per transfer from one partition, so a map row
 never takes fewer than 16 clocks, and LANES 4 already labels a row in 15 beats. LANES 5 or 6 would take the same
 2,048 clocks of rows with more labeling logic. At LANES 8 the bound is 1,984 clocks, below the 2,048 that the rows
-alone take, and a row of 7.5 beats would be shorter than the 8 clocks of its closure. LANES is therefore set within
+alone take, and a row of 7.5 beats would be shorter than the 9 clocks of its closure. LANES is therefore set within
 2 to 4 at the first synthesis, where its cell count comes nearest the estimate. If the count at LANES 4 is far below
 the estimate, the readout is widened to read two partitions per clock and this specification is reviewed again.
 
@@ -671,8 +710,10 @@ Sizes and margins
 -----------------
 
 The figures below are the plan's estimates. The measured sizes are in the run records: the partition has 1,008
-cells (27,642 um\ :sup:`2`) on a die of 802.16 x 1052.84 um, and the top's own logic 36,081 cells
-(658,680 um\ :sup:`2`) on a die of 1668.96 x 2881.68 um, both at 56% starting utilization of their rows. The
+cells (27,642 um\ :sup:`2`) on a die of 802.16 x 1052.84 um, and the top's own logic had 36,081 cells
+(658,680 um\ :sup:`2`) on a die of 1668.96 x 2881.68 um with the earlier labeling unit, both at 56% starting
+utilization of their rows. With the 128-label merge table the top's own logic has 47,962 cells at LANES 2 after
+synthesis (run record Synthesis cell count against LANES), and the floorplan sizes its band from that area. The
 partition's logic column is therefore far narrower than below, and the top's band far denser.
 
 Partition core
@@ -757,13 +798,17 @@ larger share because its TopMetal2 straps carry the current of the whole die fro
 grid carries only its own current over about 1 mm from straps directly above. The shares rest on estimates with low
 confidence, and the first routed run will show them.
 
-Live record file
-~~~~~~~~~~~~~~~~
+Merge table and record file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The file holds one record per label, 40 entries of 64 bits (``LIVE_SLOTS`` in ``obstacle_pkg``). Open roots never
-exceed 30, by the two-row argument under `Latency budget`_, and retired labels and records still draining add at
-most five more, so at most 35 entries are in use. A full file stalls labeling, which costs time and loses nothing.
-The proof and the worst maps are in :doc:`labeling`.
+The merge table has one entry of flip-flops for each of the 128 labels (``LABELS`` in ``obstacle_pkg``): four state
+flags, two row flags, a 2-bit retire age and a fold flag, 9 bits per label. The record file holds 36 slots of 64
+bits (``RECORD_SLOTS``), one per live label rather than one per label, and each slot names its owner label in 7
+bits. Open roots that are not yet captured as closed never exceed 30, by the two-row argument under `Latency
+budget`_, and reserved, waiting and draining slots add at most five more, so 35 slots are needed and the file has
+one more. A full file stalls labeling, which costs time and loses nothing. A record file with one entry for each of
+the 128 labels would add about 40,000 cells. At most 94 labels are in use, 36 holding a slot and 58 retired labels
+waiting for their second row end. The proofs and the worst maps are in :doc:`labeling`.
 
 Record queue
 ~~~~~~~~~~~~
@@ -792,9 +837,9 @@ Other margins
    * - Hold buffers
      - about 2% of cell area
      - 10%
-   * - Row closure
-     - 8 clocks
-     - one map row, 16 to 30 clocks
-   * - Live labels
-     - about 60
+   * - Row closure, capture and scan of 128 labels
+     - 9 clocks
+     - one map row, 15 to 30 clocks
+   * - Labels in use
+     - at most 94
      - 128

@@ -8,6 +8,9 @@ source [file dirname [info script]]/setup.tcl
 read_db $output/scan.odb
 create_clock -name clk -period $clock_period [get_ports clk]
 source $platform/setRC.tcl
+if {[info exists wire_cap_scale]} {
+  scale_wire_capacitance $wire_cap_scale
+}
 set_dont_use $dont_use
 
 # Build the tree
@@ -22,6 +25,14 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets \
   {*}[expr {[info exists cts_ndr] ? [list -apply_ndr $cts_ndr] : {}}]
 set_propagated_clock [all_clocks]
+
+# Repeat long clock wires
+# A level may set cts_max_wire_length. At the top, a leaf buffer of a gated
+# clock in the record file reached one register 500 um from its others, and
+# its clock pin came out at 153 ps of slew at typical, over the limit of 150.
+if {[info exists cts_max_wire_length]} {
+  repair_clock_nets -max_wire_length $cts_max_wire_length
+}
 
 # Take the banks out of the tree's latency balancing
 # The tree builder delays the banks' branches to the latency of the gated
@@ -275,6 +286,28 @@ if {[info exists partition_clock_latency]} {
   }
 }
 
+# Buffer the test clock's port
+# buffer_ports leaves clock inputs alone, so the test clock's port drove the
+# region clock muxes at the band's centre over 1.5 mm of wire. A buffer just
+# inside the pin takes that wire, and the port sees one gate, as every other
+# port does.
+if {[info exists test_clock_port]} {
+  set bterm [[ord::get_db_block] findBTerm $test_clock_port]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_x [expr {double([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2 / $dbu}]
+  set pin_y [expr {double([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2 / $dbu}]
+  # Take the row nearest the pin, since the channels hold no rows
+  set row_y {}
+  foreach row [[ord::get_db_block] getRows] {
+    set y [expr {double([[$row getBBox] yMin]) / $dbu}]
+    if {$row_y eq "" || abs($y - $pin_y) < abs($row_y - $pin_y)} {
+      set row_y $y
+    }
+  }
+  insert_buffer -buffer_cell $test_clock_buffer -net [get_nets [[$bterm getNet] getName]] \
+    -location [list $pin_x $row_y] -buffer_name test_clock_port_buffer -net_name test_clock_buffered
+}
+
 # Legalize the clock and reset buffers
 detailed_placement
 check_placement -verbose
@@ -331,6 +364,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Repair setup and then hold at both corners
 repair_timing -setup -verbose
+remove_buffer_chains $buffer_chain_min
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 
 # Legalize the repairs

@@ -216,6 +216,7 @@ proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
 # Only new and resized cells move when they are legalized.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -verbose
+remove_buffer_chains $buffer_chain_min
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
 set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]

@@ -10,6 +10,9 @@ read_verilog $output/synth.v
 link_design $design
 read_sdc $sdc
 source $platform/setRC.tcl
+if {[info exists wire_cap_scale]} {
+  scale_wire_capacitance $wire_cap_scale
+}
 
 # Remove buffers
 # ABC maps without buffering, and repair buffers from placement onwards, so

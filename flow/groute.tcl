@@ -29,6 +29,7 @@ if {$groute_repair} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns $groute_repair_tns -max_passes $groute_repair_passes -verbose
+  remove_buffer_chains $buffer_chain_min
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
   detailed_placement -max_displacement $repair_displacement
   check_placement -verbose

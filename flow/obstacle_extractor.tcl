@@ -8,6 +8,14 @@ set partitions {disparity_histogram}
 set partition_memories {RM_IHPSG13_2P_512x32_c2_bm_bist}
 set clock_period 8.695
 
+# wire model
+# On the routed top, extracted wire capacitance at the slow corner was 1.28
+# times the placement estimate and 1.17 times the global-route estimate over
+# 1,661 sampled nets, and 1.31 and 1.41 times on the nets over 60 fF
+# (runs/top_wire_model.rst). The estimates are raised to match, so that repair
+# before routing holds the slew and capacitance margins on the routed wires.
+set wire_cap_scale 1.3
+
 # floorplan
 set top_signal_layer TopMetal1
 # The band's rows start at 50% standard-cell utilization. At 55% the band's
@@ -107,6 +115,9 @@ set cts_cluster_diameter 60
 # The band is 1.66 mm wide, so the trunk takes a buffer every 200 um rather
 # than the partition's 100.
 set cts_buffer_distance 200
+# A buffer of sg13g2_buf_8 at a leaf drives about 250 um of routed wire and
+# its loads within the 150 ps clock slew limit at typical.
+set cts_max_wire_length 250
 set slew_margin 30
 set cap_margin 40
 set hold_margin 0.05
@@ -116,6 +127,10 @@ set repair_displacement {2000 400}
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+
+# test clock port
+set test_clock_port test_clk
+set test_clock_buffer sg13g2_buf_8
 
 # partition clocks
 # The routed partition's tree puts its registers 1.38 ns behind its clock pin

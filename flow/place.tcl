@@ -12,6 +12,9 @@ if {[regexp {WARNING STA} $sdc_messages]} {
   error "constraints $sdc raised warnings"
 }
 source $platform/setRC.tcl
+if {[info exists wire_cap_scale]} {
+  scale_wire_capacitance $wire_cap_scale
+}
 set_dont_use $dont_use
 
 # Stop on unconstrained endpoints
@@ -208,6 +211,7 @@ estimate_parasitics -placement
 # Repair works through the worst tenth of the violating endpoints, so that
 # it ends in minutes on RTL that still misses by a nanosecond.
 repair_timing -setup -repair_tns 10 -verbose
+remove_buffer_chains $buffer_chain_min
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -56,13 +56,83 @@ set sdc $::env(SDC)
 # Cells kept out of synthesis and repair
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 
+# Scale the platform's wire capacitance
+# A level may set wire_cap_scale, so that placement and global-route estimates
+# come nearer its extracted wires. The platform's values are read from its
+# own file and raised by that factor, resistance unchanged.
+proc scale_wire_capacitance {scale} {
+  set stream [open $::platform/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  foreach line [split $text "\n"] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+      set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+    } elseif {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
+      set_wire_rc -$kind -resistance $ohms -capacitance [expr {$farads * $scale}]
+    }
+  }
+}
+
 # Open a stage database with its constraints and wire model
 proc open_stage {stage} {
   read_db $::output/$stage.odb
   read_sdc $::sdc
   source $::platform/setRC.tcl
+  if {[info exists ::wire_cap_scale]} {
+    scale_wire_capacitance $::wire_cap_scale
+  }
   set_dont_use $::dont_use
 }
+
+# Remove chains of repair buffers
+# Setup repair can string dozens of sg13g2_buf_1 cells, one after another,
+# onto a path and then give up on it: a partition output into the register
+# port's overrun counter came out behind 41 of them, 5 ns of delay, at -1.26 ns.
+# Chains of at least min_length repair buffers, each driving only the next,
+# are taken out again.
+proc remove_buffer_chains {min_length} {
+  set next {}
+  set has_previous {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1 && [llength [[$output getNet] getBTerms]] == 0} {
+      set load [[lindex $loads 0] getInst]
+      if {[string match rebuffer* [$load getName]]} {
+        dict set next [$inst getName] [$load getName]
+        dict set has_previous [$load getName] 1
+      }
+    }
+  }
+  set names {}
+  dict for {first second} $next {
+    if {[dict exists $has_previous $first]} {
+      continue
+    }
+    set chain [list $first]
+    set name $first
+    while {[dict exists $next $name]} {
+      set name [dict get $next $name]
+      lappend chain $name
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend names {*}$chain
+    }
+  }
+  puts "Removing [llength $names] buffers in chains of $min_length or more"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+}
+
+# Shortest chain of repair buffers that is taken out
+set buffer_chain_min 4
 
 # Write a stage database through a temporary file
 proc save_stage {stage} {

@@ -23,8 +23,9 @@ module blob_labeler
   output logic                  list_end
 );
 
-  localparam int SLOTS = LIVE_SLOTS;
-  localparam int SW = $clog2(LIVE_SLOTS);
+  localparam int SLOTS = RECORD_SLOTS;
+  localparam int SW = $clog2(RECORD_SLOTS);
+  localparam int LW = $clog2(LABELS);
   localparam int NODES = LANES + 3;
   localparam int BEAT_BITS = LANES * 34 + 2 * NODES + 17;
 
@@ -61,60 +62,96 @@ module blob_labeler
   logic                         beat_frame_last;
 
   // Labeling
-  logic [LANES+2:0][SW-1:0]     node_label;
-  logic [LANES-1:0][SW-1:0]     enter_label;
+  logic [LANES+2:0][LW-1:0]     node_label;
+  logic [LANES-1:0][LW-1:0]     enter_label;
   logic                         alloc0_valid;
   logic                         alloc1_valid;
-  logic [SW-1:0]                alloc0;
-  logic [SW-1:0]                alloc1;
+  logic [LW-1:0]                alloc0;
+  logic [LW-1:0]                alloc1;
   logic                         alloc_enough;
   logic [1:0]                   alloc_used;
-  logic [LANES-1:0][SW-1:0]     lane_label;
-  logic [SW-1:0]                above_left_label;
-  logic [SW-1:0]                above_next_label;
-  logic [LANES-1:0][SW-1:0]     enter_next_label;
+  logic [LANES-1:0][LW-1:0]     lane_label;
+  logic [LW-1:0]                above_left_label;
+  logic [LW-1:0]                above_next_label;
+  logic [LANES-1:0][LW-1:0]     enter_next_label;
   logic [NODES-1:0]             class0;
   logic [NODES-1:0]             class1;
-  logic [SW-1:0]                root0;
-  logic [SW-1:0]                root1;
+  logic [LW-1:0]                root0;
+  logic [LW-1:0]                root1;
   logic                         last_valid;
-  logic [NODES-1:0][SW-1:0]     last_label;
+  logic [NODES-1:0][LW-1:0]     last_label;
   logic [NODES-1:0]             last_class0;
   logic [NODES-1:0]             last_class1;
-  logic [SW-1:0]                last_root0;
-  logic [SW-1:0]                last_root1;
+  logic [LW-1:0]                last_root0;
+  logic [LW-1:0]                last_root1;
   logic                         union0_valid;
-  logic [SW-1:0]                union0_from;
+  logic [LW-1:0]                union0_from;
   logic                         union1_valid;
-  logic [SW-1:0]                union1_from;
-  logic [SW-1:0]                union_to;
+  logic [LW-1:0]                union1_from;
+  logic [LW-1:0]                union_to;
+  logic                         union_to_second;
   logic                         op0_valid;
   logic                         op0_new;
-  logic [SW-1:0]                op0_slot;
+  logic [LW-1:0]                op0_label;
   logic [63:0]                  op0_record;
   logic                         op1_valid;
   logic                         op1_new;
-  logic [SW-1:0]                op1_slot;
+  logic [LW-1:0]                op1_label;
   logic [63:0]                  op1_record;
   logic                         fire;
+
+  // Unions on their way to the merge table and the slot table
   logic                         late_union0;
   logic                         late_union1;
-  logic [SW-1:0]                late_union0_from;
-  logic [SW-1:0]                late_union1_from;
-  logic [SW-1:0]                late_union_to;
+  logic [LW-1:0]                late_union0_from;
+  logic [LW-1:0]                late_union1_from;
+  logic                         late_union_to_second;
+  logic                         slot_union0;
+  logic                         slot_union1;
+  logic [LW-1:0]                slot_union0_label;
+  logic [LW-1:0]                slot_union1_label;
+  logic [SW-1:0]                slot_union0_from;
+  logic [SW-1:0]                slot_union1_from;
+  logic [SW-1:0]                slot_union_to;
+
+  // Merge table
+  logic                         reserve0_valid;
+  logic [SW-1:0]                reserve0_slot;
+  logic [LW-1:0]                reserve0_label;
+  logic                         reserve1_valid;
+  logic [SW-1:0]                reserve1_slot;
+  logic [LW-1:0]                reserve1_label;
+  logic [LW-1:0]                release_label;
+  logic [7:0]                   scans_done;
+  logic                         final_done;
+  logic                         final_capture;
+  logic                         scan_valid;
+  logic [2:0]                   scan_group;
+  logic [15:0]                  scan_bits;
 
   // Record updates
   logic                         issue0_valid;
-  logic [SW-1:0]                issue0_slot;
+  logic                         issue0_odd;
+  logic [LW-1:0]                issue0_label;
+  logic [SW-1:0]                lookup0_slot;
   logic                         issue1_valid;
-  logic [SW-1:0]                issue1_slot;
-  logic                         fold_merge0;
-  logic                         fold_merge1;
+  logic                         issue1_odd;
+  logic [LW-1:0]                issue1_label;
+  logic [SW-1:0]                lookup1_slot;
+  logic                         stage0_valid;
+  logic [SW-1:0]                stage0_slot;
+  logic                         stage1_valid;
+  logic [SW-1:0]                stage1_slot;
+  logic                         fold_valid;
+  logic                         fold_hit0;
+  logic                         fold_hit1;
   logic                         fold_alone1;
+  logic                         fold_busy0;
+  logic                         fold_busy1;
+  logic                         engine0_busy;
+  logic                         engine1_busy;
   logic [SW-1:0]                fold_slot;
   logic [63:0]                  fold_record;
-  logic [SW-1:0]                engine0_slot;
-  logic [SW-1:0]                engine1_slot;
   logic [SW-1:0]                read0_slot;
   logic [SW-1:0]                read1_slot;
   logic [63:0]                  read0_record;
@@ -128,12 +165,13 @@ module blob_labeler
   logic [SW-1:0]                write1_slot;
   logic [63:0]                  write1_record;
   logic                         row_issue;
-  logic                         row_update;
+  logic                         row_done;
   logic                         frame_issue;
-  logic                         frame_update;
+  logic                         frame_done;
 
   // Slots and closure
-  logic [SLOTS-1:0]             settled_root;
+  logic [SLOTS-1:0]             slot_free;
+  logic [SLOTS-1:0]             closed_slot;
   logic [SLOTS-1:0]             fold_ready;
   logic                         any_retired;
   logic                         any_busy;
@@ -219,10 +257,12 @@ module blob_labeler
           beat_col, beat_row, beat_bottom, beat_top, beat_excess} = head;
 
   // Label the head beat
-  label_line_buffer #(.SW(SW)) u_line (
+  label_line_buffer #(.LW(LW)) u_line (
     .clk             (clk),
     .rst_n           (rst_n),
     .shift           (fire),
+    .clear           (final_capture),
+    .lane_fg         (beat_run0 | beat_run1),
     .lane_label      (lane_label),
     .above_left_label(above_left_label),
     .above_next_label(above_next_label),
@@ -236,7 +276,7 @@ module blob_labeler
     .enter_label     (enter_label)
   );
 
-  label_resolve #(.SW(SW)) u_resolve (
+  label_resolve #(.SW(LW)) u_resolve (
     .in_run0         (beat_run0),
     .in_run1         (beat_run1),
     .touch0          (beat_touch0),
@@ -272,11 +312,11 @@ module blob_labeler
     .root1           (root1),
     .op0_valid       (op0_valid),
     .op0_new         (op0_new),
-    .op0_slot        (op0_slot),
+    .op0_label       (op0_label),
     .op0_record      (op0_record),
     .op1_valid       (op1_valid),
     .op1_new         (op1_new),
-    .op1_slot        (op1_slot),
+    .op1_label       (op1_label),
     .op1_record      (op1_record)
   );
 
@@ -301,82 +341,152 @@ module blob_labeler
     end
   end
 
-  label_union #(.SW(SW)) u_union (
-    .beat_valid  (last_valid),
-    .node_label  (last_label),
-    .class0      (last_class0),
-    .class1      (last_class1),
-    .root0       (last_root0),
-    .root1       (last_root1),
-    .union0_valid(union0_valid),
-    .union0_from (union0_from),
-    .union1_valid(union1_valid),
-    .union1_from (union1_from),
-    .union_to    (union_to)
+  label_union #(.SW(LW)) u_union (
+    .beat_valid     (last_valid),
+    .node_label     (last_label),
+    .class0         (last_class0),
+    .class1         (last_class1),
+    .root0          (last_root0),
+    .root1          (last_root1),
+    .union0_valid   (union0_valid),
+    .union0_from    (union0_from),
+    .union1_valid   (union1_valid),
+    .union1_from    (union1_from),
+    .union_to       (union_to),
+    .union_to_second(union_to_second)
   );
 
-  // Stall a beat only when the live record file has no slot for its new blobs
+  // Stall a beat only when the allocator is short of label and slot pairs
   assign fire = head_valid && alloc_enough;
-  // Apply unions to the slot states one more clock late; the retired slots then wait two clocks more before a
-  // fold reads them, so every update already issued to them has landed
+
+  // Take unions to the merge table one clock late, and to the slot table one more clock later; the slot of the
+  // surviving root is the one that its engine looked up for the same beat
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       late_union0 <= 1'b0;
       late_union1 <= 1'b0;
       late_union0_from <= '0;
       late_union1_from <= '0;
-      late_union_to <= '0;
+      late_union_to_second <= 1'b0;
+      slot_union0 <= 1'b0;
+      slot_union1 <= 1'b0;
+      slot_union0_label <= '0;
+      slot_union1_label <= '0;
+      slot_union_to <= '0;
     end else begin
       late_union0 <= union0_valid;
       late_union1 <= union1_valid;
       late_union0_from <= union0_from;
       late_union1_from <= union1_from;
-      late_union_to <= union_to;
+      late_union_to_second <= union_to_second;
+      slot_union0 <= late_union0;
+      slot_union1 <= late_union1;
+      slot_union0_label <= late_union0_from;
+      slot_union1_label <= late_union1_from;
+      slot_union_to <= late_union_to_second ? stage1_slot : stage0_slot;
     end
   end
 
-  label_slot_table #(.SLOTS(SLOTS), .SW(SW)) u_slots (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .alloc0_valid (alloc0_valid),
-    .alloc1_valid (alloc1_valid),
-    .alloc0       (alloc0),
-    .alloc1       (alloc1),
-    .alloc_used   (fire ? alloc_used : 2'd0),
-    .union0_valid (late_union0),
-    .union0_from  (late_union0_from),
-    .union0_to    (late_union_to),
-    .union1_valid (late_union1),
-    .union1_from  (late_union1_from),
-    .union1_to    (late_union_to),
-    .pick_valid   (pick_valid),
-    .pick_fold    (pick_fold),
-    .pick_slot    (pick_slot),
-    .release_valid(release_valid),
-    .release_slot (release_slot),
-    .parent_slot  (drain_slot),
-    .parent       (parent),
-    .settled_root (settled_root),
-    .fold_ready   (fold_ready),
-    .any_retired  (any_retired),
-    .any_busy     (any_busy)
+  label_merge_table #(.SLOTS(SLOTS), .SW(SW), .LW(LW)) u_table (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .slot_free     (slot_free),
+    .alloc0_valid  (alloc0_valid),
+    .alloc1_valid  (alloc1_valid),
+    .alloc0        (alloc0),
+    .alloc1        (alloc1),
+    .alloc_used    (fire ? alloc_used : 2'd0),
+    .take_odd      (beat_row[0]),
+    .reserve0_valid(reserve0_valid),
+    .reserve0_slot (reserve0_slot),
+    .reserve0_label(reserve0_label),
+    .reserve1_valid(reserve1_valid),
+    .reserve1_slot (reserve1_slot),
+    .reserve1_label(reserve1_label),
+    .seen0_valid   (issue0_valid),
+    .seen0_label   (issue0_label),
+    .seen0_odd     (issue0_odd),
+    .seen1_valid   (issue1_valid),
+    .seen1_label   (issue1_label),
+    .seen1_odd     (issue1_odd),
+    .union0_valid  (late_union0),
+    .union0_from   (late_union0_from),
+    .union1_valid  (late_union1),
+    .union1_from   (late_union1_from),
+    .release_valid (release_valid),
+    .release_label (release_label),
+    .row_done      (row_done),
+    .frame_done    (frame_done),
+    .list_end      (list_end),
+    .scans_done    (scans_done),
+    .final_done    (final_done),
+    .final_capture (final_capture),
+    .scan_valid    (scan_valid),
+    .scan_group    (scan_group),
+    .scan_bits     (scan_bits)
+  );
+
+  label_slot_table #(.SLOTS(SLOTS), .SW(SW), .LW(LW)) u_slots (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reserve0_valid(reserve0_valid),
+    .reserve0_slot (reserve0_slot),
+    .reserve0_label(reserve0_label),
+    .reserve1_valid(reserve1_valid),
+    .reserve1_slot (reserve1_slot),
+    .reserve1_label(reserve1_label),
+    .lookup0_label (issue0_label),
+    .lookup0_slot  (lookup0_slot),
+    .lookup1_label (issue1_label),
+    .lookup1_slot  (lookup1_slot),
+    .union0_valid  (slot_union0),
+    .union0_label  (slot_union0_label),
+    .union1_valid  (slot_union1),
+    .union1_label  (slot_union1_label),
+    .union_to      (slot_union_to),
+    .union0_from   (slot_union0_from),
+    .union1_from   (slot_union1_from),
+    .scan_valid    (scan_valid),
+    .scan_group    (scan_group),
+    .scan_bits     (scan_bits),
+    .pick_valid    (pick_valid),
+    .pick_fold     (pick_fold),
+    .pick_slot     (pick_slot),
+    .release_valid (release_valid),
+    .release_slot  (release_slot),
+    .release_label (release_label),
+    .parent_slot   (drain_slot),
+    .parent        (parent),
+    .slot_free     (slot_free),
+    .closed_slot   (closed_slot),
+    .fold_ready    (fold_ready),
+    .any_retired   (any_retired),
+    .any_busy      (any_busy)
   );
 
   // Update records in two engines
-  label_update_engine #(.SW(SW)) u_engine0 (
+  label_update_engine #(.SW(SW), .LW(LW)) u_engine0 (
     .clk         (clk),
     .rst_n       (rst_n),
     .op_valid    (fire && op0_valid),
     .op_new      (op0_new),
-    .op_slot     (op0_slot),
+    .op_odd      (beat_row[0]),
+    .op_label    (op0_label),
     .op_record   (op0_record),
     .issue_valid (issue0_valid),
-    .issue_slot  (issue0_slot),
-    .fold_merge  (fold_merge0),
+    .issue_odd   (issue0_odd),
+    .issue_label (issue0_label),
+    .lookup_slot (lookup0_slot),
+    .stage_valid (stage0_valid),
+    .stage_slot  (stage0_slot),
+    .fold_valid  (fold_valid),
     .fold_alone  (1'b0),
     .fold_slot   (fold_slot),
     .fold_record (fold_record),
-    .read_slot   (engine0_slot),
+    .fold_hit    (fold_hit0),
+    .fold_busy   (fold_busy0),
+    .busy        (engine0_busy),
+    .read_slot   (read0_slot),
     .read_record (read0_record),
     .other_valid (write1_valid),
     .other_slot  (write1_slot),
@@ -386,20 +496,28 @@ module blob_labeler
     .write_record(write0_record)
   );
 
-  label_update_engine #(.SW(SW)) u_engine1 (
+  label_update_engine #(.SW(SW), .LW(LW)) u_engine1 (
     .clk         (clk),
     .rst_n       (rst_n),
     .op_valid    (fire && op1_valid),
     .op_new      (op1_new),
-    .op_slot     (op1_slot),
+    .op_odd      (beat_row[0]),
+    .op_label    (op1_label),
     .op_record   (op1_record),
     .issue_valid (issue1_valid),
-    .issue_slot  (issue1_slot),
-    .fold_merge  (fold_merge1),
+    .issue_odd   (issue1_odd),
+    .issue_label (issue1_label),
+    .lookup_slot (lookup1_slot),
+    .stage_valid (stage1_valid),
+    .stage_slot  (stage1_slot),
+    .fold_valid  (fold_valid),
     .fold_alone  (fold_alone1),
     .fold_slot   (fold_slot),
     .fold_record (fold_record),
-    .read_slot   (engine1_slot),
+    .fold_hit    (fold_hit1),
+    .fold_busy   (fold_busy1),
+    .busy        (engine1_busy),
+    .read_slot   (read1_slot),
     .read_record (read1_record),
     .other_valid (write0_valid),
     .other_slot  (write0_slot),
@@ -408,10 +526,6 @@ module blob_labeler
     .write_slot  (write1_slot),
     .write_record(write1_record)
   );
-
-  // Give each engine a read port of its own and the closure the third
-  assign read0_slot = engine0_slot;
-  assign read1_slot = engine1_slot;
 
   label_record_file #(.SLOTS(SLOTS), .SW(SW)) u_records (
     .clk          (clk),
@@ -432,62 +546,65 @@ module blob_labeler
     .ends_on_row  (ends_on_row)
   );
 
-  // Count a row complete when its last updates have been written
+  // Mark a row end in the clock in which the unions of its last beat go into the merge table
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_issue <= 1'b0;
-      row_update <= 1'b0;
+      row_done <= 1'b0;
       frame_issue <= 1'b0;
-      frame_update <= 1'b0;
+      frame_done <= 1'b0;
     end else begin
       row_issue <= pop && beat_row_last;
-      row_update <= row_issue;
+      row_done <= row_issue;
       frame_issue <= pop && beat_frame_last;
-      frame_update <= frame_issue;
+      frame_done <= frame_issue;
     end
   end
 
-  assign labeling_idle = !head_valid && !tail_valid && !issue0_valid && !issue1_valid && !write0_valid && !write1_valid;
+  // After the final capture a closed or retired label is freed in the clock in which its slot is released, so no
+  // label is busy once the slots are free and no read is left
+  assign labeling_idle = !head_valid && !tail_valid && !last_valid && !late_union0 && !slot_union0
+                      && !engine0_busy && !engine1_busy;
 
   label_closure #(.SLOTS(SLOTS), .SW(SW)) u_closure (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .row_done     (row_update),
-    .frame_done   (frame_update),
-    .labeling_idle(labeling_idle),
-    .root         (settled_root),
-    .fold_ready   (fold_ready),
-    .any_retired  (any_retired),
-    .any_busy     (any_busy),
-    .drain_row    (drain_row),
-    .ends_on_row  (ends_on_row),
-    .pick_valid   (pick_valid),
-    .pick_fold    (pick_fold),
-    .pick_slot    (pick_slot),
-    .release_valid(release_valid),
-    .release_slot (release_slot),
-    .read_slot    (drain_slot),
-    .read_record  (drain_record),
-    .parent       (parent),
-    .union0_valid (late_union0),
-    .union0_from  (late_union0_from),
-    .union0_to    (late_union_to),
-    .union1_valid (late_union1),
-    .union1_from  (late_union1_from),
-    .union1_to    (late_union_to),
-    .issue0_valid (issue0_valid),
-    .issue0_slot  (issue0_slot),
-    .issue1_valid (issue1_valid),
-    .issue1_slot  (issue1_slot),
-    .fold_merge0  (fold_merge0),
-    .fold_merge1  (fold_merge1),
-    .fold_alone1  (fold_alone1),
-    .fold_slot    (fold_slot),
-    .fold_record  (fold_record),
-    .rec_valid    (rec_valid),
-    .rec_ready    (rec_ready),
-    .rec_data     (rec_data),
-    .list_end     (list_end)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scans_done    (scans_done),
+    .final_done    (final_done),
+    .labeling_idle (labeling_idle),
+    .closed        (closed_slot),
+    .fold_ready    (fold_ready),
+    .any_retired   (any_retired),
+    .any_busy      (any_busy),
+    .drain_row     (drain_row),
+    .ends_on_row   (ends_on_row),
+    .pick_valid    (pick_valid),
+    .pick_fold     (pick_fold),
+    .pick_slot     (pick_slot),
+    .release_valid (release_valid),
+    .release_slot  (release_slot),
+    .read_slot     (drain_slot),
+    .read_record   (drain_record),
+    .parent        (parent),
+    .union0_valid  (slot_union0),
+    .union0_from   (slot_union0_from),
+    .union0_to     (slot_union_to),
+    .union1_valid  (slot_union1),
+    .union1_from   (slot_union1_from),
+    .union1_to     (slot_union_to),
+    .stage1_valid  (stage1_valid),
+    .fold_hit0     (fold_hit0),
+    .fold_hit1     (fold_hit1),
+    .engine_folding(fold_busy0 || fold_busy1),
+    .union_pending (union0_valid || late_union0 || slot_union0),
+    .fold_valid    (fold_valid),
+    .fold_alone1   (fold_alone1),
+    .fold_slot     (fold_slot),
+    .fold_record   (fold_record),
+    .rec_valid     (rec_valid),
+    .rec_ready     (rec_ready),
+    .rec_data      (rec_data),
+    .list_end      (list_end)
   );
 
 endmodule

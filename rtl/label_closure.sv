@@ -3,17 +3,17 @@
 module label_closure
   import obstacle_pkg::*;
 #(
-  parameter int SLOTS = LIVE_SLOTS,
-  parameter int SW = $clog2(LIVE_SLOTS)
+  parameter int SLOTS = RECORD_SLOTS,
+  parameter int SW = $clog2(RECORD_SLOTS)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
 
-  input  logic                  row_done,
-  input  logic                  frame_done,
+  input  logic [7:0]            scans_done,
+  input  logic                  final_done,
   input  logic                  labeling_idle,
 
-  input  logic [SLOTS-1:0]      root,
+  input  logic [SLOTS-1:0]      closed,
   input  logic [SLOTS-1:0]      fold_ready,
   input  logic                  any_retired,
   input  logic                  any_busy,
@@ -36,12 +36,12 @@ module label_closure
   input  logic [SW-1:0]         union1_from,
   input  logic [SW-1:0]         union1_to,
 
-  input  logic                  issue0_valid,
-  input  logic [SW-1:0]         issue0_slot,
-  input  logic                  issue1_valid,
-  input  logic [SW-1:0]         issue1_slot,
-  output logic                  fold_merge0,
-  output logic                  fold_merge1,
+  input  logic                  stage1_valid,
+  input  logic                  fold_hit0,
+  input  logic                  fold_hit1,
+  input  logic                  engine_folding,
+  input  logic                  union_pending,
+  output logic                  fold_valid,
   output logic                  fold_alone1,
   output logic [SW-1:0]         fold_slot,
   output logic [63:0]           fold_record,
@@ -52,9 +52,7 @@ module label_closure
   output logic                  list_end
 );
 
-  logic [7:0]       rows_done;
-  logic             final_closure;
-  logic             closable;
+  logic             advance;
   logic [SLOTS-1:0] candidates;
   logic [SLOTS-1:0] fold_first;
   logic [SLOTS-1:0] close_first;
@@ -64,7 +62,6 @@ module label_closure
   logic             read_fold;
   logic             read_advance;
   logic             read_open;
-  logic             fold_valid;
   logic             fold_taken;
   logic             fold_open;
   logic             output_open;
@@ -81,15 +78,15 @@ module label_closure
     end
   endfunction
 
-  // Close a row's blobs once the next row is complete, one per clock in row order
-  assign closable = final_closure || 8'(drain_row) + 8'd2 <= rows_done;
-  assign candidates = root & ends_on_row;
+  // Send the closed records of the drain row, and move on once the closure of the next row has ended
+  assign candidates = closed & ends_on_row;
+  assign advance = !(|candidates) && (final_done || 8'(drain_row) + 8'd2 <= scans_done);
   assign fold_first = fold_ready & (~fold_ready + 1'b1);
   assign close_first = candidates & (~candidates + 1'b1);
 
-  // Fold retired records first, and close nothing while a fold is on its way, because a fold never moves a
-  // root's last row but may still add to a root of the drain row
-  assign folding = any_retired || (read_valid && read_fold) || fold_valid;
+  // Fold retired records first, and close nothing from the clock a union is found until its fold is written,
+  // because a fold never moves a root's last row but may still add to a root of the drain row
+  assign folding = union_pending || any_retired || (read_valid && read_fold) || fold_valid || engine_folding;
 
   assign output_open = !rec_valid || rec_ready;
   assign fold_open = !fold_valid || fold_taken;
@@ -104,7 +101,7 @@ module label_closure
       pick_valid = 1'b1;
       pick_fold = 1'b1;
       pick_slot = encode(fold_first);
-    end else if (read_open && !folding && closable && |candidates) begin
+    end else if (read_open && !folding && |candidates) begin
       pick_valid = 1'b1;
       pick_slot = encode(close_first);
     end
@@ -113,25 +110,13 @@ module label_closure
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_row <= 7'd0;
-      rows_done <= 8'd0;
-      final_closure <= 1'b0;
       list_end <= 1'b0;
     end else begin
       list_end <= done;
-      if (done) begin
+      if (done || list_end) begin
         drain_row <= 7'd0;
-        rows_done <= 8'd0;
-        final_closure <= 1'b0;
-      end else begin
-        if (closable && !(|candidates) && drain_row != 7'(MAP_ROWS - 1)) begin
-          drain_row <= drain_row + 7'd1;
-        end
-        if (row_done) begin
-          rows_done <= rows_done + 8'd1;
-        end
-        if (frame_done) begin
-          final_closure <= 1'b1;
-        end
+      end else if (advance && drain_row != 7'(MAP_ROWS - 1)) begin
+        drain_row <= drain_row + 7'd1;
       end
     end
   end
@@ -170,11 +155,9 @@ module label_closure
     end
   end
 
-  // Join a fold to an update of the same slot, or give it to an idle engine
-  assign fold_merge0 = fold_valid && issue0_valid && issue0_slot == fold_slot;
-  assign fold_merge1 = fold_valid && !fold_merge0 && issue1_valid && issue1_slot == fold_slot;
-  assign fold_alone1 = fold_valid && !fold_merge0 && !fold_merge1 && !issue1_valid;
-  assign fold_taken = fold_merge0 || fold_merge1 || fold_alone1;
+  // Join a fold to an update of the same slot, or give it to engine 1 when that engine is idle
+  assign fold_alone1 = fold_valid && !fold_hit0 && !stage1_valid;
+  assign fold_taken = fold_hit0 || fold_hit1 || fold_alone1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -210,7 +193,8 @@ module label_closure
     end
   end
 
-  // End the list when every blob of the frame has been handed over
-  assign done = final_closure && labeling_idle && !any_busy && !read_valid && !fold_valid && output_open;
+  // End the list when every blob of the frame has been handed over; the merge table clears its final flag with
+  // the list end pulse, one clock after this decision
+  assign done = final_done && !list_end && labeling_idle && !any_busy && !read_valid && !fold_valid && output_open;
 
 endmodule

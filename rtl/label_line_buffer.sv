@@ -3,34 +3,37 @@
 module label_line_buffer
   import obstacle_pkg::*;
 #(
-  parameter int SW = 6
+  parameter int LW = $clog2(LABELS)
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
 
   input  logic                          shift,
-  input  logic [LANES-1:0][SW-1:0]      lane_label,
-  input  logic [SW-1:0]                 above_left_label,
-  input  logic [SW-1:0]                 above_next_label,
-  input  logic [LANES-1:0][SW-1:0]      enter_next_label,
+  input  logic                          clear,
+  input  logic [LANES-1:0]              lane_fg,
+  input  logic [LANES-1:0][LW-1:0]      lane_label,
+  input  logic [LW-1:0]                 above_left_label,
+  input  logic [LW-1:0]                 above_next_label,
+  input  logic [LANES-1:0][LW-1:0]      enter_next_label,
 
   input  logic                          union0_valid,
-  input  logic [SW-1:0]                 union0_from,
+  input  logic [LW-1:0]                 union0_from,
   input  logic                          union1_valid,
-  input  logic [SW-1:0]                 union1_from,
-  input  logic [SW-1:0]                 union_to,
+  input  logic [LW-1:0]                 union1_from,
+  input  logic [LW-1:0]                 union_to,
 
-  output logic [LANES+2:0][SW-1:0]      node_label,
-  output logic [LANES-1:0][SW-1:0]      enter_label
+  output logic [LANES+2:0][LW-1:0]      node_label,
+  output logic [LANES-1:0][LW-1:0]      enter_label
 );
 
   localparam int DEPTH = MAP_COLUMNS;
 
   // Entry 0 is the oldest: the row above from column c on, then the current row up to column c-1
-  logic [DEPTH-1:0][SW-1:0]   entry;
-  logic [DEPTH-1:0][SW-1:0]   entry_renamed;
-  logic [SW-1:0]              left;
-  logic [SW-1:0]              above_left;
+  logic [DEPTH-1:0][LW-1:0]   entry;
+  logic [DEPTH-1:0]           entry_valid;
+  logic [DEPTH-1:0][LW-1:0]   entry_renamed;
+  logic [LW-1:0]              left;
+  logic [LW-1:0]              above_left;
 
   // Apply the unions of the last beat to the whole line, which lags the window by one beat
   always_comb begin
@@ -52,6 +55,22 @@ module label_line_buffer
     end
     for (int q = 0; q < LANES; q++) begin
       enter_label[q] = entry[LANES+1+q];
+    end
+  end
+
+  // Mark the entries of foreground cells, which are the only ones that refer to a label
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else if (clear) begin
+      entry_valid <= '0;
+    end else if (shift) begin
+      for (int i = 0; i < DEPTH - LANES; i++) begin
+        entry_valid[i] <= entry_valid[i+LANES];
+      end
+      for (int i = 0; i < LANES; i++) begin
+        entry_valid[DEPTH-LANES+i] <= lane_fg[i];
+      end
     end
   end
 

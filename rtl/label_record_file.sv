@@ -3,8 +3,8 @@
 module label_record_file
   import obstacle_pkg::*;
 #(
-  parameter int SLOTS = LIVE_SLOTS,
-  parameter int SW = $clog2(LIVE_SLOTS)
+  parameter int SLOTS = RECORD_SLOTS,
+  parameter int SW = $clog2(RECORD_SLOTS)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -3,7 +3,7 @@
 module label_resolve
   import obstacle_pkg::*;
 #(
-  parameter int SW = 6
+  parameter int SW = $clog2(LABELS)
 ) (
   input  logic [LANES-1:0]              in_run0,
   input  logic [LANES-1:0]              in_run1,
@@ -45,11 +45,11 @@ module label_resolve
 
   output logic                          op0_valid,
   output logic                          op0_new,
-  output logic [SW-1:0]                 op0_slot,
+  output logic [SW-1:0]                 op0_label,
   output logic [63:0]                   op0_record,
   output logic                          op1_valid,
   output logic                          op1_new,
-  output logic [SW-1:0]                 op1_slot,
+  output logic [SW-1:0]                 op1_label,
   output logic [63:0]                   op1_record
 );
 
@@ -68,8 +68,8 @@ module label_resolve
   logic [LANES-1:0][SW-1:0]     enter_current;
   logic [LANES-1:0]             enter_class0;
   logic [LANES-1:0]             enter_class1;
-  logic [SW-1:0]                slot0;
-  logic [SW-1:0]                slot1;
+  logic [SW-1:0]                label0;
+  logic [SW-1:0]                label1;
   logic [63:0]                  segment0;
   logic [63:0]                  segment1;
   logic [63:0]                  segment_both;
@@ -156,18 +156,18 @@ module label_resolve
     end
   end
 
-  // Give runs without a labeled neighbour a new slot
+  // Give runs without a labeled neighbour a new label
   assign alloc_used = 2'(new0) + 2'(new1);
   assign alloc_enough = alloc_used == 2'd0
                      || (alloc_used == 2'd1 && alloc0_valid)
                      || (alloc_used == 2'd2 && alloc1_valid);
 
-  assign slot0 = new0 ? alloc0 : root0;
-  assign slot1 = joined ? slot0 : new1 ? (new0 ? alloc1 : alloc0) : root1;
+  assign label0 = new0 ? alloc0 : root0;
+  assign label1 = joined ? label0 : new1 ? (new0 ? alloc1 : alloc0) : root1;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      lane_label[i] = in_run1[i] ? slot1 : slot0;
+      lane_label[i] = in_run1[i] ? label1 : label0;
     end
   end
 
@@ -214,11 +214,11 @@ module label_resolve
   // Send one record update per class
   assign op0_valid = |in_run0;
   assign op0_new = new0;
-  assign op0_slot = slot0;
+  assign op0_label = label0;
   assign op0_record = joined ? segment_both : segment0;
   assign op1_valid = |in_run1 & !joined;
   assign op1_new = new1;
-  assign op1_slot = slot1;
+  assign op1_label = label1;
   assign op1_record = segment1;
 
 endmodule

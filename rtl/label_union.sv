@@ -3,7 +3,7 @@
 module label_union
   import obstacle_pkg::*;
 #(
-  parameter int SW = 6
+  parameter int SW = $clog2(LABELS)
 ) (
   input  logic                          beat_valid,
   input  logic [LANES+2:0][SW-1:0]      node_label,
@@ -16,7 +16,8 @@ module label_union
   output logic [SW-1:0]                 union0_from,
   output logic                          union1_valid,
   output logic [SW-1:0]                 union1_from,
-  output logic [SW-1:0]                 union_to
+  output logic [SW-1:0]                 union_to,
+  output logic                          union_to_second
 );
 
   localparam int NODES = LANES + 3;
@@ -51,7 +52,8 @@ module label_union
       union0_from = union0_from | (pick0[n] ? node_label[n] : '0);
       union1_from = union1_from | (pick1[n] ? node_label[n] : '0);
     end
-    union_to = |(pick0 & class0) ? root0 : root1;
+    union_to_second = !(|(pick0 & class0));
+    union_to = union_to_second ? root1 : root0;
   end
 
 endmodule

@@ -3,7 +3,7 @@
 package obstacle_pkg;
 
   // labeling lanes, cells per clock
-  localparam int LANES = 3;
+  localparam int LANES = 2;
 
   // disparity map and stripes
   localparam int STRIPES = 4;
@@ -22,11 +22,10 @@ package obstacle_pkg;
   // framing time-out in clocks without a valid pixel
   localparam int IDLE_TIMEOUT = 4096;
 
-  // labeling
+  // labeling, merge table labels and record slots
+  // Four lanes allocate faster than the output frees slots, and need four more slots to keep the list latency.
   localparam int LABELS = 128;
-
-  // live record file entries, each one blob record
-  localparam int LIVE_SLOTS = 40;
+  localparam int RECORD_SLOTS = LANES > 3 ? 40 : 36;
 
   // scan regions, four partitions and the top
   localparam int REGIONS = 5;

@@ -71,3 +71,125 @@ What was not checked
 The counts are those of synthesis only. The plan's rule that a count far below
 the estimate at ``LANES`` = 4 reopens the readout width does not apply, since
 the top is far above it.
+
+
+Results with the 128-label merge table
+--------------------------------------
+
+The labeling unit was changed after RTL freeze to the 128-label merge table with a row-end closure (see the
+labeling chapter). The count was repeated with the RTL of the working tree, in the same way: a copy of ``rtl/`` per
+width with only ``LANES`` edited, and ``make synth-obstacle_extractor RTL_DIR=... BUILD=...``. Three forms of the
+unit were counted on the way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - labeling unit
+     - LANES 2
+     - LANES 3
+     - LANES 4
+   * - slot pointer in each of the 128 labels, 40 slots, scan marks registered
+     - 55,496
+     - 57,198
+     - 58,760
+   * - slot found by its owner among 40 slots, scan marks in the scan clock
+     - 50,425
+     - 52,818
+     - 55,108
+   * - as above with 36 slots
+     - 47,856
+     - 50,536
+     - 52,138
+
+The slot pointers cost 768 flip-flops and four 128-way multiplexers for the look-ups. Keeping a 7-bit owner in each
+slot instead and comparing it with the label, together with marking closed slots in the scan clock, cut about 5,000
+cells. Each record slot costs about 600 cells, chiefly its three read ports, so cutting the file from 40 to 36
+slots, one more than the proof needs, saved about 2,500.
+
+The package sets 36 slots at ``LANES`` 2 and 3 and 40 at ``LANES`` 4. With 36 slots at ``LANES`` 4 the alternate-row
+singleton map of ``+test=dense`` took 2,991 clocks against the bound of 2,944, and with 40 it took 2,739. The final
+RTL, which also takes a 128-input OR of label states out of the list end (see Placement below) and drops a capture
+wait that no row at two to four lanes can reach, gives these counts for the configurations that the package
+builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - LANES
+     - record slots
+     - cells
+     - estimate
+   * - ``obstacle_extractor`` (own)
+     - 2
+     - 36
+     - 47,962
+     - 17,000
+   * - ``obstacle_extractor`` (own)
+     - 3
+     - 36
+     - 50,444
+     - 17,000
+   * - ``obstacle_extractor`` (own)
+     - 4
+     - 40
+     - 54,252
+     - 17,000
+
+``LANES`` = 2 comes nearest to the estimate and is now the value in ``obstacle_pkg``. The margin over ``LANES`` = 3
+is 5.2%, more than the scatter of ABC's mapping. The changed unit adds about 11,000 cells at ``LANES`` 2 over the
+earlier one, so the top stays at almost three times its estimate. At ``LANES`` 2 and 3 the top's own count stays
+below 51,000, and at ``LANES`` 4 it does not.
+
+The bench was run at each width with its cases generated for that width by ``tests/cases/gen_cases.py``. The list
+latency figures are in the specification's latency budget. All ten runs passed at ``LANES`` 2 and 3 on both levels.
+At ``LANES`` 4 the generator builds only ``workload`` and ``dense`` (the others stop on a point outside the
+stripes), and those two runs passed.
+
+Placement at LANES 2
+~~~~~~~~~~~~~~~~~~~~
+
+The top was placed with the flow of the working tree (``make place-obstacle_extractor PARTITION_FROZEN=1``, the
+partition's views copied from its last build), with the RTL before the capture wait was dropped (47,673 cells). The
+floorplan sizes the band from the cell area, 859,028 um\ :sup:`2` at 50.2% of the rows, and the die came out at
+1673.76 x 3274.80 um against 1668.96 x 2881.68 um with the earlier unit. The first placement missed on the labeling
+unit's list end::
+
+   Startpoint: u_labeler/u_table/retired[11]$_DFF_PN0_
+   Endpoint: u_labeler/drain_row[4]$_DFFE_PN0P_
+                                       -0.665   slack (VIOLATED)
+
+The path ran from one label's state flag through about 50 repeaters to the OR of all 128 labels' states, which the
+list end waited for, and on into the drain row's reset. That term is redundant: after the final capture a closed or
+retired label is freed in the clock in which its slot is released, so the list end now waits only for the slots. The
+second placement has no labeling path among the violators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - worst slack, ``func`` slow
+     - worst labeling endpoint
+     - total negative slack
+   * - list end waits for the label states
+     - -0.665 ns (``u_labeler/drain_row``)
+     - -0.665 ns
+     - -4.871 ns
+   * - list end waits for the slots only
+     - -1.261 ns (``u_register_port/overrun_count``)
+     - +0.23 ns (``u_labeler/u_table/reserved``)
+     - -5.595 ns
+
+The remaining violators all run from ``u_histogram_1/hist_overrun`` through the overrun adder into
+``u_register_port/overrun_count``, with a long wire across the taller die. The same path had +0.270 ns in the first
+placement. It is outside the labeling unit and was not worked on, so placed timing is not yet within 5% of the
+period. The update-combine paths from ``issue0_valid`` and ``issue1_valid`` into ``u_engine1`` no longer appear among
+the worst paths.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The counts are those of synthesis, and the slack that of placement only. The bench cases committed under
+``tests/cases/`` are those of ``LANES`` 3 and must be generated again for ``LANES`` 2 before the bench can pass in
+the repository. With the committed cases, ``+test=workload`` and ``+test=dense`` fail at ``LANES`` 2, because their
+vertical blank is shorter than the list latency at two lanes.

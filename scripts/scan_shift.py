@@ -80,14 +80,23 @@ def read_chains(path):
     if not os.path.isfile(path):
         raise Failure(f"chain file {path} not found")
     chains = []
+    stagger = None
     header = re.compile(r"^chain (\d+) (\w+\[\d+\]) (\w+\[\d+\]) (\d+)(?: region (\S+) slot (\d+))?$")
+    order = re.compile(r"^stagger((?: slot \d+ \S+)+)$")
     with open(path) as text:
         for number, line in enumerate(text, 1):
             line = line.rstrip("\n")
             if line.startswith("#") or not line.strip():
                 continue
             found = header.match(line)
-            if found:
+            if order.match(line) and stagger is None and not chains:
+                pairs = re.findall(r" slot (\d+) (\S+)", line)
+                stagger = {int(slot): region for slot, region in pairs}
+                if (sorted(stagger) != list(range(SLOTS)) or len(pairs) != SLOTS
+                        or len(set(stagger.values())) != SLOTS):
+                    raise Failure(f"{path}:{number}: the stagger line must give slots 0 to {SLOTS - 1}, "
+                                  f"each once and with a region of its own: {line}")
+            elif found:
                 chain_number, scan_in, scan_out, length, region, slot = found.groups()
                 chains.append(Chain(int(chain_number), scan_in, scan_out, int(length), region,
                                     None if slot is None else int(slot)))
@@ -107,6 +116,16 @@ def read_chains(path):
             raise Failure(f"{path}: two chains share a {field.replace('_', ' ')}")
     if len({chain.slot is None for chain in chains}) != 1:
         raise Failure(f"{path}: some chains have a slot and some have none")
+
+    # Hold every chain to the stagger line
+    if stagger is not None:
+        for chain in chains:
+            if chain.slot is None or stagger.get(chain.slot) != chain.region:
+                raise Failure(f"{path}: chain {chain.number} of region {chain.region} in slot {chain.slot} "
+                              f"disagrees with the stagger line")
+        empty = sorted(set(stagger) - {chain.slot for chain in chains})
+        if empty:
+            raise Failure(f"{path}: the stagger line gives slots {empty} that no chain shifts in")
     return chains
 
 
@@ -546,12 +565,26 @@ def self_test(build, timeout):
     with open(good_chains) as source, open(unparsed, "w") as copy:
         copy.write(source.read().replace("chain 9 ", "chain 9 scan_in[9] ", 1))
 
+    # Add a stagger line, and one with two slots swapped
+    staggered = os.path.join(build, "staggered.chains")
+    swapped = os.path.join(build, "swapped.chains")
+    order = "stagger slot 0 u_part_0 slot 1 u_part_1 slot 2 u_part_2 slot 3 u_part_3 slot 4 top\n"
+    with open(good_chains) as source:
+        lines = source.read().splitlines(keepends=True)
+    with open(staggered, "w") as copy:
+        copy.write("".join(lines[:1] + [order] + lines[1:]))
+    with open(swapped, "w") as copy:
+        copy.write("".join(lines[:1] + [order.replace("u_part_1", "u_part_x").replace("u_part_2", "u_part_1")
+                                        .replace("u_part_x", "u_part_2")] + lines[1:]))
+
     cases = [
         ("partition alone", "scan_part", [part], os.path.join(CASES, "small_partition.chains"), []),
         ("staggered top", "scan_top", [top, part], good_chains, []),
         ("wrong slot and cut link", "scan_top", [broken, part], good_chains, [4, 5, 9]),
         ("chain file one flop short", "scan_top", [top, part], os.path.join(CASES, "small_top_short.chains"), [1]),
         ("unparsed chain file", "scan_top", [top, part], unparsed, "cannot run"),
+        ("stagger line", "scan_top", [top, part], staggered, []),
+        ("stagger line with two slots swapped", "scan_top", [top, part], swapped, "cannot run"),
     ]
     wrong = 0
     for number, (name, module, netlists, chains, expected) in enumerate(cases):

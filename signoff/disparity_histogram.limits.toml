@@ -20,3 +20,9 @@ name = "test_clk"
 modes = ["capture", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.25]
+
+# The partition's outline, fixed at RTL freeze: 802.16 um x 1052.84 um,
+# the rectangle at the specification's starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 844600

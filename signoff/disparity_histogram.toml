@@ -105,3 +105,32 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["capture", "shift"]
 reason = "in test mode the reset mux passes rst_n straight to every register, and the tester changes it only with test_clk stopped"
+
+# Chain definitions as handed over, written by flow/scan.tcl
+[[rebuilt]]
+committed = "views/chains/disparity_histogram.chains"
+built = "build/disparity_histogram/chains.txt"
+
+# Faults for the own checks, each run as the sign-off section of the Makefile
+# runs it. The physical figures read the flow's own extraction here, because
+# a copy of the project holds only the report of a sign-off run.
+[[fault]]
+patch = "tests/faults/framing_state_reset.patch"
+command = "python3 scripts/reset_check.py --top disparity_histogram --rtl rtl --build build/checks/reset_rtl_disparity_histogram"
+says = "RESET CHECK FAIL: hist_ready hist_busy hist_frame_done unknown after reset"
+
+[[fault]]
+name = "hold_buffers_over_share"
+build = "openroad -no_init -no_splash -exit tests/faults/add_hold_buffers.tcl"
+command = "PHYS_LEVEL=disparity_histogram PHYS_SPEF_SLOW=build/disparity_histogram/final_slow.spef PHYS_SPEF_FAST=build/disparity_histogram/final_fast.spef openroad -no_init -no_splash -threads 2 -exit scripts/physical_report.tcl && python3 scripts/physical_judge.py build/reports/physical_disparity_histogram.tsv"
+says = "PHYSICAL FAIL disparity_histogram"
+needs = ["build/disparity_histogram/final_slow.spef", "build/disparity_histogram/final_fast.spef"]
+release = true
+
+[[fault]]
+name = "bank_turned"
+build = '''sed -i -E '0,/(RM_IHPSG13_2P_512x32_c2_bm_bist \+ FIXED \( [0-9]+ [0-9]+ \)) FS ;/s//\1 N ;/' build/disparity_histogram/final.def'''
+command = "python3 scripts/check_floorplan.py build/disparity_histogram/final.def disparity_histogram"
+says = "macro orientation: u_bank_0/u_macro is N, not FS"
+needs = ["build/disparity_histogram/final.def"]
+release = true

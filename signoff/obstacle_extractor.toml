@@ -102,3 +102,42 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["capture", "shift"]
 reason = "in test mode the reset mux passes rst_n straight to every register, and the tester changes it only with test_clk stopped"
+
+# Chain definitions as handed over, written by flow/scan.tcl
+[[rebuilt]]
+committed = "views/chains/obstacle_extractor.chains"
+built = "build/obstacle_extractor/chains.txt"
+
+# Faults for the own checks, each run as the sign-off section of the Makefile
+# runs it. A copy of the project holds only the report of a sign-off run, so
+# flat timing reads the flow's own extraction here, and the shift IR check
+# takes its instance powers from a power run of its own.
+[[fault]]
+name = "scan_bit_dropped_at_partition"
+build = "python3 tests/faults/skip_scan_flop.py build/disparity_histogram/final.v build/disparity_histogram/chains.txt 0"
+command = "python3 scripts/scan_shift.py --top obstacle_extractor --netlist build/obstacle_extractor/final.v --netlist build/disparity_histogram/final.v --chains build/obstacle_extractor/chains.txt --build build/checks/scan_obstacle_extractor"
+says = "SCAN SHIFT FAIL: chains 0 4 8 12"
+needs = ["build/obstacle_extractor/final.v"]
+release = true
+
+[[fault]]
+name = "boundary_wire_lengthened"
+build = "python3 tests/faults/lengthen_wire.py build/obstacle_extractor/final_slow.spef 'u_histogram_3/rd_data[31]' 200"
+command = "FLAT_MODE=capture FLAT_CORNER=slow FLAT_OUT=build/checks/flat_timing FLAT_TOP_SPEF=build/obstacle_extractor/final_slow.spef FLAT_BLOCK_SPEF=build/disparity_histogram/final_slow.spef sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl"
+says = "FLAT TIMING FAIL obstacle_extractor capture slow"
+needs = ["build/obstacle_extractor/final.v", "build/obstacle_extractor/final_slow.spef", "build/disparity_histogram/final_slow.spef"]
+release = true
+
+[[fault]]
+name = "tap_off_edge"
+build = "openroad -no_init -no_splash -exit tests/faults/move_tap.tcl"
+command = "signoff run signoff/obstacle_extractor_shift.toml --only power --out build/checks/shift_ir_power -j 2 && SHIFT_IR_ODB=build/checks/shift_ir_power/layout/final.odb SHIFT_IR_POWER=build/checks/shift_ir_power/power/instances.tsv SHIFT_IR_PARTITION=build/signoff/disparity_histogram_shift/report.json SHIFT_IR_OUT=build/checks/shift_ir openroad -no_init -no_splash -threads 2 -exit scripts/shift_ir.tcl"
+says = "shift IR by slot failed: VDD has a pin away from the north and south edges"
+release = true
+
+[[fault]]
+name = "partition_drop_over_share"
+build = "python3 tests/faults/raise_drop.py build/signoff/disparity_histogram_shift/report.json VDD 0.1"
+command = "python3 scripts/ir_budget.py --top-shift-slots build/checks/shift_ir/slots.tsv"
+says = "IR BUDGET FAIL"
+release = true

@@ -2,6 +2,21 @@
 
 `timescale 1ns / 1ps
 
+// The label watch reaches into the labeling unit, which only the RTL has, so it is compiled only with LABEL_WATCH
+// defined. The bench without it sees the ports alone and also runs on netlists and on the flattened design.
+`ifdef LABEL_WATCH
+package label_watch_state;
+  bit bound = 1'b0;
+  int peak = 0;
+  int allocations = 0;
+  int closures = 0;
+  int closure_roots = 0;
+  int closure_scan_clocks = 0;
+  int closure_delay_low = 1 << 30;
+  int closure_delay_high = 0;
+endpackage
+`endif
+
 module obstacle_tb;
 
   import obstacle_pkg::*;
@@ -76,6 +91,14 @@ module obstacle_tb;
   localparam int SHIFT_CYCLES = 800;
   localparam int CAPTURE_RESETS = 3;
   localparam int CAPTURE_READY_LATE = 64;
+  localparam int STAGGER_FLUSH_CYCLES = 4096;
+  localparam int REFIT_HAMMER_ROWS = 6;
+  localparam int REFIT_TARGET_ROWS = 8;
+  localparam int REFIT_HAMMER_WRITES = 16;
+  localparam int REFIT_SWEEP_LEAD = 8;
+  localparam int STAGGER_PROBE_CYCLES = 128;
+  localparam int STAGGER_BURSTS = 40;
+  localparam int STAGGER_SLACK = 6;
 
   // scan_out is judged only while the chains still shift out their reset zeros, fewer bits than any chain
   // holds, so that the check also holds on the scan-stitched netlist
@@ -91,17 +114,18 @@ module obstacle_tb;
   bit test_clk_run = 1'b0;
   int cycle = 0;
 
-  // clk stays low while clk_run is clear
+  // Park each clock while it is stopped, so that an idle clock costs no simulation events
   initial begin
     forever begin
+      wait (clk_run);
       #(low_ns) clk = clk_run;
       #(high_ns) clk = 1'b0;
     end
   end
 
-  // test_clk stays low while test_clk_run is clear
   initial begin
     forever begin
+      wait (test_clk_run);
       #(5.0) test_clk = test_clk_run;
       #(5.0) test_clk = 1'b0;
     end
@@ -281,10 +305,28 @@ module obstacle_tb;
   event master_done;
   logic [31:0] master_results [16];
   bit master_epoch_changed [16];
+  int master_present_cycles [16];
+  int master_ack_cycles [16];
   bit register_epoch_changed = 1'b0;
+  int register_present_cycle = 0;
+  int register_ack_cycle = 0;
   int table_wait_longest = 0;
   bit request_on_port = 1'b0;
   logic [31:0] table_shadow [128];
+
+  // table writes during a readout: what each map row must show
+  localparam int ROW_UNTOUCHED = 0;
+  localparam int ROW_OLD = 1;
+  localparam int ROW_NEW = 2;
+  localparam int ROW_GROUND = 3;
+  int refit_list = -1;
+  bit port_reserved = 1'b0;
+  bit refit_ready = 1'b0;
+  int refit_row_kind [128];
+  int refit_row_ground [128];
+  logic [31:0] refit_old [128];
+  logic [31:0] refit_new [128];
+  event refit_done;
 
   // obstacle stream collection
   logic [63:0] record_buffer [MAX_RECORDS];
@@ -349,6 +391,8 @@ module obstacle_tb;
     while (tickets_done <= ticket) @(master_done);
     read_data = master_results[ticket % 16];
     register_epoch_changed = master_epoch_changed[ticket % 16];
+    register_present_cycle = master_present_cycles[ticket % 16];
+    register_ack_cycle = master_ack_cycles[ticket % 16];
   endtask
 
   task automatic register_read(input logic [7:0] address, output logic [31:0] data);
@@ -746,6 +790,8 @@ module obstacle_tb;
     if (master_active && reg_ack) begin
       master_results[tickets_done % 16] = reg_rdata;
       master_epoch_changed[tickets_done % 16] = (master_epoch != reset_epoch);
+      master_present_cycles[tickets_done % 16] = master_start;
+      master_ack_cycles[tickets_done % 16] = cycle;
       if (master_address >= REG_TABLE && master_waited > table_wait_longest) table_wait_longest = master_waited;
       if (master_address < REG_TABLE && master_epoch == reset_epoch && master_start >= release_cycle + 4 &&
           master_waited > 2)
@@ -985,6 +1031,262 @@ module obstacle_tb;
              table_wait_longest);
   endtask
 
+  // one table write presented on the port at a given clock or later
+  task automatic table_write_at(input int row, input logic [31:0] data, input int not_before, output int present,
+                                output int ack);
+    int saved;
+    while (master_pending || master_active) @(negedge clk);
+    saved = master_not_before;
+    master_not_before = not_before;
+    table_write(row, data);
+    master_not_before = saved;
+    present = register_present_cycle;
+    ack = register_ack_cycle;
+  endtask
+
+  // the record of a one-cell blob on a map row among the records received so far, -1 if none
+  function automatic int record_of_row(input int row);
+    int found;
+    found = -1;
+    for (int i = 0; i < record_count; i++)
+      if (disp_max_of(record_buffer[i]) == row) found = (found < 0) ? i : -2;
+    return found;
+  endfunction
+
+  function automatic logic [31:0] with_ground(input logic [31:0] entry, input int ground);
+    return {entry[31:16], 16'(ground)};
+  endfunction
+
+  // table rows of frame b written during the readout of frame a: rows written many times around their read
+  // locate the read in clocks after each write's acknowledge, and single writes and a sweep are then placed
+  // against it; each map row must show the entry that the table held when the pipeline read it
+  task automatic registers_refit(input int a, input int b);
+    logic [31:0] data;
+    int rows [$];
+    int hammer_ack [REFIT_HAMMER_WRITES + 1];
+    int hammer_late [REFIT_HAMMER_WRITES + 1];
+    int present;
+    int ack;
+    int start;
+    int readout_start;
+    int row_clocks_read;
+    int lead;
+    int low;
+    int high;
+    int boundary;
+    int latency;
+    int collisions;
+    int switch_row;
+    int offset;
+    int natural;
+    int ground_first;
+    int writes;
+    int last_seen [REFIT_HAMMER_ROWS];
+    int hammer_row [REFIT_HAMMER_ROWS];
+    int ack_seen [REFIT_HAMMER_ROWS];
+    int ack_unseen [REFIT_HAMMER_ROWS];
+    int late_unseen [REFIT_HAMMER_ROWS];
+    int hammers_read;
+
+    // entries before and after, in the scene order of frame b's table rows
+    for (int command = frame_first_command[b]; command < frame_end_command[b]; command++)
+      if (int'(scene_words[4 * command]) == OP_TABLE) begin
+        rows.push_back(int'(scene_words[4 * command + 1]));
+        refit_new[rows[$]] = {scene_words[4 * command + 3][15:0], scene_words[4 * command + 2][15:0]};
+      end
+    if (rows.size() <= REFIT_HAMMER_ROWS + REFIT_TARGET_ROWS) fail("refit frame has too few table rows");
+    foreach (refit_row_kind[d]) refit_row_kind[d] = ROW_UNTOUCHED;
+    foreach (rows[i]) begin
+      refit_old[rows[i]] = table_shadow[rows[i]];
+      refit_row_kind[rows[i]] = ROW_OLD;
+    end
+    refit_list = frame_lists_before[a];
+    refit_ready = 1'b0;
+    hammers_read = 0;
+    row_clocks_read = (row_clocks > 16) ? row_clocks : 16;
+    latency = REG_TIMEOUT;
+
+    // readout start, seen through STATUS
+    start = cycle;
+    forever begin
+      register_read(REG_STATUS, data);
+      if (data[STATUS_READOUT]) break;
+      if (cycle > start + READOUT_TIMEOUT) fail("STATUS.READOUT never set for the refit frame");
+    end
+    readout_start = register_ack_cycle;
+
+    // keep the port to the refit writes, whose clocks matter
+    port_reserved = 1'b1;
+
+    // rows written many times, one new ground per write, in a window around the row's slot a row time early,
+    // because the pipeline reads a row's entry before the row's cells; three writes take three clocks, and the
+    // window ends before the next hammered row's
+    writes = (row_clocks_read - 2 < REFIT_HAMMER_WRITES) ? row_clocks_read - 2 : REFIT_HAMMER_WRITES;
+    lead = writes * 3 / 2 + row_clocks_read;
+    for (int i = 0; i < REFIT_HAMMER_ROWS; i++) begin
+      hammer_row[i] = rows[i];
+      ground_first = int'(refit_new[rows[i]][15:0]) - writes;
+      if (ground_first < 0 || (int'(refit_old[rows[i]][15:0]) > ground_first &&
+                               int'(refit_old[rows[i]][15:0]) <= ground_first + writes))
+        fail($sformatf("refit row %0d: no room for %0d grounds below its new one", rows[i], writes));
+      hammer_ack[0] = -1;
+      for (int k = 1; k <= writes; k++) begin
+        table_write_at(rows[i], with_ground(refit_new[rows[i]], ground_first + k),
+                       (k == 1) ? readout_start + row_clocks_read * rows[i] - lead + i : 0, present, ack);
+        if (k == 1 && present > readout_start + row_clocks_read * rows[i] - lead + i)
+          fail($sformatf("refit row %0d: first write presented %0d clocks late", rows[i],
+                         present - (readout_start + row_clocks_read * rows[i] - lead + i)));
+        hammer_ack[k] = ack;
+        hammer_late[k] = ack - present;
+        if (ack - present < latency) latency = ack - present;
+      end
+
+      // the write acknowledged last before the read is the one the row shows, found once the row has closed
+      fork
+        begin
+          automatic int row = rows[i];
+          automatic int slot = i;
+          automatic int acks [REFIT_HAMMER_WRITES + 1] = hammer_ack;
+          automatic int lates [REFIT_HAMMER_WRITES + 1] = hammer_late;
+          automatic int first = ground_first;
+          automatic int count = writes;
+          automatic int found;
+          while (record_of_row(row) == -1) @(negedge clk);
+          found = record_of_row(row);
+          if (found < 0) fail($sformatf("two records end on map row %0d of the refit map", row));
+          if (expected_mass(row) == 0) fail($sformatf("no expected record on refit row %0d", row));
+          last_seen[slot] = int'(refit_old[row][15:0]) + int'(expected_mass(row)) - int'(record_buffer[found][15:0]) -
+                            first;
+          if (last_seen[slot] < 1 || last_seen[slot] >= count)
+            fail($sformatf("refit row %0d shows ground %0d, so its read fell outside the %0d writes around it", row,
+                           last_seen[slot] + first, count));
+          ack_seen[slot] = acks[last_seen[slot]] - row_clocks_read * row;
+          ack_unseen[slot] = acks[last_seen[slot] + 1] - row_clocks_read * row;
+          late_unseen[slot] = lates[last_seen[slot] + 1];
+          hammers_read++;
+        end
+      join_none
+    end
+    while (hammers_read < REFIT_HAMMER_ROWS) @(negedge clk);
+
+    // the read of row d lies after the acknowledge at boundary + d * row_clocks_read of the last write it shows
+    low = -1000000;
+    high = 1000000;
+    collisions = 0;
+    for (int i = 0; i < REFIT_HAMMER_ROWS; i++) begin
+      if (ack_seen[i] > low) low = ack_seen[i];
+      if (ack_unseen[i] - 1 < high) high = ack_unseen[i] - 1;
+      $display("registers: refit row %0d shows write %0d of %0d, acknowledged at %0d, the next at %0d after %0d clocks",
+               hammer_row[i], last_seen[i], writes, ack_seen[i] - readout_start,
+               ack_unseen[i] - readout_start, late_unseen[i]);
+    end
+    if (low > high)
+      fail($sformatf("refit rows disagree on the clock of the table read: after %0d and before %0d", low, high));
+
+    // a write delayed by the read would have been acknowledged one clock after the last one the read can see
+    boundary = low;
+    collisions = 0;
+    for (int i = 0; i < REFIT_HAMMER_ROWS; i++) begin
+      if (late_unseen[i] > latency) begin
+        natural = ack_unseen[i] - (late_unseen[i] - latency);
+        if (collisions > 0 && natural - 1 != boundary)
+          fail($sformatf("refit rows met the table read at acknowledges %0d and %0d", boundary + 1, natural));
+        boundary = natural - 1;
+        collisions++;
+      end
+    end
+    if (boundary < low || boundary > high || (collisions == 0 && high != low))
+      fail($sformatf("refit rows leave the table read between acknowledges %0d and %0d", low, high + 1));
+    $display("registers: a write to row d acknowledged by %0d + %0d d clocks after the readout start reaches its read",
+             boundary - readout_start, row_clocks_read);
+    $display("registers: the write due in the clock after that met the read in %0d of %0d hammered rows", collisions,
+             REFIT_HAMMER_ROWS);
+
+    // single writes just before, at and after the read
+    for (int i = 0; i < REFIT_TARGET_ROWS; i++) begin
+      automatic int row = rows[REFIT_HAMMER_ROWS + i];
+      offset = i % 4 - 1;
+      natural = boundary + row_clocks_read * row + offset;
+      table_write_at(row, refit_new[row], natural - latency, present, ack);
+      if (present != natural - latency)
+        fail($sformatf("refit row %0d: write presented at %0d, planned %0d", row, present, natural - latency));
+      refit_row_kind[row] = (offset <= 0) ? ROW_NEW : ROW_OLD;
+      if (offset == 1 && ack <= natural)
+        fail($sformatf("refit row %0d: a write meeting the table read was acknowledged without delay", row));
+      if (offset != 1 && ack != natural)
+        fail($sformatf("refit row %0d: write acknowledged at %0d, not %0d", row, ack, natural));
+      $display("registers: refit row %0d written for an acknowledge %0d clocks from its read, acknowledged after %0d",
+               row, offset, ack - present);
+    end
+
+    // the rest in one sweep that overtakes the readout
+    switch_row = -1;
+    start = boundary + row_clocks_read * (rows[REFIT_HAMMER_ROWS + REFIT_TARGET_ROWS] + REFIT_SWEEP_LEAD);
+    for (int i = REFIT_HAMMER_ROWS + REFIT_TARGET_ROWS; i < rows.size(); i++) begin
+      table_write_at(rows[i], refit_new[rows[i]], start, present, ack);
+      start = 0;
+      offset = ack - (boundary + row_clocks_read * rows[i]);
+      if (offset == 1) fail($sformatf("refit row %0d: write acknowledged in the clock after the read", rows[i]));
+      refit_row_kind[rows[i]] = (offset <= 0) ? ROW_NEW : ROW_OLD;
+      if (switch_row < 0 && offset <= 0) switch_row = rows[i];
+      if (switch_row >= 0 && offset > 0)
+        fail($sformatf("refit sweep: row %0d takes the old entry after row %0d took the new one", rows[i], switch_row));
+    end
+    if (switch_row < 0 || switch_row == rows[REFIT_HAMMER_ROWS + REFIT_TARGET_ROWS])
+      fail("refit sweep did not overtake the readout");
+    $display("registers: refit sweep, rows from %0d take the new entry and the rows before it the old one",
+             switch_row);
+
+    // hammered rows take the ground they showed
+    for (int i = 0; i < REFIT_HAMMER_ROWS; i++) begin
+      refit_row_kind[hammer_row[i]] = ROW_GROUND;
+      refit_row_ground[hammer_row[i]] = int'(refit_new[hammer_row[i]][15:0]) - writes + last_seen[i];
+    end
+    refit_ready = 1'b1;
+    port_reserved = 1'b0;
+    -> refit_done;
+
+    // the dropped frame that follows needs this list collected
+    while (lists_collected <= refit_list) @(negedge clk);
+  endtask
+
+  // mass of the one-cell record of a map row in the model's list for the refit frame, 0 if there is none
+  function automatic logic [15:0] expected_mass(input int row);
+    logic [63:0] record;
+    for (int i = 0; i < list_count[refit_list]; i++) begin
+      record = {expect_words[list_offset[refit_list] + 2 * i], expect_words[list_offset[refit_list] + 2 * i + 1]};
+      if (disp_max_of(record) == row) return record[15:0];
+    end
+    return '0;
+  endfunction
+
+  // the refit list: each row's record from the model's list with the old table, the list with the new table, or
+  // the old one with the ground the row showed
+  task automatic refit_expected(input int index, inout logic [63:0] want [$]);
+    logic [63:0] record;
+    int row;
+    int ground_old;
+    for (int i = 0; i < list_count[index]; i++) begin
+      record = {expect_words[list_offset[index] + 2 * i], expect_words[list_offset[index] + 2 * i + 1]};
+      row = disp_max_of(record);
+      case (refit_row_kind[row])
+        ROW_NEW: begin
+          record = '1;
+          for (int j = 0; j < list_count[index + 1]; j++)
+            if (disp_max_of({expect_words[list_offset[index + 1] + 2 * j], 32'h0}) == row)
+              record = {expect_words[list_offset[index + 1] + 2 * j], expect_words[list_offset[index + 1] + 2 * j + 1]};
+          if (record === '1) fail($sformatf("no record on refit row %0d with the new table", row));
+        end
+        ROW_GROUND: begin
+          ground_old = int'(refit_old[row][15:0]);
+          record[15:0] = 16'(int'(record[15:0]) - (refit_row_ground[row] - ground_old));
+        end
+        default: ;
+      endcase
+      want.push_back(record);
+    end
+  endtask
+
   // table rows of a frame
   task automatic write_frame_tables(input int first, input int last);
     for (int command = first; command < last; command++) begin
@@ -1004,8 +1306,13 @@ module obstacle_tb;
     int w;
     int shown;
     for (int i = 0; i < got_total; i++) got.push_back(done_buffer[i]);
-    for (int i = 0; i < list_count[index]; i++)
-      want.push_back({expect_words[list_offset[index] + 2 * i], expect_words[list_offset[index] + 2 * i + 1]});
+    if (index == refit_list) begin
+      while (!refit_ready) @(refit_done);
+      refit_expected(index, want);
+    end else begin
+      for (int i = 0; i < list_count[index]; i++)
+        want.push_back({expect_words[list_offset[index] + 2 * i], expect_words[list_offset[index] + 2 * i + 1]});
+    end
     got.sort();
     want.sort();
     g = 0;
@@ -1066,7 +1373,7 @@ module obstacle_tb;
       while (!done_pending) begin
         if (cycle > frame_last_pixel[f] + timeout)
           fail($sformatf("list %0d (frame %0d) not complete %0d clocks after its last pixel", index, f, timeout));
-        if (record_count == 0 && !offer_seen) begin
+        if (record_count == 0 && !offer_seen && !port_reserved) begin
           register_read(REG_FRAME_COUNT, data);
           if (done_pending) break;
           if (!register_epoch_changed && int'(data) != frame_count_expected) begin
@@ -1132,6 +1439,9 @@ module obstacle_tb;
     bit drop_by_enable;
     int start;
     no_list = (frame_flags[f] & FLAG_NO_LIST) != 0;
+
+    // the registers run rewrites the last frame's table rows during the readout of the frame two before it
+    if (test_name == "registers" && f == frame_total - 2 && f > 0) registers_refit(f - 1, f + 1);
 
     // table rows go in at once, the scene keeps them off the lists still being read
     write_frame_tables(frame_first_command[f], frame_end_command[f]);
@@ -1329,6 +1639,30 @@ module obstacle_tb;
       $display("registers: CLEAR_COUNTS checked");
     end
     if (worst_list_cycles >= 0) $display("FIGURE list_cycles %0d", worst_list_cycles);
+    label_watch_report();
+  endtask
+
+  // labels in use and reuse, seen inside the labeling unit
+  task automatic label_watch_report();
+`ifdef LABEL_WATCH
+    if (!label_watch_state::bound) fail("label watch not bound: no blob_labeler in this design");
+    $display("label watch: %0d labels in use at most (limit %0d), %0d allocations checked", label_watch_state::peak,
+             RECORD_SLOTS + MAP_COLUMNS - 2, label_watch_state::allocations);
+    $display("FIGURE labels_in_use %0d", label_watch_state::peak);
+    if (label_watch_state::closures > 0) begin
+      $display("label watch: %0d closures of 16 or more roots (up to %0d), each done %0d scan clocks after its capture",
+               label_watch_state::closures, label_watch_state::closure_roots, label_watch_state::closure_scan_clocks);
+      $display("label watch: captures %0d to %0d clocks after the row's last beat reached the unit",
+               label_watch_state::closure_delay_low, label_watch_state::closure_delay_high);
+      $display("FIGURE closure_scan_clocks %0d", label_watch_state::closure_scan_clocks);
+    end
+    if (test_name == "labels" && label_watch_state::closures == 0) fail("no closure of 16 or more roots was timed");
+`else
+    if (test_name == "labels") begin
+      $display("labels: NOT RUN: the count of labels in use, the closure timing and the reuse assertion need the");
+      $display("labels: NOT RUN: label watch, which only the RTL bench with LABEL_WATCH compiles");
+    end
+`endif
   endtask
 
   // shift workload: staggered test clock, random scan data
@@ -1365,6 +1699,200 @@ module obstacle_tb;
     $display("shift: %0d shift cycles of five test_clk periods", SHIFT_CYCLES);
   endtask
 
+  // stagger runs drive test_clk by hand: inputs change 1 ns before a rising edge, outputs are sampled 1 ns
+  // before the next one
+  task automatic test_tick();
+    #1 test_clk = 1'b1;
+    #5 test_clk = 1'b0;
+    #4;
+  endtask
+
+  // reset with test_clk stopped, as the tester must in test mode
+  task automatic test_reset();
+    #10 rst_n = 1'b0;
+    #20 rst_n = 1'b1;
+    #9;
+  endtask
+
+  function automatic logic [103:0] top_outputs();
+    return {obs_valid, obs_last, obs_data, reg_ack, reg_rdata, scan_out[19:16]};
+  endfunction
+
+  // shift: every change of an output follows an edge of its own region
+  task automatic stagger_flush(output bit stitched_top);
+    logic [31:0] state;
+    logic [103:0] top_before;
+    logic [19:0] chains_before;
+    int edge_index;
+    int top_changes;
+    int acks_seen;
+    string how;
+    stitched_top = 1'b0;
+    top_changes = 0;
+    acks_seen = 0;
+    edge_index = 0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = '0;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = REG_CONFIG;
+    test_reset();
+    if (obs_valid || reg_ack || scan_out != 0) fail("outputs not cleared by reset in shift");
+    top_before = top_outputs();
+    chains_before = scan_out;
+    state = 32'h3C6E_F372;
+    for (int shift = 0; shift < STAGGER_FLUSH_CYCLES; shift++) begin
+      state = xorshift(state);
+      scan_in = state[19:0];
+      for (int slot = 0; slot < REGIONS; slot++) begin
+        test_tick();
+        if (top_outputs() != top_before) begin
+          if (slot != REGIONS - 1)
+            fail($sformatf("an output of the top changed at shift edge %0d, slot %0d", edge_index, slot));
+          top_changes++;
+        end
+        for (int k = 0; k < REGIONS - 1; k++)
+          if (scan_out[4 * k +: 4] != chains_before[4 * k +: 4] && slot != k)
+            fail($sformatf("scan_out of u_histogram_%0d changed at shift edge %0d, slot %0d", k, edge_index, slot));
+        if (scan_out[19:16] != chains_before[19:16]) stitched_top = 1'b1;
+        if (reg_ack && reg_rdata == 32'(LANES)) acks_seen++;
+        top_before = top_outputs();
+        chains_before = scan_out;
+        edge_index++;
+      end
+    end
+    if (top_changes == 0) fail("no output of the top changed in shift, so the top region took no edge");
+    if (!stitched_top && acks_seen == 0) fail("a register read held through shift was never acknowledged");
+    reg_req = 1'b0;
+    reg_addr = '0;
+    scan_en = 1'b0;
+    how = stitched_top ? "the top chains are stitched" : "register reads were acknowledged";
+    $display("stagger: %0d shift edges, every output changed only after its own slot (%0d changes of the top, %s)",
+             edge_index, top_changes, how);
+  endtask
+
+  // partition chains that follow scan_in show it on READY_N and DONE_N through a STATUS read held in shift
+  task automatic stagger_probe(output bit stitched_partitions);
+    logic [31:0] status [2];
+    int acks;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = REG_STATUS;
+    test_reset();
+    acks = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      scan_in = (phase == 0) ? 20'h0FFFF : 20'h00000;
+      status[phase] = '0;
+      repeat (REGIONS * STAGGER_PROBE_CYCLES) begin
+        test_tick();
+        if (reg_ack) begin
+          status[phase] = reg_rdata;
+          acks++;
+        end
+      end
+    end
+    if (acks == 0) fail("STATUS read held through shift was never acknowledged");
+    stitched_partitions = status[0][15:8] == 8'hFF && status[1][15:8] == 8'h00;
+    reg_req = 1'b0;
+    reg_addr = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    $display("stagger: STATUS %08h after ones and %08h after zeros on the partition chains", status[0], status[1]);
+  endtask
+
+  // bursts of shift edges for slots below the given one, each closed by a capture edge; partitions whose slot
+  // came up then end their clear sweeps one edge earlier per burst; returns the edges to the first READY_N
+  task automatic stagger_bursts(input int slots, input int baseline, output int first_edge);
+    int edges;
+    int full_edge;
+    int expected;
+    logic [3:0] first_mask;
+    logic [3:0] want_mask;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+    reg_req = 1'b0;
+    test_reset();
+    edges = 0;
+    for (int burst = 0; burst < STAGGER_BURSTS; burst++) begin
+      scan_en = 1'b1;
+      repeat (slots) begin
+        test_tick();
+        edges++;
+      end
+      scan_en = 1'b0;
+      test_tick();
+      edges++;
+    end
+
+    // capture with STATUS read back to back until every partition is ready
+    reg_req = 1'b1;
+    reg_addr = REG_STATUS;
+    first_edge = -1;
+    full_edge = -1;
+    first_mask = '0;
+    while (full_edge < 0) begin
+      test_tick();
+      edges++;
+      if (reg_ack && reg_rdata[11:8] != 4'h0) begin
+        if (first_edge < 0) begin
+          first_edge = edges;
+          first_mask = reg_rdata[11:8];
+        end
+        if (reg_rdata[11:8] == 4'hF) full_edge = edges;
+      end
+      if (edges > STAGGER_BURSTS * REGIONS + SWEEP_CLOCKS + CAPTURE_READY_LATE)
+        fail($sformatf("partitions not ready after bursts of %0d shift edges", slots));
+    end
+    reg_req = 1'b0;
+    reg_addr = '0;
+
+    // slots 0 to slots-1 took one edge more per burst
+    want_mask = (slots == 0) ? 4'hF : 4'((1 << slots) - 1);
+    if (first_mask != want_mask)
+      fail($sformatf("bursts of %0d shift edges: READY_N %04b rose first, expected %04b", slots, first_mask,
+                     want_mask));
+    if (slots > 0) begin
+      if (slots < REGIONS - 1 && (full_edge - first_edge < STAGGER_BURSTS - STAGGER_SLACK ||
+                                  full_edge - first_edge > STAGGER_BURSTS + STAGGER_SLACK))
+        fail($sformatf("bursts of %0d shift edges: READY_N full %0d edges after the first, expected %0d", slots,
+                       full_edge - first_edge, STAGGER_BURSTS));
+      expected = baseline + STAGGER_BURSTS * (slots - 1);
+      if (first_edge < expected - STAGGER_SLACK || first_edge > expected + STAGGER_SLACK)
+        fail($sformatf("bursts of %0d shift edges: first READY_N after %0d edges, expected %0d", slots, first_edge,
+                       expected));
+    end
+    $display("stagger: bursts of %0d shift edges, READY_N %04b after %0d edges and 1111 after %0d", slots,
+             first_mask, first_edge, full_edge);
+  endtask
+
+  // stagger run: the edges of each region in shift, seen at the ports
+  task automatic run_stagger();
+    bit stitched_top;
+    bit stitched_partitions;
+    int baseline;
+    int first_edge;
+    clk_run = 1'b0;
+    test_clk_run = 1'b0;
+    stagger_flush(stitched_top);
+
+    // with the top chains stitched the top shifts and answers no register read in shift, and its partitions are
+    // simulated as RTL
+    stitched_partitions = 1'b0;
+    if (!stitched_top) stagger_probe(stitched_partitions);
+    if (stitched_partitions) begin
+      $display("stagger: NOT RUN: the partition chains follow scan_in, so the partitions shift and the slot check");
+      $display("stagger: NOT RUN: of regions 0 to 3 by their clear sweeps cannot run on this netlist");
+    end else begin
+      stagger_bursts(0, 0, baseline);
+      for (int slots = 1; slots < REGIONS; slots++) stagger_bursts(slots, baseline, first_edge);
+    end
+    test_mode = 1'b0;
+  endtask
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL: no +test given");
@@ -1382,6 +1910,14 @@ module obstacle_tb;
         end
       join_none
       run_shift();
+    end else if (test_name == "stagger") begin
+      fork
+        begin
+          #(real'(STAGGER_FLUSH_CYCLES + 2 * STAGGER_PROBE_CYCLES) * 50.0 + 100000.0);
+          fail("watchdog");
+        end
+      join_none
+      run_stagger();
     end else begin
       run_scene();
     end
@@ -1390,3 +1926,163 @@ module obstacle_tb;
   end
 
 endmodule
+
+
+`ifdef LABEL_WATCH
+// Label watch
+
+module label_watch
+  import obstacle_pkg::*;
+(
+  input logic                                  clk,
+  input logic                                  rst_n,
+  input logic [LABELS-1:0]                     in_use,
+  input logic [LABELS-1:0]                     allocate,
+  input logic [LABELS-1:0]                     retired,
+  input logic [LABELS-1:0]                     closed,
+  input logic [MAP_COLUMNS-1:0][$clog2(LABELS)-1:0] entry,
+  input logic [MAP_COLUMNS-1:0]                entry_valid,
+  input logic [RECORD_SLOTS-1:0][$clog2(LABELS)-1:0] owner,
+  input logic [RECORD_SLOTS-1:0]               slot_free,
+  input logic                                  issue0_valid,
+  input logic [$clog2(LABELS)-1:0]             issue0_label,
+  input logic                                  issue1_valid,
+  input logic [$clog2(LABELS)-1:0]             issue1_label,
+  input logic                                  cell_valid,
+  input logic                                  cell_ready,
+  input logic                                  cell_row_last,
+  input logic [6:0]                            cell_row
+);
+
+  // a row retires at most 29 labels, and two rows hold them
+  localparam int IN_USE_MAX = RECORD_SLOTS + MAP_COLUMNS - 2;
+  localparam int BATCH_CLOCKS = 8;
+
+  int clock_index = 0;
+  int row_end_clock = -1;
+  int row_end_row = 0;
+  logic [LABELS-1:0] closed_before = '0;
+  int batch_start = -1;
+  int batch_size = 0;
+  int batch_labels [LABELS];
+  int batch_clocks [LABELS];
+
+  initial label_watch_state::bound = 1'b1;
+
+  task automatic watch_fail(input string message);
+    $display("BENCH FAIL: label watch: %s (clock %0d of the labeling unit)", message, clock_index);
+    $fatal(1, "bench stopped");
+  endtask
+
+  // one row closure of 16 or more roots: each scan clock takes 16 labels, so every label's capture clock agrees
+  task automatic close_batch();
+    int capture;
+    int last;
+    int group_low;
+    int group_high;
+    capture = batch_clocks[0] - 2 - batch_labels[0] / 16;
+    last = 0;
+    group_low = LABELS;
+    group_high = -1;
+    for (int i = 0; i < batch_size; i++) begin
+      if (batch_clocks[i] - 2 - batch_labels[i] / 16 != capture)
+        watch_fail($sformatf("label %0d closed %0d clocks after label %0d, not in its scan clock", batch_labels[i],
+                             batch_clocks[i] - batch_clocks[0], batch_labels[0]));
+      if (batch_clocks[i] - 1 - capture > last) last = batch_clocks[i] - 1 - capture;
+      if (batch_labels[i] / 16 < group_low) group_low = batch_labels[i] / 16;
+      if (batch_labels[i] / 16 > group_high) group_high = batch_labels[i] / 16;
+    end
+    if (capture < row_end_clock + 2)
+      watch_fail($sformatf("closure of %0d roots captured %0d clocks after the last beat of row %0d arrived", batch_size,
+                           capture - row_end_clock, row_end_row));
+    if (last > 8) watch_fail($sformatf("closure of %0d roots ended %0d clocks after its capture", batch_size, last));
+    label_watch_state::closures++;
+    if (batch_size > label_watch_state::closure_roots) label_watch_state::closure_roots = batch_size;
+    if (last > label_watch_state::closure_scan_clocks) label_watch_state::closure_scan_clocks = last;
+    if (capture - row_end_clock < label_watch_state::closure_delay_low)
+      label_watch_state::closure_delay_low = capture - row_end_clock;
+    if (capture - row_end_clock > label_watch_state::closure_delay_high)
+      label_watch_state::closure_delay_high = capture - row_end_clock;
+  endtask
+
+  always @(negedge clk) begin
+    int count;
+    logic [LABELS-1:0] newly_closed;
+    clock_index++;
+    if (!rst_n) begin
+      closed_before = '0;
+      batch_start = -1;
+      batch_size = 0;
+    end else begin
+
+      // labels in use
+      count = $countones(in_use);
+      if (count > label_watch_state::peak) label_watch_state::peak = count;
+      if (count > IN_USE_MAX) watch_fail($sformatf("%0d labels in use, above %0d", count, IN_USE_MAX));
+
+      // the line holds only roots: a union renames the line before its retired label leaves the root state
+      for (int i = 0; i < MAP_COLUMNS; i++)
+        if (entry_valid[i] && retired[entry[i]])
+          watch_fail($sformatf("line entry %0d holds label %0d, which a union has retired", i, entry[i]));
+
+      // a label is reserved only when nothing refers to it
+      for (int x = 0; x < LABELS; x++) begin
+        if (allocate[x]) begin
+          label_watch_state::allocations++;
+          for (int i = 0; i < MAP_COLUMNS; i++)
+            if (entry_valid[i] && entry[i] == x)
+              watch_fail($sformatf("label %0d reserved while line entry %0d holds it", x, i));
+          for (int slot = 0; slot < RECORD_SLOTS; slot++)
+            if (!slot_free[slot] && owner[slot] == x)
+              watch_fail($sformatf("label %0d reserved while slot %0d names it as owner", x, slot));
+          if ((issue0_valid && issue0_label == x) || (issue1_valid && issue1_label == x))
+            watch_fail($sformatf("label %0d reserved while an engine's first stage holds it", x));
+        end
+      end
+
+      // row closures, timed against the capture found from each label's scan clock
+      if (cell_valid && cell_ready && cell_row_last) begin
+        row_end_clock = clock_index;
+        row_end_row = int'(cell_row);
+      end
+      newly_closed = closed & ~closed_before;
+      if (batch_start >= 0 && clock_index - batch_start >= BATCH_CLOCKS) begin
+        if (batch_size >= 16) close_batch();
+        batch_start = -1;
+        batch_size = 0;
+      end
+      for (int x = 0; x < LABELS; x++) begin
+        if (newly_closed[x]) begin
+          if (batch_start < 0) batch_start = clock_index;
+          batch_labels[batch_size] = x;
+          batch_clocks[batch_size] = clock_index;
+          batch_size++;
+        end
+      end
+      closed_before = closed;
+    end
+  end
+
+endmodule
+
+bind blob_labeler label_watch u_label_watch (
+  .clk         (clk),
+  .rst_n       (rst_n),
+  .in_use      (u_table.in_use),
+  .allocate    (u_table.allocate),
+  .retired     (u_table.retired),
+  .closed      (u_table.closed),
+  .entry       (u_line.entry),
+  .entry_valid (u_line.entry_valid),
+  .owner       (u_slots.owner),
+  .slot_free   (u_slots.slot_free),
+  .issue0_valid(u_engine0.issue_valid),
+  .issue0_label(u_engine0.issue_label),
+  .issue1_valid(u_engine1.issue_valid),
+  .issue1_label(u_engine1.issue_label),
+  .cell_valid  (cell_valid),
+  .cell_ready  (cell_ready),
+  .cell_row_last(cell_row_last),
+  .cell_row    (cell_row)
+);
+`endif

@@ -1,12 +1,11 @@
 #!/usr/bin/env bash
-# Build the obstacle extractor testbench with Verilator and run every bench run
+# Build the obstacle extractor testbench, with and without the label watch, and run every run
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${BENCH_BUILD:-build/bench}
-mkdir -p "$build"
 
 : "${PDK_ROOT:?PDK_ROOT must point at the PDK installation}"
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -31,62 +30,82 @@ for file in "${models[@]}"; do
     [ -f "$file" ] || { echo "missing kit model $file"; exit 1; }
 done
 
-# build
-echo "building the bench in $build"
-start=$(date +%s.%N)
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-    +define+FUNCTIONAL --top-module obstacle_tb --timescale 1ns/1ps \
-    --build-jobs 4 --Mdir "$build/obj_dir" -o obstacle_tb \
-    "${rtl[@]}" tb/obstacle_tb.sv "${models[@]}" > "$build/build.log" 2>&1
-status=$?
-end=$(date +%s.%N)
-if [ $status -ne 0 ]; then
-    grep -m 20 '%Error' "$build/build.log"
-    echo "build failed, see $build/build.log"
-    exit 1
-fi
-printf 'built in %.1f s\n' "$(echo "$end - $start" | bc)"
+# build the bench that sees only the ports, and the RTL bench with the label watch inside the labeling unit
+build_bench() {
+    local folder=$1
+    shift
+    echo "building the bench in $folder"
+    local start=$(date +%s.%N)
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+        +define+FUNCTIONAL "$@" --top-module obstacle_tb --timescale 1ns/1ps \
+        --build-jobs 4 --Mdir "$folder/obj_dir" -o obstacle_tb \
+        "${rtl[@]}" tb/obstacle_tb.sv "${models[@]}" > "$folder/build.log" 2>&1
+    local status=$?
+    local end=$(date +%s.%N)
+    if [ $status -ne 0 ]; then
+        grep -m 20 '%Error' "$folder/build.log"
+        echo "build failed, see $folder/build.log"
+        exit 1
+    fi
+    printf 'built in %.1f s\n' "$(echo "$end - $start" | bc)"
+}
+mkdir -p "$build/watch"
+build_bench "$build"
+build_bench "$build/watch" +define+LABEL_WATCH
 
-# runs, each with the clock period last
-runs=(
-    "+test=workload"
-    "+test=shift"
-    "+test=dense"
-    "+test=shapes"
-    "+test=backpressure"
-    "+test=framing"
-    "+test=reset"
-    "+test=overrun"
-    "+test=registers"
-    "+test=forwarding"
-)
+# run one bench over a list of runs, each with the clock period last
+run_all() {
+    local folder=$1
+    shift
+    local wall_total=0
+    local cpu_total=0
+    local run name log times status wall cpu last verdict
+    TIMEFORMAT='%R %U'
+    for run in "$@"; do
+        name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+        log="$folder/${name//[=,]/_}.log"
+        times=$( { time "$folder/obj_dir/obstacle_tb" $run +period_ns=8.695 > "$log" 2>&1; echo $? > "$log.status"; } 2>&1 )
+        status=$(cat "$log.status")
+        wall=${times% *}
+        cpu=${times#* }
+        wall_total=$(echo "$wall_total + $wall" | bc)
+        cpu_total=$(echo "$cpu_total + $cpu" | bc)
+
+        # the verdict is the last line that the simulator did not add
+        last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+        if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] &&
+           ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+            verdict=PASS
+        else
+            verdict=FAIL
+            failures=$((failures + 1))
+        fi
+        printf '%-20s %6.1f s  (cpu %6.1f s)  %s\n' "$name" "$wall" "$cpu" "$verdict"
+        if [ $verdict = FAIL ]; then
+            grep -m 3 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log" | sed 's/^/    /'
+        fi
+        grep -h -e '^label watch' -e 'NOT RUN' "$log" | sed 's/^/    /'
+    done
+    printf 'all runs %.1f s (cpu %.1f s)\n' "$wall_total" "$cpu_total"
+}
 failures=0
-wall_total=0
-cpu_total=0
-TIMEFORMAT='%R %U'
-for run in "${runs[@]}"; do
-    name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
-    log="$build/${name//[=,]/_}.log"
-    times=$( { time "$build/obj_dir/obstacle_tb" $run +period_ns=8.695 > "$log" 2>&1; echo $? > "$log.status"; } 2>&1 )
-    status=$(cat "$log.status")
-    wall=${times% *}
-    cpu=${times#* }
-    wall_total=$(echo "$wall_total + $wall" | bc)
-    cpu_total=$(echo "$cpu_total + $cpu" | bc)
-
-    # the verdict is the last line that the simulator did not add
-    last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
-    if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] &&
-       ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
-        verdict=PASS
-    else
-        verdict=FAIL
-        failures=$((failures + 1))
-    fi
-    printf '%-20s %6.1f s  (cpu %6.1f s)  %s\n' "$name" "$wall" "$cpu" "$verdict"
-    if [ $verdict = FAIL ]; then
-        grep -m 3 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log" | sed 's/^/    /'
-    fi
-done
-printf 'all runs %.1f s (cpu %.1f s), %d failed\n' "$wall_total" "$cpu_total" "$failures"
+run_all "$build" \
+    "+test=workload" \
+    "+test=shift" \
+    "+test=dense" \
+    "+test=shapes" \
+    "+test=backpressure" \
+    "+test=framing" \
+    "+test=reset" \
+    "+test=overrun" \
+    "+test=registers" \
+    "+test=forwarding" \
+    "+test=stagger" \
+    "+test=labels"
+echo "label watch runs"
+run_all "$build/watch" \
+    "+test=labels" \
+    "+test=shapes" \
+    "+test=backpressure"
+echo "$failures failed"
 [ $failures -eq 0 ]

@@ -252,6 +252,41 @@ def random_cells(generator, rows, density):
     return [(column, row) for row in rows for column in range(60) if generator.random() < density]
 
 
+# One beat of row r, at the given column, joins three roots: a column on its left, a single cell, and a comb on
+# its right whose teeth on every other column hold the comb's label in the line beyond the window. The comb's
+# label is the second one retired, and rows r and r+1 continue under every tooth.
+def second_union_cells(beat, row, offset):
+    teeth = list(range(beat + 3 + offset, 60, 2))
+    cells = [(beat - 1, r) for r in range(row - 6, row)]
+    cells.append((beat + 1, row - 1))
+    cells += [(column, row - 3) for column in range(beat + 3, 60)]
+    cells += [(column, r) for column in [beat + 3] + teeth for r in (row - 2, row - 1)]
+    cells += [(column, row) for column in range(beat, beat + 3)]
+    cells += [(column, r) for column in teeth if column > beat + 3 for r in (row, row + 1)]
+    return cells
+
+
+# The same join at a later beat of row r, after beats that each give both update engines a class, while the
+# folds of eight labels retired into the comb at the end of row r-1 still wait: they must follow the comb's
+# label to the column's when it is retired in its turn. Two columns from row r-7 use up the labels that the
+# allocator reserved before other blobs were freed, so the column and a second one at column 1 then take the
+# two lowest free labels, and every label of the comb is higher than the column's.
+def waiting_fold_cells(beat, row):
+    comb_end = 41
+    cells = [(column, r) for column in (4, 7) for r in range(row - 7, row - 2)]
+    cells += [(1, r) for r in range(row - 6, row - 1)]
+    cells += [(beat - 1, r) for r in range(row - 6, row)]
+    cells.append((beat + 1, row - 1))
+    cells += [(column, row - 3) for column in range(beat + 3, comb_end + 1)]
+    cells += [(column, r) for column in range(beat + 3, comb_end + 1, 2) for r in (row - 2, row - 1)]
+    cells += [(column, row - 2) for column in range(comb_end + 2, 60, 2)]
+    cells += [(column, row - 1) for column in range(comb_end, 60)]
+    for start in range(0, beat - 1, 3):
+        cells += [(column, row) for column in (start, start + 2) if column < beat - 1]
+    cells += [(column, row) for column in range(beat, beat + 3)]
+    return cells
+
+
 def unions(lanes):
     generator = random.Random(0x0A11CE)
     cells = []
@@ -298,6 +333,15 @@ def shapes(lanes):
     for column, row in cells:
         builder.cell(column, row, offset=(column + row) % 26)
     builder.stop(builder.last_cell_line())
+
+    # Second unions of a beat whose label is also held outside the window (stopped)
+    builder.frame(0, 0, vblank + TIMEOUT_EXTRA)
+    cells = []
+    beat = 2 * lanes
+    for row, offset in ((92, 0), (102, 1)):
+        cells += second_union_cells(beat, row, offset)
+    cells += waiting_fold_cells(4 * lanes, 116)
+    builder.stop(pack_cells(builder, cells) + 2)
     return builder.scene
 
 
@@ -444,6 +488,17 @@ def overrun(lanes):
     return builder.scene
 
 
+# Map rows whose table entry the registers run rewrites during a readout: rows written many times around their
+# table read, rows written once at a chosen clock, and rows written in one sweep; the new ground of each row
+REFIT_HAMMER_ROWS = list(range(12, 30, 3))
+REFIT_TARGET_ROWS = list(range(40, 64, 3))
+REFIT_SWEEP_ROWS = list(range(72, 128))
+REFIT_GROUND = 20
+
+# Clocks of obs_ready low in the labels case, from the first record on
+LABELS_READY_LOW = 3000
+
+
 def registers(lanes):
     builder = SceneBuilder()
     bound = latency_bound(lanes)
@@ -465,6 +520,28 @@ def registers(lanes):
     for row in range(60, 71):
         builder.rect([(row + 1) % 4], row, 5 * (row - 60), 5 * (row - 60) + 3, 90, 93)
     builder.stop(95)
+
+    # One-cell blobs of count 32 on the rows that the bench rewrites during the readout of the first frame with
+    # this map, with the values that the last frame's table rows give them; a frame dropped with ENABLE at 0
+    # keeps those writes off every list the model has to tell. The blob after the last hammered row lets the
+    # output register release that row's record before the single writes.
+    rows = REFIT_HAMMER_ROWS + REFIT_TARGET_ROWS + REFIT_SWEEP_ROWS
+    for kind in ("old", "drop", "new"):
+        if kind == "drop":
+            builder.frame(NO_LIST, 3, bound + 1000)
+            random_blobs(builder, 0xD209, 8)
+            builder.stop(4)
+            continue
+        builder.frame(0, 3, TIMEOUT_EXTRA + bound + 1500)
+        if kind == "new":
+            builder.table(rows, REFIT_GROUND, 0)
+        lines = {}
+        for row in rows + [REFIT_HAMMER_ROWS[-1] + 3]:
+            column = 7 * (row % 8) + 1
+            line = lines.get(column, 0)
+            lines[column] = line + 1
+            builder.rect([column // 15], row, 32 * (column % 15), 32 * (column % 15) + 31, line, line)
+        builder.stop(max(lines.values()) + 1)
     return builder.scene
 
 
@@ -503,6 +580,34 @@ def forwarding(lanes):
     return builder.scene
 
 
+# Thirty one-cell roots on one row, closed together by the next row end, twice; then the map that holds the
+# most labels at once: a spine in columns 0 to 29 whose teeth merge into it every third row, one-cell blobs on
+# alternate rows in columns 32 to 59, and obs_ready low until the record queue and the slot file are full. The
+# 100 clocks before obs_ready falls set the spine row at which the file fills.
+def labels(lanes):
+    builder = SceneBuilder()
+    vblank = latency_bound(lanes) + 500
+    builder.frame(0, 0, vblank + TIMEOUT_EXTRA)
+    cells = [(column, 20) for column in range(0, 60, 2)]
+    cells += [(column, 41) for column in range(1, 60, 2)]
+    builder.stop(pack_cells(builder, cells) + 2)
+
+    builder.frame(0, 0, vblank + TIMEOUT_EXTRA + LABELS_READY_LOW)
+    builder.ready(scenes.READY_AFTER_FIRST, 100, LABELS_READY_LOW)
+    cells = []
+    for row in range(1, 128):
+        if row % 3 == 1:
+            cells += [(column, row) for column in range(0, 30, 2)]
+        elif row % 3 == 2:
+            cells += [(column, row) for column in range(30)]
+        else:
+            cells.append((0, row))
+        if row % 2:
+            cells += [(column, row) for column in range(32, 60, 2)]
+    builder.stop(pack_cells(builder, cells) + 2)
+    return builder.scene
+
+
 def shift(lanes):
     return Scene()
 
@@ -517,6 +622,7 @@ CASE_BUILDERS = {
     "overrun": overrun,
     "registers": registers,
     "forwarding": forwarding,
+    "labels": labels,
     "shift": shift,
 }
 
@@ -527,10 +633,12 @@ UNKNOWN_OVERRUNS = {"shift"}
 # Record counts that the scenes are drawn to give (None for any)
 DRAWN_LISTS = {
     "dense": [30, 1920, 30],
-    "shapes": [0, None, None],
+    "shapes": [0, None, None, None],
     "backpressure": [1920, 1270, None],
     "forwarding": [27],
+    "labels": [60, None],
     "framing": [None, 2, 1],
+    "registers": [11, 21, 71, 71],
     "shift": [],
 }
 
