@@ -69,7 +69,9 @@
       "+test=reset",
       "+test=overrun",
       "+test=registers",
-      "+test=forwarding"
+      "+test=forwarding",
+      "+test=stagger",
+      "+test=labels"
     ]
   },
   "spec": "doc/specification.rst",

@@ -180,16 +180,36 @@ second placement has no labeling path among the violators.
      - +0.23 ns (``u_labeler/u_table/reserved``)
      - -5.595 ns
 
-The remaining violators all run from ``u_histogram_1/hist_overrun`` through the overrun adder into
-``u_register_port/overrun_count``, with a long wire across the taller die. The same path had +0.270 ns in the first
-placement. It is outside the labeling unit and was not worked on, so placed timing is not yet within 5% of the
-period. The update-combine paths from ``issue0_valid`` and ``issue1_valid`` into ``u_engine1`` no longer appear among
-the worst paths.
+The remaining violators all ran from ``u_histogram_1/hist_overrun`` into ``u_register_port/overrun_count``
+behind a chain of 41 ``sg13g2_buf_1`` cells that setup repair had strung onto the path (5 ns of delay). The flow
+now takes such chains out after each setup repair (``remove_buffer_chains`` in ``flow/setup.tcl``).
+
+With the flow's wire model raised to the extracted wires (``runs/top_wire_model.rst``), the same placement read
+-1.17 ns at the allocator once the chains were out: the search for the two lowest free labels ran two 128-bit carry
+chains in series, from the label states into ``u_table/reserved``, behind a ``sg13g2_nand4_1`` at 1.4 ns of slew.
+The allocator now finds its candidates one clock ahead, the lowest and the highest free label side by side (labeling
+chapter, Allocation). Yosys then took the candidate registers for a state machine and did not end its extraction
+within 15 minutes, so they carry ``fsm_encoding = "none"``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement (commit 4101341, ``make place-obstacle_extractor PARTITION_FROZEN=1 THREADS=6``)
+     - cells after synthesis
+     - worst slack, ``func`` slow
+     - total negative slack
+   * - allocator one clock ahead, wire capacitance x 1.3, chains removed
+     - 48,992
+     - +0.664 ns
+     - 0.000 ns
+
+The die is 1673.76 x 3286.14 um. Placed timing is within 5% of the period (``reports/place_func_slow.rpt``). With
+the allocator change the bench's dense map takes 3,964 clocks at ``LANES`` 2 (3,901 before), against the bound of
+4,864.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-The counts are those of synthesis, and the slack that of placement only. The bench cases committed under
-``tests/cases/`` are those of ``LANES`` 3 and must be generated again for ``LANES`` 2 before the bench can pass in
-the repository. With the committed cases, ``+test=workload`` and ``+test=dense`` fail at ``LANES`` 2, because their
-vertical blank is shorter than the list latency at two lanes.
+The counts are those of synthesis, and the slack that of placement only. The bench cases under ``tests/cases/``
+are generated for ``LANES`` 2 by ``tests/cases/gen_cases.py``. At ``LANES`` 3 and 4 they must be generated again
+before the bench can pass.
