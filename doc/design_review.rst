@@ -33,10 +33,11 @@ names the run or script that checks each fix.
        Separately, a closed label that is freed at once is reused in the next row and overwrites its unsent record.
      - serious
      - A closed root's label is freed after its record has left the live record file, and a label retired by a
-       union once its record has been folded into its root. At most 35 labels are then in use, so the unit has 40
-       labels rather than the requirements' 128; the labeling is the same for every map (see :doc:`labeling`).
-     - ``+test=dense`` (densest label pattern), ``+test=backpressure`` (``obs_ready`` low across row ends), an
-       assertion on the live-label count (planned)
+       union once its record has been folded into its root. The unit first had 40 labels; it now has the
+       requirements' 128, with the freeing rules of the labeling chapter (see the section below).
+     - ``+test=dense`` (densest label pattern), ``+test=backpressure`` (``obs_ready`` low across row ends),
+       ``+test=labels``, and the label watch of ``tb/run_bench.sh``, which asserts at every allocation that no line
+       entry, slot or engine stage still holds the label and bounds the labels in use (peak 49 of 94)
    * - 4
      - Label 50 is allocated in the first beat of row 41 before the closure of row 40 reaches it, so it is closed and
        freed while in use.
@@ -83,7 +84,8 @@ names the run or script that checks each fix.
      - minor
      - In ``test_mode`` each region's reset is ``rst_n`` through a multiplexer after the synchronizer. No chain ends on
        a synchronizer's first stage.
-     - scan shift simulation through every chain (planned), ``crossings`` in ``capture`` and ``shift``
+     - scan shift simulation through every chain (``scripts/scan_shift.py``), ``crossings`` in ``capture`` and
+       ``shift``
    * - 11
      - A stripe that loses one pixel never reaches its frame end. The next ``sof`` ends the frame inside the next
        frame's burst, the readout drops that frame, and nothing stops the partitions from spoiling every later frame
@@ -126,8 +128,9 @@ Labeling unit with the 128-label merge table
 After RTL freeze the labeling unit was changed from 40 labels, each the index of its record, with a drain-row
 closure, to the 128-label merge table closed at each row end that the requirements set (see :doc:`labeling`). The
 changed chapters were reviewed in the same way, by working concrete cases through them clock by clock. The cases
-below were found, and the chapters and the RTL were fixed. Rows marked as planned name bench runs that do not exist
-yet.
+below were found, and the chapters and the RTL were fixed. Rows marked as planned name checks that do not exist
+yet. The label watch runs only in ``tb/run_bench.sh`` on the RTL, because it reads the unit's internal states, which
+sign-off's bench and mutant checks do not allow.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +188,7 @@ yet.
      - The live-root proof counts roots not yet captured and shows that captured ones close without a beat. A union
        that goes into the table in a capture clock counts that capture, in the RTL and the chapter, so only two rows
        of unions hold labels. With the file cut to 36 slots the bound is 36 + 58 = 94 labels.
-     - ``+test=dense``; an assertion on the labels in use (planned)
+     - ``+test=dense``; the label watch of ``tb/run_bench.sh`` (labels in use at most 94, peak 49 on ``+test=labels``)
    * - 7
      - With ``rec_ready`` low, a draining slot of ``disp_max`` r and a later pick of ``disp_max`` r+1 could leave in
        the wrong order if several slots drain at once.
