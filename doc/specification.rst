@@ -258,8 +258,10 @@ Ground and threshold
 ~~~~~~~~~~~~~~~~~~~~
 
 The table ``sram_1p_64x64`` holds map rows 2w and 2w+1 in bits [31:0] and [63:32] of word w, each half as a 16-bit
-ground in [15:0] and a 16-bit threshold in [31:16]. The pipeline reads the word just before the row's cells, so a
-register write takes effect for every row whose read comes later. A cell's excess is its count minus the ground,
+ground in [15:0] and a 16-bit threshold in [31:16]. The pipeline reads the word when the readout starts the row, and
+the readout runs ahead of the labeling into its answer buffer, so the read can come up to one map row time before
+the row's cells (``+test=registers`` locates it). A register write takes effect for every row whose read comes
+later. A cell's excess is its count minus the ground,
 floored at 0, and the cell is foreground if the excess is above the threshold. The excess, the bin's top and bottom
 rows and the foreground flag of LANES cells go to the labeling unit as one beat, realigned so that lane i holds
 column ``cell_col + i``.
