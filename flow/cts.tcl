@@ -231,6 +231,55 @@ if {[info exists partition_clock_latency]} {
 
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+
+  # Remove the builder's delay buffers that serve only the partitions
+  # Balancing the partitions' clock pins with the top's registers, the
+  # builder put 17 delay buffers (1.6 ns) ahead of the partitions' region
+  # clock multiplexers, and the pins came 0.8 to 1.1 ns after their target.
+  # A delay buffer whose loads, through other buffers (the repeaters of long
+  # clock wires among them), are all clock multiplexers of partition regions
+  # is taken out.
+  set partition_muxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partitions} {
+      continue
+    }
+    set driver [[[$inst findITerm $partition_clock_pin] getNet] getFirstOutput]
+    while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    set gate_clock [[$driver getInst] findITerm CLK]
+    if {$gate_clock ne "NULL"} {
+      dict set partition_muxes [[[[$gate_clock getNet] getFirstOutput] getInst] getName] 1
+    }
+  }
+  proc partition_only {inst muxes} {
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+        if {![partition_only $load $muxes]} {
+          return 0
+        }
+      } elseif {![dict exists $muxes [$load getName]]} {
+        return 0
+      }
+    }
+    return 1
+  }
+  set delay_buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]] && [partition_only $inst $partition_muxes]} {
+      lappend delay_buffers [$inst getName]
+    }
+  }
+  puts "Removing [llength $delay_buffers] delay buffers ahead of the partitions' clock multiplexers"
+  if {[llength $delay_buffers] > 0} {
+    remove_buffers {*}$delay_buffers
+  }
+
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $partitions} {
       continue

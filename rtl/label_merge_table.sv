@@ -67,7 +67,6 @@ module label_merge_table
   logic [LABELS-1:0]            lowest_label;
   logic [LABELS-1:0]            highest_reversed;
   logic [LABELS-1:0]            highest_label;
-  logic [SLOTS-1:0]             slot_allocate;
   logic [SLOTS-1:0]             slot_open;
   logic [SLOTS-1:0]             slot_reversed;
   logic [SLOTS-1:0]             lowest_slot;
@@ -147,12 +146,17 @@ module label_merge_table
 
   // Find the pairs for the next clock
   // The search over 128 labels is a carry chain, so it runs one clock ahead and
-  // leaves out the pairs that this clock reserves. The lowest and the highest
-  // open label and slot are found side by side rather than the two lowest one
-  // after the other, which took two chains in series. A label or slot freed in
-  // one clock can be reserved from the next but one.
-  assign label_open = label_free & ~allocate;
-  assign slot_open = slot_free & ~slot_allocate;
+  // leaves out this clock's two candidates, whether or not they are reserved:
+  // waiting for the labeling's decision put it 0.87 ns over the clock on the
+  // routed top. The lowest and the highest open label and slot are found side
+  // by side rather than the two lowest one after the other, which took two
+  // chains in series. A label or slot freed in one clock can be reserved from
+  // the next but one, and a candidate that was not taken from the next but
+  // two.
+  assign label_open = label_free & ~label_decode(candidate0_valid, candidate0_label)
+                      & ~label_decode(candidate1_valid, candidate1_label);
+  assign slot_open = slot_free & ~slot_decode(candidate0_valid, candidate0_slot)
+                     & ~slot_decode(candidate1_valid, candidate1_slot);
   assign label_reversed = {<<{label_open}};
   assign slot_reversed = {<<{slot_open}};
   assign lowest_label = label_open & (~label_open + 1'b1);
@@ -225,7 +229,6 @@ module label_merge_table
       next1_valid = 1'b0;
     end
     allocate = label_decode(reserve0_valid, reserve0_label) | label_decode(reserve1_valid, reserve1_label);
-    slot_allocate = slot_decode(reserve0_valid, reserve0_slot) | slot_decode(reserve1_valid, reserve1_slot);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
