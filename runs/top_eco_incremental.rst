@@ -47,5 +47,11 @@ Attempts
      - No ``DRT-1010``, but 231,246 markers at 30% of the first pass, which had not moved on after five more
        minutes; stopped.
 
-Attempts 2 and 3 ran from the routed database of the build of commit 04859c7 with six threads
-(``/var/cache`` experiment folders, not committed). The stage therefore still routes the level again in full.
+Attempts 2 and 3 ran from the routed database of the build of commit 04859c7 with six threads, with copies of
+the stage's script that are not committed. The stage therefore still routes the level again in full.
+
+The next attempt keeps the routers' own wires in memory: after the stage's full route, a second round in the same
+session extracts the new wires, buffers the nets over the margins, and routes only the changed nets with
+``global_route -start_incremental`` / ``-end_incremental`` and the detailed router, as the antenna rounds already do
+in one session. A run of it on the routed database of commit 4101341's flow (before the labeling change) was
+stopped in its first full route to free the machine for the builds, so it gave no result.

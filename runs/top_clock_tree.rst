@@ -1,0 +1,39 @@
+Partition clock pins and the tree builder's delay buffers
+=========================================================
+
+The top clocks each partition's pin ahead of its own registers by the partition's internal latency (1.38 ns at the
+slow corner), so that the partition's registers and the top's see the clock together. On the build of commit
+4101341 (make, ``THREADS=10``) the clock stage reported::
+
+   Mean register clock latency 4.237 ns, partition clock pin target 2.857 ns
+   u_histogram_0: removed 0, added 1 buffers over 186 um, clock pin at 3.940 ns
+   Clock pin of u_histogram_0 arrives 1.083 ns after its target
+
+and the same for the other three (0.81 to 1.08 ns late). The tree builder treats each partition pin as a sink and
+balances it with the top's registers. With the larger labeling unit the top's tree is deeper (mean latency 4.24 ns,
+3.3 ns before), and the builder put chains of delay buffers ahead of the partitions' region clock multiplexers:
+11 after the root buffer towards regions 0 to 2 and 6 more towards regions 0 and 2 (``delaybuf_136_clk`` to
+``delaybuf_152_clk``), 1.6 ns in all. The clock stage took out only the buffers between a region's clock gate and
+the pin, so the pins stayed late. The partitions' registers then see the clock about 1.1 ns after the top's, which
+costs setup on paths from the partitions and hold on paths into them (889 hold buffers at the clock stage).
+
+Two changes were tried on the same scan database, with the committed clock stage otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - partition clock pins (target 2.857 ns)
+     - slack after the stage's repair (flow constraints)
+   * - none (build of 4101341)
+     - 3.669 to 3.942 ns
+     - -1.019 ns, TNS -10.747, hold +0.050
+   * - partition pins disconnected while the tree is built
+     - 6.485 to 6.788 ns (the regions' branches were left without repeaters)
+     - not used
+   * - delay buffers whose loads are only partition region multiplexers removed (28)
+     - 2.727 to 2.936 ns
+     - -1.019 ns, TNS -10.747, hold +0.050
+
+The third is in ``flow/cts.tcl`` from commit f95e408. The stage's worst slack and TNS are those of ``scan_en`` into
+the partitions and the record file, which the flow constraints leave free and the sign-off modes hold constant.
