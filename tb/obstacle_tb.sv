@@ -91,6 +91,8 @@ module obstacle_tb;
   localparam int SHIFT_CYCLES = 800;
   localparam int CAPTURE_RESETS = 3;
   localparam int CAPTURE_READY_LATE = 64;
+  localparam int MODE_CHANGE_EDGE = 100;
+  localparam int MODE_CHANGES = 4;
   localparam int STAGGER_FLUSH_CYCLES = 4096;
   localparam int REFIT_HAMMER_ROWS = 6;
   localparam int REFIT_TARGET_ROWS = 8;
@@ -1504,7 +1506,22 @@ module obstacle_tb;
     end
   endtask
 
-  // capture mode: every region takes rst_n straight, so all partitions end their clear sweeps on one edge
+  // Leave capture for func and come back, with both clocks stopped low. Each region clock is a plain multiplexer of
+  // the two, so a change of test_mode then gives no region an edge, and the partitions stay in step.
+  task automatic mode_changes_stopped();
+    test_clk_run = 1'b0;
+    #(20.0);
+    repeat (MODE_CHANGES) begin
+      test_mode = 1'b0;
+      #(5.0);
+      test_mode = 1'b1;
+      #(5.0);
+    end
+    test_clk_run = 1'b1;
+  endtask
+
+  // capture mode: every region takes rst_n straight, so all partitions end their clear sweeps on one edge, also
+  // across changes of test_mode made with both clocks stopped
   task automatic capture_reset_check();
     logic [31:0] data;
     int edges;
@@ -1536,6 +1553,7 @@ module obstacle_tb;
       while (ready_edge < 0) begin
         @(negedge test_clk);
         edges++;
+        if (edges == MODE_CHANGE_EDGE) mode_changes_stopped();
         if (reg_ack) begin
           data = reg_rdata;
           if (data[11:8] != 4'h0 && data[11:8] != 4'hF)
@@ -1550,7 +1568,8 @@ module obstacle_tb;
       reg_addr = '0;
       if (ready_edge < SWEEP_CLOCKS)
         fail($sformatf("STATUS.READY set %0d test_clk edges after release in capture", ready_edge));
-      $display("capture: READY %0d test_clk edges after release", ready_edge);
+      $display("capture: READY %0d test_clk edges after release, %0d changes of test_mode at edge %0d", ready_edge,
+               2 * MODE_CHANGES, MODE_CHANGE_EDGE);
     end
 
     // back to func with the design held in reset
