@@ -217,3 +217,58 @@ says otherwise. A dash means the stage did not produce the figure.
      - clean (DRC, LVS, routing, antenna)
      - 852,316 cells, die 5,164,889
      - ``top_signoff_build.rst``
+   * - wire estimate against extracted wires
+     - 04859c7 database
+     - top
+     - analysis of the routed database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,661 sampled nets
+     - ``top_wire_model.rst``
+   * - incremental routing in the repair stage, attempts 2 and 3
+     - 04859c7 database
+     - top
+     - repair stage (``DRT-1010``; 231,246 markers, stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``top_eco_incremental.rst``
+   * - 128-label labeling unit, placement
+     - 4101341
+     - top
+     - global placement
+     - +0.664
+     - 0.000
+     - not run
+     - \-
+     - \-
+     - 48,992 cells after synthesis, die 1673.76 x 3286.14 um
+     - ``synthesis_lanes.rst``
+   * - 128-label labeling unit, clean build by make
+     - 4101341
+     - both
+     - global routing (stopped in detailed routing for the build of f95e408)
+     - -0.869 (allocator)
+     - \-
+     - -0.019 (flow)
+     - 0
+     - \-
+     - 48,992 cells after synthesis
+     - ``top_clock_tree.rst``
+   * - clock stage with the partitions' delay buffers removed
+     - f95e408
+     - top
+     - clock tree (on the scan database of 4101341)
+     - -1.019 (flow, ``scan_en``)
+     - -10.747
+     - +0.050
+     - \-
+     - \-
+     - partition pins 2.73 to 2.94 ns (target 2.86)
+     - ``top_clock_tree.rst``
