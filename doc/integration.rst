@@ -9,9 +9,14 @@ top's own logic and two SRAMs. You integrate the top only. The partition's views
 for reading its own sign-off.
 
 The block runs on ``clk`` at 115 MHz and is tested on ``test_clk`` at 100 MHz. It has one supply pair, VDD at 1.2 V
-and VSS, on five TopMetal2 taps per rail. The die is 1673.76 x 3085.80 um. The build uses ``LANES`` = 3, so the
-vertical blank between two frames must be at least 1,024 + 7,680/3 = 3,584 clocks for every frame to be kept (see
-the section Frame accept of the Interface chapter).
+and VSS, on five TopMetal2 taps per rail. The build uses ``LANES`` = 2, so the vertical blank between two frames
+must be at least 1,024 + 7,680/2 = 4,864 clocks for every frame to be kept (see the section Frame accept of the
+Interface chapter).
+
+The pin, tap and macro positions below were read from the build of commit 04859c7, which had the earlier labeling
+unit and a die of 1673.76 x 3085.80 um. The larger labeling unit makes the band taller (a die of 1673.76 x 3286.14
+um at commit 4101341), so the north-edge positions move up by about 200 um and the partitions of the north row with
+them; the edges, layers and order stay. Take the positions from the hand-off views of the build you receive.
 
 Unless a table says otherwise, the figures below come from ``make signoff`` on the top built at commit 04859c7,
 with the partition database of commit f166afd, whose own steps ran at commit 8de516b. Positions are read from the
