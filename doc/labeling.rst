@@ -181,9 +181,10 @@ Allocation
 
 The allocator holds label and slot pairs in reserve, which it refills every clock from two candidate pairs: the
 lowest and the highest free label, each with the lowest and the highest free slot. The candidates are found one
-clock ahead from the registered states, leaving out the pairs reserved in that clock, because a search over 128
-labels is a carry chain that does not fit in the clock behind the labeling decisions. A label or slot freed in one
-clock can therefore be reserved from the next but one. A beat needs a new label for each run that has no labeled neighbour, so at most two
+clock ahead from the registered states, leaving out that clock's two candidates whether or not they are taken,
+because a search over 128 labels is a carry chain that does not fit in the clock behind the labeling decisions. A
+label or slot freed in one clock can therefore be reserved from the next but one, and a candidate that was not taken
+from the next but two. With one free slot left, the allocator offers it every other clock. A beat needs a new label for each run that has no labeled neighbour, so at most two
 (``LANES`` of 3 or 4) or one (``LANES`` of 2, where a beat holds one run at most), and the allocator holds that
 many pairs. A beat that needs more pairs than the allocator holds waits at the
 head of the buffer. Labels never run short (see `Labels in use`_), so in practice the wait is for a free slot.
