@@ -36,7 +36,7 @@ the new unit has been placed (commit 4101341: +0.664 ns at the slow corner in `f
 built by make through global routing (4101341: no overflow; the allocator's search missed by 0.869 ns, changed in
 f95e408). Its build at commit f95e408 runs from a clean checkout; its figures are not in this README yet.
 `signoff/pending` lists each miss that stands, with its figure: the top's slack, clocks, electrical and record from
-the last full sign-off, the top's mutant bars (24 of 30 and 13 of 20 at `LANES` = 2), and flat timing.
+the last full sign-off, the top's mutant bars (23 of 30 and 13 of 20 at `LANES` = 2), and flat timing.
 
 Open: the top's sign-off with the new labeling unit; the mutant bars; incremental routing in the repair stage
 (three attempts failed, `runs/top_eco_incremental.rst`); the register clock skew between gated and ungated
@@ -52,7 +52,7 @@ branches (0.45 ns against setup on the allocator path at global routing); releas
 | 128-label merge table, closure in 8 clocks per row | as the requirements | 128 labels; 30-root closures end 2 to 3 scan clocks after their capture; at most 49 labels in use (bound 94) | `tb/run_bench.sh` label watch, `+test=labels` |
 | list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,880 clocks on the workload, 3,964 on the worst map | `+test=workload`, `+test=dense` at f95e408 |
 | bench runs on RTL | all pass | 12 of 12 pass at the top, 10 of 10 at the partition | `signoff run --only bench`, 18a840b |
-| mutants caught, top | 85% of 30, 70% of 20 control | 24 of 30, 13 of 20 (open) | top mutants, 18a840b |
+| mutants caught, top | 85% of 30, 70% of 20 control | 23 of 30 (two more proved equivalent), 13 of 20 (open) | top mutants in CI, 18a840b |
 | mutants caught, partition | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | partition sign-off |
 | cells, partition | 12,500 (estimate) | 1,008 after synthesis | `runs/synthesis_lanes.rst` |
 | cells, top own | 17,000 (estimate) | 50,152 after synthesis at `LANES` = 2 (size check bound 51,000) | `make synth` at f95e408 |
