@@ -37,3 +37,34 @@ Two changes were tried on the same scan database, with the committed clock stage
 
 The third is in ``flow/cts.tcl`` from commit f95e408. The stage's worst slack and TNS are those of ``scan_en`` into
 the partitions and the record file, which the flow constraints leave free and the sign-off modes hold constant.
+
+Register skew
+-------------
+
+On the global routes of the build of 4101341 the allocator's worst path launched at 4.821 ns (``beat_new0``, a
+register behind a clock gate) and captured at 4.366 ns, so 0.455 ns of skew came off its setup. The register clock
+arrivals of that build's clock stage, at the slow corner on the placement estimate with ``test_mode`` at 0, split
+by whether a clock gate of the logic sits between the register and its region's gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - mean (ns)
+     - 10% / 90% (ns)
+     - min / max (ns)
+   * - behind a logic clock gate
+     - 5,782
+     - 5.009
+     - 4.838 / 5.162
+     - 4.705 / 5.468
+   * - on the region's ungated branch
+     - 2,172
+     - 4.972
+     - 4.940 / 4.997
+     - 4.072 / 5.297
+
+The two kinds are balanced in the mean (37 ps apart). The spread is within the gated branches, 0.32 ns between
+the tenth and ninetieth percentile, where each clock gate's own subtree is built to its own depth. Reducing it needs
+the gated subtrees balanced against each other, or useful skew on the few worst paths; neither was tried yet.
