@@ -246,15 +246,25 @@ if {[info exists partition_clock_latency]} {
     }
     set driver [[[$inst findITerm $partition_clock_pin] getNet] getFirstOutput]
     while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+      set net [[[$driver getInst] findITerm A] getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
     }
-    set gate_clock [[$driver getInst] findITerm CLK]
-    if {$gate_clock ne "NULL"} {
-      dict set partition_muxes [[[[$gate_clock getNet] getFirstOutput] getInst] getName] 1
+    if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+      puts "No clock gate found ahead of [$inst getName]'s clock pin"
+      continue
+    }
+    set mux_output [[[[$driver getInst] findITerm CLK] getNet] getFirstOutput]
+    if {$mux_output ne "NULL"} {
+      dict set partition_muxes [[$mux_output getInst] getName] 1
     }
   }
+  puts "Partition region clock multiplexers: [dict keys $partition_muxes]"
   proc partition_only {inst muxes} {
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
