@@ -35,7 +35,10 @@ Two changes were tried on the same scan database, with the committed clock stage
      - 2.727 to 2.936 ns
      - -1.019 ns, TNS -10.747, hold +0.050
 
-The third is in ``flow/cts.tcl`` from commit f95e408. The stage's worst slack and TNS are those of ``scan_en`` into
+The third is in ``flow/cts.tcl`` from commit f95e408 (made safe against a missing net in 6886012, after the build
+of f95e408 stopped on one). In the clean build of 6886012 it removed 28 delay buffers, the four pins arrived at
+2.743, 2.946, 2.745 and 2.952 ns against a target of 2.924 ns, and the clock stage inserted 435 hold buffers instead
+of 889. The stage's worst slack and TNS are those of ``scan_en`` into
 the partitions and the record file, which the flow constraints leave free and the sign-off modes hold constant.
 
 Register skew
