@@ -272,3 +272,14 @@ says otherwise. A dash means the stage did not produce the figure.
      - \-
      - partition pins 2.73 to 2.94 ns (target 2.86)
      - ``top_clock_tree.rst``
+   * - 128-label labeling unit, clean build by make (both levels)
+     - 6886012
+     - both
+     - detailed routing with one round of diodes (repair stage running)
+     - -1.077 (global route, flow constraints)
+     - -58.597
+     - -0.077 (flow)
+     - 0
+     - 0 router markers; 11 antenna nets before the repair stage
+     - 50,152 cells after synthesis, die 1673.76 x 3293.70 um
+     - ``top_clock_tree.rst``
