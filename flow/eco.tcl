@@ -37,14 +37,20 @@ proc cell_places {} {
 }
 set before [cell_places]
 
-# Keep the port nets and their buffers
-# Repair leaves them as the clock stage built them.
+# Keep the port nets and the input ports' buffers and diodes
+# Repair leaves them as the clock stage built them. An output's buffer stays
+# free, because hold repair on a register that drives it alone must put its
+# delay cells ahead of it: with the buffer kept, the stage stopped on
+# reg_rdata[8] (RSZ-3009, no load to buffer).
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   $net setDoNotTouch 1
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
   foreach iterm [$net getITerms] {
     [$iterm getInst] setDoNotTouch 1
   }

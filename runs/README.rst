@@ -275,11 +275,11 @@ says otherwise. A dash means the stage did not produce the figure.
    * - 128-label labeling unit, clean build by make (both levels)
      - 6886012
      - both
-     - detailed routing with one round of diodes (repair stage running)
-     - -1.077 (global route, flow constraints)
-     - -58.597
-     - -0.077 (flow)
+     - repair stage (stopped in hold repair, RSZ-3009)
+     - -0.338 (extracted, after setup repair, flow constraints)
+     - -44.9 (extracted, before repair)
+     - -0.129 (extracted, before repair)
      - 0
      - 0 router markers; 11 antenna nets before the repair stage
      - 50,152 cells after synthesis, die 1673.76 x 3293.70 um
-     - ``top_clock_tree.rst``
+     - ``top_labeler_build.rst``

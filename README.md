@@ -35,11 +35,12 @@ The last full sign-off of the top is that of the earlier labeling unit (build of
 the new unit has been placed (commit 4101341: +0.664 ns at the slow corner in `func`, within 5% of the period) and
 built by make through global routing (4101341: no overflow; the allocator's search missed by 0.869 ns, changed in
 f95e408). The clean build by make of commit 6886012 (`make -j3 THREADS=12 signoff-built`, `build/` empty at the
-start, both levels) has reached detailed routing: the partition rebuilt to the same views, the top's clock pins of
-the partitions within their target, global routing without overflow (-1.077 ns on the flow constraints, on a clock
-gate's enable net whose driver the second global route left at 2.77 ns of slew), detailed routing to 0 markers in
-61 minutes and one round of diodes (375 to 11 antenna nets), die 1673.76 x 3293.70 um. Its repair stage, GDS and
-sign-off were still running when this README was written (`runs/README.rst`).
+start, both levels) reached the repair stage: the partition rebuilt to the same views, the partitions' clock pins
+within their target, global routing without overflow, detailed routing to 0 markers and one round of diodes (375 to
+11 antenna nets), die 1673.76 x 3293.70 um. On the extracted wires the top read -0.928 ns, and -0.338 ns after setup
+repair with `scan_en` (free in the flow, constant in the sign-off modes) as the worst endpoint; hold repair then
+stopped the stage on an output port's kept buffer (RSZ-3009). The stage no longer keeps the output ports' buffers
+(HEAD); that build was not run again, so the new top has no GDS and no sign-off yet (`runs/top_labeler_build.rst`).
 `signoff/pending` lists each miss that stands, with its figure: the top's slack, clocks, electrical and record from
 the last full sign-off, the top's mutant bars (23 of 30 and 13 of 20 at `LANES` = 2), and flat timing.
 
