@@ -254,8 +254,13 @@ module label_merge_table
   assign final_capture = final_pending && !scan_busy && !row_done;
   assign capture = row_capture || final_capture;
 
-  // A row has at least 15 beats and its closure ends nine clocks after its row end, so no row end meets a scan
-  assert property (@(posedge clk) !(row_done && scan_busy));
+  // A row has at least 15 beats and its closure ends nine clocks after its row end, so no row end meets a scan.
+  // The check starts at the first reset, since the registers hold any value before it in gate-level runs.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+  always @(negedge rst_n) reset_seen = 1'b1;
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(row_done && scan_busy));
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

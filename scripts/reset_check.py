@@ -5,10 +5,12 @@ import argparse
 import glob
 import os
 import re
+import shutil
+import subprocess
 import sys
 import time
 
-from scan_shift import CLOCK_TO_Q, Failure, delay_flops, read_netlists, run_icarus
+from scan_shift import CLOCK_TO_Q, PDK_ROOT, Failure, delay_flops, read_netlists, run_icarus
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "reset")
@@ -46,6 +48,38 @@ def rtl_sources(items):
         raise Failure(f"no SystemVerilog files in {' '.join(items)}")
     return [path for path in files if path.endswith("_pkg.sv")] + [path for path in files
                                                                      if not path.endswith("_pkg.sv")]
+
+
+def elaborate_rtl(sources, top, build):
+    """Write the RTL as plain Verilog through Yosys and return its path.
+
+    Icarus reads neither streaming concatenations nor part selects of an
+    array element under a loop index, which the labeling unit uses, so the
+    RTL is elaborated first. Its processes become registers and multiplexers,
+    which pass an unknown select on as unknown where an if statement in
+    Icarus would take its else branch.
+    """
+    if shutil.which("yosys") is None:
+        raise Failure("yosys not found")
+    libs = os.path.join(PDK_ROOT, "ihp-sg13g2", "libs.ref")
+    liberty = [os.path.join(libs, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")]
+    liberty += sorted(glob.glob(os.path.join(libs, "sg13g2_sram", "lib", "RM_IHPSG13_*_typ_1p20V_25C.lib")))
+    for path in liberty:
+        if not os.path.isfile(path):
+            raise Failure(f"kit Liberty {path} not found")
+    output = os.path.join(build, "rtl_elaborated.v")
+    script = [f"read_liberty -lib -overwrite {path}" for path in liberty]
+    script += [f"read_slang --top {top} --ignore-assertions " + " ".join(os.path.abspath(path) for path in sources),
+               f"hierarchy -check -top {top}", "proc", "opt_clean", "bwmuxmap", f"write_verilog -noattr {output}"]
+    started = time.time()
+    elaborated = subprocess.run(["yosys", "-q", "-p", "; ".join(script)], cwd=build, capture_output=True, text=True)
+    with open(os.path.join(build, "elaborate.log"), "w") as log:
+        log.write("\n".join(script) + "\n" + elaborated.stdout + elaborated.stderr)
+    if elaborated.returncode != 0 or not os.path.isfile(output):
+        errors = [line for line in (elaborated.stdout + elaborated.stderr).splitlines() if "ERROR" in line]
+        raise Failure("yosys failed to elaborate the RTL:\n" + "\n".join(errors[:30]))
+    say(f"Elaborated by Yosys in {time.time() - started:.1f} s")
+    return output
 
 
 def read_rtl_ports(sources, top):
@@ -124,6 +158,7 @@ def check(top, build, cycles, timeout, netlists=None, rtl=None, outputs=None):
         sources = rtl_sources(rtl)
         ports = read_rtl_ports(sources, top)
         say(f"{top}: RTL, {len(sources)} files")
+        sources = [elaborate_rtl(sources, top, build)]
     else:
         ports, _ = read_netlists(netlists, top)
         sources, count = delay_flops(netlists, build)

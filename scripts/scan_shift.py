@@ -318,7 +318,9 @@ def run_icarus(build, sources, bench, timeout):
             raise Failure(f"kit models not found in {folder}")
 
     # Compile
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", "bench.vvp", "-s", bench,
+    # Concurrent assertions in the RTL are left to the bench, since Icarus has
+    # none of them and stops on each
+    command = ["iverilog", "-g2012", "-gsupported-assertions", "-DFUNCTIONAL", "-o", "bench.vvp", "-s", bench,
                os.path.join(CELL_MODELS, "sg13g2_udp.v"), os.path.join(CELL_MODELS, "sg13g2_stdcell.v"),
                "-y", SRAM_MODELS] + [os.path.join(SRAM_MODELS, core) for core in SRAM_CORES]
     command += [os.path.abspath(path) for path in sources] + [f"{bench}.v"]
@@ -327,7 +329,8 @@ def run_icarus(build, sources, bench, timeout):
     with open(os.path.join(build, "compile.log"), "w") as log:
         log.write(" ".join(command) + "\n" + compiled.stdout + compiled.stderr)
     if compiled.returncode != 0:
-        errors = [line for line in compiled.stderr.splitlines() if "error" in line or "syntax" in line]
+        errors = [line for line in compiled.stderr.splitlines()
+                  if re.search(r"error|syntax|sorry", line) and not line.startswith((CELL_MODELS, SRAM_MODELS))]
         raise Failure(f"iverilog failed with {len(errors)} errors:\n" + "\n".join(errors[:30]))
     say(f"Compiled in {time.time() - started:.1f} s")
 

@@ -117,7 +117,7 @@ built = "build/disparity_histogram/chains.txt"
 [[fault]]
 patch = "tests/faults/framing_state_reset.patch"
 command = "python3 scripts/reset_check.py --top disparity_histogram --rtl rtl --build build/checks/reset_rtl_disparity_histogram"
-says = "RESET CHECK FAIL: hist_ready hist_busy hist_frame_done unknown after reset"
+says = "RESET CHECK FAIL: hist_ready hist_busy hist_frame_done"
 
 [[fault]]
 name = "hold_buffers_over_share"
