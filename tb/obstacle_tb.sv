@@ -28,7 +28,7 @@ module obstacle_tb;
   localparam int MAX_LISTS = 256;
   localparam int MAX_RECTS = 8192;
   localparam int MAX_POINTS = 65536;
-  localparam int MAX_EVENTS = 256;
+  localparam int MAX_EVENTS = 8192;
   localparam int MAX_RECORDS = 8192;
   localparam int LINE_SLOTS = 1024;
 
@@ -254,6 +254,9 @@ module obstacle_tb;
   int event_kind [MAX_EVENTS];
   int event_line [MAX_EVENTS];
   int event_param [MAX_EVENTS];
+  int event_order [MAX_EVENTS];
+  int event_line_first [FRAME_LINES + 1];
+  bit stripe_no_sof [4];
   int last_line = FRAME_LINES - 1;
   bit reset_planned = 1'b0;
   int reset_where = 0;
@@ -603,6 +606,25 @@ module obstacle_tb;
       fill[point_line[p]]++;
     end
 
+    // sort line events by line, with a missing sof kept apart for line 0
+    foreach (line_count[y]) line_count[y] = 0;
+    foreach (stripe_no_sof[s]) stripe_no_sof[s] = 1'b0;
+    for (int e = 0; e < event_total; e++) begin
+      if (event_kind[e] == EVENT_NO_SOF) stripe_no_sof[event_stripe[e]] = 1'b1;
+      else line_count[event_line[e]]++;
+    end
+    event_line_first[0] = 0;
+    for (int y = 0; y < FRAME_LINES; y++) begin
+      event_line_first[y + 1] = event_line_first[y] + line_count[y];
+      fill[y] = event_line_first[y];
+    end
+    for (int e = 0; e < event_total; e++) begin
+      if (event_kind[e] != EVENT_NO_SOF) begin
+        event_order[fill[event_line[e]]] = e;
+        fill[event_line[e]]++;
+      end
+    end
+
     // seed the noise and the skew
     for (int s = 0; s < 4; s++) noise_state[s] = noise_seed ^ (32'h9E3779B9 * 32'(s + 1));
     skew_state = (noise_seed == 0) ? 32'h2545F491 : (noise_seed ^ 32'h2545F491);
@@ -617,6 +639,7 @@ module obstacle_tb;
     int x0;
     int x1;
     int p;
+    int e;
     int n;
     line_span = 1;
     for (int s = 0; s < 4; s++) begin
@@ -659,19 +682,19 @@ module obstacle_tb;
         line_skew[s] = 0;
       end
     end
-    for (int e = 0; e < event_total; e++) begin
-      if (event_kind[e] == EVENT_NO_SOF) begin
-        if (y == 0) line_sof[event_stripe[e]] = 1'b0;
-      end else if (event_line[e] == y) begin
-        case (event_kind[e])
-          EVENT_NO_EOL: line_eol[event_stripe[e]] = 1'b0;
-          EVENT_LONG_LINE: line_length[event_stripe[e]] = STRIPE_COLUMNS + event_param[e];
-          EVENT_SHORT_LINE: line_length[event_stripe[e]] = STRIPE_COLUMNS - event_param[e];
-          EVENT_EARLY_SOF: line_sof[event_stripe[e]] = 1'b1;
-          EVENT_DROP_PIXEL: line_drop[event_stripe[e]] = event_param[e];
-          default: ;
-        endcase
-      end
+    if (y == 0)
+      for (int s = 0; s < 4; s++)
+        if (stripe_no_sof[s]) line_sof[s] = 1'b0;
+    for (int k = event_line_first[y]; k < event_line_first[y + 1]; k++) begin
+      e = event_order[k];
+      case (event_kind[e])
+        EVENT_NO_EOL: line_eol[event_stripe[e]] = 1'b0;
+        EVENT_LONG_LINE: line_length[event_stripe[e]] = STRIPE_COLUMNS + event_param[e];
+        EVENT_SHORT_LINE: line_length[event_stripe[e]] = STRIPE_COLUMNS - event_param[e];
+        EVENT_EARLY_SOF: line_sof[event_stripe[e]] = 1'b1;
+        EVENT_DROP_PIXEL: line_drop[event_stripe[e]] = event_param[e];
+        default: ;
+      endcase
     end
     for (int s = 0; s < 4; s++) begin
       if (line_length[s] > LINE_SLOTS || line_length[s] < 1)

@@ -63,6 +63,13 @@ class SceneBuilder:
     def ready(self, mode, b=0, c=0):
         self.current.ready = Ready(mode=mode, b=b, c=c)
 
+    # Send one pixel with eol on every line from the first given one, so that the frame still ends at line 1079,
+    # though with a short line error per line and stripe
+    def short_lines(self, first, last=scenes.FRAME_LINES - 1, stripes=range(scenes.STRIPES)):
+        for line in range(first, last + 1):
+            for stripe in stripes:
+                self.event(stripe, scenes.EVENT_SHORT_LINE, line, scenes.STRIPE_COLUMNS - 1)
+
     # End the frame's pixels after a line; partitions still in the frame end it by time-out
     def stop(self, line):
         self.current.events.append(Event(stripe=0, kind=scenes.EVENT_STOP, line=line, param=0))
@@ -79,21 +86,6 @@ class SceneBuilder:
         self.next_line[column] = first_line + height + 1
         x0 = 32 * (column % 15) + offset
         self.rect([column // 15], row, x0, x0 + width - 1, first_line, first_line + height - 1)
-
-    # Make map cell (column, row) foreground with one pixel
-    def map_point(self, column, row, line, offset=0):
-        self.point(column // 15, 32 * (column % 15) + offset, line, row)
-
-
-# Place map cells as single pixels, at most 15 on one stripe line
-def map_points(builder, cells, spacing=4):
-    per_stripe = {}
-    for column, row in cells:
-        per_stripe.setdefault(column // 15, []).append((column, row))
-    for stripe, items in sorted(per_stripe.items()):
-        for index, (column, row) in enumerate(items):
-            line = (index // 15) * spacing + index % spacing
-            builder.map_point(column, row, line, offset=(row + index) % 32)
 
 
 # Place map cells as single pixels packed into few lines, up to 32 rows of one column per line; returns the
@@ -120,63 +112,70 @@ def singleton_cells():
 
 
 # Teeth on rows 1 mod 3 merge into a spine on column 0 through a full bar on the next row
-def spine_pattern(builder):
+def spine_cells():
     cells = []
     for row in range(1, 128):
         if row % 3 == 1:
             cells.extend((column, row) for column in range(0, 60, 2))
         elif row % 3 == 2:
-            builder.rect(range(4), row, 0, scenes.STRIPE_COLUMNS - 1, 600 + row, 600 + row)
+            cells.extend((column, row) for column in range(60))
         else:
             cells.append((0, row))
-    map_points(builder, cells)
+    return cells
 
 
-def noisy_scene(builder, seed, shift):
+def noisy_scene(builder, seed, shift, scale=1):
     builder.noise(seed, 224, 4, 96)
+
+    def rect(stripes, disparity, x0, x1, y0, y1):
+        builder.rect(stripes, disparity, x0, x1, y0 // scale, y1 // scale)
 
     # Car across the stripe 0 and 1 boundary
     for index, disparity in enumerate((41, 42, 43)):
         lines = (600 + 50 * index, 649 + 50 * index)
-        builder.rect([0], disparity, 400 - shift, 479, *lines)
-        builder.rect([1], disparity, 0, 119 - shift, *lines)
+        rect([0], disparity, 400 - shift, 479, *lines)
+        rect([1], disparity, 0, 119 - shift, *lines)
 
     # Car, poles and a pedestrian
     for index, disparity in enumerate((70, 71, 72)):
-        builder.rect([2], disparity, 96 + shift, 255 + shift, 620 + 35 * index, 654 + 35 * index)
-    builder.rect([3], 55, 200 + shift, 207 + shift, 200, 900)
-    builder.rect([1], 25, 300, 305, 300, 800)
-    builder.rect([0], 30, 50 + shift, 70 + shift, 550, 700)
-    builder.rect([0], 31, 50 + shift, 70 + shift, 701, 800)
+        rect([2], disparity, 96 + shift, 255 + shift, 620 + 35 * index, 654 + 35 * index)
+    rect([3], 55, 200 + shift, 207 + shift, 200, 900)
+    rect([1], 25, 300, 305, 300, 800)
+    rect([0], 30, 50 + shift, 70 + shift, 550, 700)
+    rect([0], 31, 50 + shift, 70 + shift, 701, 800)
 
     # Truck close by, whose mass saturates
     for index, disparity in enumerate(range(110, 114)):
         lines = (500 + 100 * index, 599 + 100 * index)
-        builder.rect([2], disparity, 300, 479, *lines)
-        builder.rect([3], disparity, 0, 479 - shift, *lines)
+        rect([2], disparity, 300, 479, *lines)
+        rect([3], disparity, 0, 479 - shift, *lines)
 
 
+# A short noisy frame that ends by time-out, then a full one at the shortest vertical blank that keeps it, whose
+# list must come without FRAME_ERROR
 def workload(lanes):
     builder = SceneBuilder()
     vblank = latency_bound(lanes) + 200
     builder.table(range(4, 100), 315, 45)
+    builder.frame(0, 0, vblank + TIMEOUT_EXTRA)
+    noisy_scene(builder, 0x51A7C3E9, 24, scale=6)
+    builder.stop(150)
     builder.frame(CHECK_LATENCY, 0, vblank)
     noisy_scene(builder, 0x2F6E2B1D, 0)
-    builder.frame(CHECK_LATENCY, 0, vblank)
-    noisy_scene(builder, 0x51A7C3E9, 24)
     return builder.scene
 
 
+# Each map is packed into the first lines, and short lines take the frame to its normal end at line 1079
 def dense(lanes):
     builder = SceneBuilder()
     vblank = latency_bound(lanes) + 200
     builder.frame(CHECK_LATENCY, 0, vblank)
-    map_points(builder, streak_cells(), spacing=8)
+    builder.short_lines(pack_cells(builder, streak_cells()) + 1)
     builder.frame(CHECK_LATENCY, 0, vblank)
     builder.ready(scenes.READY_AFTER_FIRST, 5, 1)
-    map_points(builder, singleton_cells(), spacing=30)
+    builder.short_lines(pack_cells(builder, singleton_cells()) + 1)
     builder.frame(CHECK_LATENCY, 0, vblank)
-    spine_pattern(builder)
+    builder.short_lines(pack_cells(builder, spine_cells()) + 1)
     return builder.scene
 
 
@@ -319,19 +318,20 @@ def shapes(lanes):
     # New label in the first beat of every row
     cells += [(0 if row % 2 else 2, row) for row in range(1, 127)]
 
-    # Block whose mass saturates, and a pair split by a weak cell
-    block = [(column, row) for column in range(30, 42) for row in range(free_row + 2, free_row + 10)]
+    # Block whose mass saturates, and a pair split by a weak cell; a cell of 48 pixels in two lines clears the
+    # threshold of rows 40 to 79, and one of 32 pixels does not
+    block = [(column, row) for column in range(30, 54) for row in range(free_row + 2, free_row + 5)]
     for column, row in block:
         builder.cell(column, row, width=32, height=32)
     for column in (10, 11, 13, 14):
         cells.append((column, 60))
-    builder.cell(12, 60, width=4, height=8)
+    builder.cell(12, 60, width=16, height=2)
 
     # Car filling map rows 118 to 127 and a lone cell on row 127
     cells += [(column, row) for column in range(40, 51) for row in range(118, 128)]
     cells.append((58, 127))
     for column, row in cells:
-        builder.cell(column, row, offset=(column + row) % 26)
+        builder.cell(column, row, width=24, height=2, offset=(column + row) % 9)
     builder.stop(builder.last_cell_line())
 
     # Second unions of a beat whose label is also held outside the window (stopped)
@@ -405,17 +405,25 @@ def framing(lanes):
     bound = latency_bound(lanes)
     builder.table(range(4, 100), 45, 20)
 
-    # Missing eol, dropped pixel, long line, short line, early sof, and a last line without its eol pixel
-    # that ends by time-out
+    # Missing eol, dropped pixel, long line, short line and early sof in the first lines, then short lines up to a
+    # last line that loses its eol pixel on stripe 2 and ends by time-out there
     builder.frame(0, 8, TIMEOUT_EXTRA + bound + 1000)
     builder.noise(0x1D2C3B4A, 32, 4, 96)
-    framing_objects(builder)
-    builder.event(0, scenes.EVENT_NO_EOL, 100)
-    builder.event(0, scenes.EVENT_DROP_PIXEL, 500, 100)
-    builder.event(1, scenes.EVENT_LONG_LINE, 200, 20)
-    builder.event(2, scenes.EVENT_SHORT_LINE, 300, 50)
-    builder.event(2, scenes.EVENT_DROP_PIXEL, 1079, 479)
-    builder.event(3, scenes.EVENT_EARLY_SOF, 900)
+    builder.rect([0], 30, 120, 140, 0, 40)
+    builder.rect([1], 25, 300, 305, 0, 40)
+    builder.rect([1], 60, 0, 19, 5, 25)
+    builder.rect([2], 80, 440, 449, 0, 40)
+    builder.rect([3], 55, 200, 230, 0, 30)
+    builder.rect([2], 90, 100, 130, 20, 40)
+    builder.rect([2], 95, 470, 479, 1079, 1079)
+    builder.event(0, scenes.EVENT_NO_EOL, 10)
+    builder.event(0, scenes.EVENT_DROP_PIXEL, 14, 100)
+    builder.event(1, scenes.EVENT_LONG_LINE, 20, 20)
+    builder.event(2, scenes.EVENT_SHORT_LINE, 30, 50)
+    builder.event(3, scenes.EVENT_EARLY_SOF, 35)
+    builder.short_lines(41, scenes.FRAME_LINES - 2)
+    builder.short_lines(scenes.FRAME_LINES - 1, stripes=(0, 1, 3))
+    builder.event(2, scenes.EVENT_DROP_PIXEL, scenes.FRAME_LINES - 1, scenes.STRIPE_COLUMNS - 1)
 
     # Missing sof on three stripes, an early sof ending the fourth while the others stream on without a gap,
     # so the accept flag cannot fall and no readout starts before the stream stops
@@ -427,12 +435,6 @@ def framing(lanes):
         builder.event(stripe, scenes.EVENT_NO_SOF, 0)
     builder.event(2, scenes.EVENT_EARLY_SOF, 50)
     builder.stop(120)
-
-    # Single early blob in a clean frame
-    builder.frame(0, 8, bound + 500)
-    for column in range(20, 24):
-        for row in range(3, 6):
-            builder.cell(column, row, width=32, height=32)
     return builder.scene
 
 
@@ -545,6 +547,8 @@ def registers(lanes):
     return builder.scene
 
 
+# The patterns of different bins share lines, because forwarding works within a line; short lines then take
+# the frame to a full last line
 def forwarding(lanes):
     builder = SceneBuilder()
     builder.frame(0, 0, latency_bound(lanes) + 500)
@@ -552,41 +556,61 @@ def forwarding(lanes):
     # One bin hit 1, 2, 3, 4 and 5 clocks apart, another bin of the same bank in the gaps
     hits = (0, 1, 3, 6, 10, 15)
     for offset in range(16):
-        builder.rect([0], 10 if offset in hits else 12, 32 + offset, 32 + offset, 100, 149)
+        builder.rect([0], 10 if offset in hits else 12, 32 + offset, 32 + offset, 0, 49)
 
     # Back-to-back bins that saturate, rows moving on after saturation
-    builder.rect([0], 20, 128, 159, 200, 239)
-    builder.rect([0], 40, 192, 223, 300, 399)
-    builder.rect([3], 110, 448, 479, 850, 899)
+    builder.rect([0], 20, 128, 159, 0, 39)
+    builder.rect([0], 40, 192, 223, 0, 99)
+    builder.rect([3], 110, 448, 479, 0, 49)
 
     # Two and three words of one bank taking turns
     for offset in range(32):
-        builder.rect([0], 50 + 2 * (offset % 2), 288 + offset, 288 + offset, 400, 419)
-        builder.rect([0], 60 if offset % 3 != 2 else 62, 384 + offset, 384 + offset, 500, 509)
-        builder.rect([2], 80 + 2 * (offset % 3), 224 + offset, 224 + offset, 710, 729)
+        builder.rect([0], 50 + 2 * (offset % 2), 288 + offset, 288 + offset, 50, 69)
+        builder.rect([0], 60 if offset % 3 != 2 else 62, 384 + offset, 384 + offset, 70, 79)
+        builder.rect([2], 80 + 2 * (offset % 3), 224 + offset, 224 + offset, 10, 29)
 
     # A bin hit every k clocks, k = 1 to 5
     for step in range(1, 6):
         for offset in range(0, 32, step):
             x = 64 * step + offset
-            builder.rect([1], 20 + 4 * step, x, x, 600, 600 + 10 * step)
+            builder.rect([1], 20 + 4 * step, x, x, 0, 10 * step)
 
     # Every bin once per line, and single pixels at the stripe edges
-    builder.rect([2], 70, 0, 479, 700, 700)
-    builder.rect([3], 100, 0, 479, 800, 803)
+    builder.rect([2], 70, 0, 479, 100, 100)
+    builder.rect([3], 100, 0, 479, 101, 104)
     for stripe in range(4):
-        builder.point(stripe, 0, 1000 + stripe, 120)
-        builder.point(stripe, 479, 1079, 124)
+        builder.point(stripe, 0, 105 + stripe, 120)
+        builder.point(stripe, 479, scenes.FRAME_LINES - 1, 124)
+    builder.short_lines(110, scenes.FRAME_LINES - 2)
     return builder.scene
 
 
-# Thirty one-cell roots on one row, closed together by the next row end, twice; then the map that holds the
-# most labels at once: a spine in columns 0 to 29 whose teeth merge into it every third row, one-cell blobs on
-# alternate rows in columns 32 to 59, and obs_ready low until the record queue and the slot file are full. The
-# 100 clocks before obs_ready falls set the spine row at which the file fills.
+# A streak on column 0 holds label 0 and slot 0 through the frame. Every fourth row a new blob at column 2 joins
+# it, and two beats later a U shape at columns 4 to 6 closes on itself, while singletons on alternate rows and
+# obs_ready low over every row end keep the record file close to full
+def slot_fold_cells(first_row):
+    cells = [(0, row) for row in range(1, 128)]
+    for row in range(first_row, 125, 4):
+        cells += [(2, row), (1, row + 1)]
+        cells += [(column, r) for column in (4, 6) for r in range(row - 1, row + 1)]
+        cells += [(column, row + 1) for column in range(4, 7)]
+    cells += [(column, row) for row in range(1, 128, 2) for column in range(10, 60, 2)]
+    return cells
+
+
+# First a frame in which the blob that takes the last free slot is folded into slot 0 while the union of the U
+# next to it renames fold targets. Then thirty one-cell roots on one row, closed together by the next row end,
+# twice; then the map that holds the most labels at once: a spine in columns 0 to 29 whose teeth merge into it
+# every third row, one-cell blobs on alternate rows in columns 32 to 59, and obs_ready low until the record queue
+# and the slot file are full. The 100 clocks before obs_ready falls set the spine row at which the file fills.
 def labels(lanes):
     builder = SceneBuilder()
     vblank = latency_bound(lanes) + 500
+
+    builder.frame(0, 0, vblank + TIMEOUT_EXTRA + 10000)
+    builder.ready(scenes.READY_ROW_END, 0, 16)
+    builder.stop(pack_cells(builder, slot_fold_cells(5)) + 2)
+
     builder.frame(0, 0, vblank + TIMEOUT_EXTRA)
     cells = [(column, 20) for column in range(0, 60, 2)]
     cells += [(column, 41) for column in range(1, 60, 2)]
@@ -636,8 +660,8 @@ DRAWN_LISTS = {
     "shapes": [0, None, None, None],
     "backpressure": [1920, 1270, None],
     "forwarding": [27],
-    "labels": [60, None],
-    "framing": [None, 2, 1],
+    "labels": [None, 60, None],
+    "framing": [None, 2],
     "registers": [11, 21, 71, 71],
     "shift": [],
 }
