@@ -37,6 +37,49 @@ proc cell_places {} {
 }
 set before [cell_places]
 
+# Note each net's pins
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return $pins
+}
+
+# Unroute the nets that a repair changed
+# A net loses its wires when its pins changed or one of its cells is new,
+# moved or resized, since its wires then end off its pins.
+proc unroute_changed_nets {places_before pins_before} {
+  set moved {}
+  dict for {name place} [cell_places] {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+      dict set moved $name 1
+    }
+  }
+  set pins_after [net_pins]
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "Unrouted $unrouted nets for the incremental route; [dict size $moved] cells new or moved"
+}
+
 # Keep the port nets and the input ports' buffers and diodes
 # Repair leaves them as the clock stage built them. An output's buffer stays
 # free, because hold repair on a register that drives it alone must put its
@@ -216,6 +259,7 @@ proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
     }
   }
   puts "Inserted $count buffers on [expr {[dict size $nets] - [llength $skipped]}] nets over the margins on extracted wires; left [llength $skipped]: [lrange $skipped 0 9]"
+  return $count
 }
 
 # Repair slew, capacitance, setup and hold
@@ -250,6 +294,32 @@ global_connect
 
 # Route in detail
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$droute_args
+
+# Buffer again on the new wires
+# The full route detours some nets that the first round left well within the
+# margins (an a21oi_1 at 0.68 ns of slew on 215 um came out at 2.91 ns on
+# 1,067 um), and the new nets of the repairs had no extracted wires to judge.
+# Both are found on this route's extraction and buffered in the same session,
+# where the routers still hold their own wires, and only the nets that the
+# buffers change are routed again. Read back from a database instead, the
+# wires of the ports and partition pins stop the detailed router (DRT-1010).
+extract_corners eco_second
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set before [cell_places]
+set pins_before [net_pins]
+global_route -start_incremental
+set second_buffers [buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer]
+set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
+detailed_placement -max_displacement $repair_displacement
+unlock $locked
+check_placement -verbose
+unroute_changed_nets $before $pins_before
+global_route -end_incremental -congestion_report_file $reports/eco_second_congestion.rpt
+global_connect
+if {$second_buffers > 0} {
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$droute_args
+}
 
 # Repair antennas on the detailed routes
 repair_routed_antennas $reports $eco_antenna_rounds
