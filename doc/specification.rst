@@ -406,7 +406,8 @@ flip-flops, so no map density adds a memory access.
 
 The table leaves out the waits for record slots. The bench measures the latency from the frame's last pixel to the
 list's end, and the worst measured map is the alternate-row singleton map of ``+test=dense``. The figures below are
-those of the changed labeling unit, at each ``LANES`` with the bench cases generated for it. At ``LANES`` 4 only the
+those of the changed labeling unit, at each ``LANES`` with the bench cases generated for it. The row for
+``LANES`` 2 comes from the bench at commit 4adfeed, whose workload reaches its full frame after a shorter one. At ``LANES`` 4 only the
 two cases of the table were generated, and the file has 40 slots there, because with 36 the singleton map took
 2,991 clocks against the bound of 2,944.
 
@@ -421,7 +422,7 @@ two cases of the table were generated, and the file has 40 slots there, because 
      - Bound
    * - 2
      - 36
-     - 3,880
+     - 3,879
      - 3,901
      - 4,864
    * - 3

@@ -56,7 +56,7 @@ branches (0.45 ns against setup on the allocator path at global routing); releas
 | top sign-off | `SIGNOFF PASS` | not signed off; earlier labeling unit: 27 checks pass, slack, clocks, electrical and record fail | `runs/top_signoff_build.rst`, `make signoff` at 04859c7 |
 | top placed slack, new labeling unit | within 5% of the period | +0.664 ns, `func`, slow corner | `runs/synthesis_lanes.rst`, `make place` at 4101341 |
 | 128-label merge table, closure in 8 clocks per row | as the requirements | 128 labels; 30-root closures end 2 to 3 scan clocks after their capture; at most 49 labels in use (bound 94) | `tb/run_bench.sh` label watch, `+test=labels` |
-| list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,880 clocks on the workload, 3,964 on the worst map | `+test=workload`, `+test=dense` at f95e408 |
+| list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,879 clocks on the workload, 3,964 on the worst map | `+test=workload`, `+test=dense` at 4adfeed |
 | bench runs on RTL | all pass | 12 of 12 pass at the top, 10 of 10 at the partition | `signoff run --only bench`, 18a840b |
 | mutants caught, top | 85% of 30, 70% of 20 control | 23 of 30 (two more proved equivalent), 13 of 20 (open) | top mutants in CI, 18a840b |
 | mutants caught, partition | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | partition sign-off |
