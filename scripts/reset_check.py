@@ -67,7 +67,7 @@ def elaborate_rtl(sources, top, build):
     for path in liberty:
         if not os.path.isfile(path):
             raise Failure(f"kit Liberty {path} not found")
-    output = os.path.join(build, "rtl_elaborated.v")
+    output = os.path.abspath(os.path.join(build, "rtl_elaborated.v"))
     script = [f"read_liberty -lib -overwrite {path}" for path in liberty]
     script += [f"read_slang --top {top} --ignore-assertions " + " ".join(os.path.abspath(path) for path in sources),
                f"hierarchy -check -top {top}", "proc", "opt_clean", "bwmuxmap", f"write_verilog -noattr {output}"]
