@@ -13,11 +13,18 @@ set droute_args [list -droute_end_iter $droute_end_iteration]
 # Margins of the buffering on extracted wires below, in percent of the
 # limits: two drivers at 93% and 98% of the slew limit here came out over it
 # once routed again, and at a margin of 15% others from under 85% did. Rerouting the whole level after repair left 5 antenna
-# nets after one round of diodes, so this stage takes two.
+# nets after one round of diodes and one (test_mode) after two, so this stage takes up to three.
 set extracted_slew_margin 25
 set extracted_cap_margin 10
 set extracted_buffer sg13g2_buf_4
-set eco_antenna_rounds 2
+set eco_antenna_rounds 3
+
+# Buffers that repair may not insert here
+# A net that a repair creates has no extracted wire, so the repair sizes its
+# buffer on pin loads alone: fanout buffers of sg13g2_buf_1 ended on eight
+# loads over 700 um (2.8 ns of slew, 2 ns of delay on the worst setup path and
+# 1.1 ns on the reset's recovery path at sign-off). Hold repair keeps them.
+set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
 
 # Time the routed wires
 # The global routes read lighter than the detailed ones and the diodes, so
@@ -78,6 +85,7 @@ proc unroute_changed_nets {places_before pins_before} {
     }
   }
   puts "Unrouted $unrouted nets for the incremental route; [dict size $moved] cells new or moved"
+  return $unrouted
 }
 
 # Keep the port nets and the input ports' buffers and diodes
@@ -175,14 +183,18 @@ puts "Split clock loads with $split buffers"
 proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  # The slow library's default limits, which every cell's output takes
+  # The slow library's default limits, which every cell's output takes. The
+  # fast corner is read too, for the memories' own pin limits there.
   set lib_slew 2.5074
   set lib_cap 0.3
   set_max_transition [expr {$lib_slew * (100 - $slew_margin) / 100.0}] [current_design]
   set_max_capacitance [expr {$lib_cap * (100 - $cap_margin) / 100.0}] [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -corner slow
-  set text [sta::redirect_string_end]
+  set text ""
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -corner $corner
+    append text [sta::redirect_string_end] "\n"
+  }
   set_max_transition $lib_slew [current_design]
   set_max_capacitance $lib_cap [current_design]
   set nets {}
@@ -218,6 +230,26 @@ proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
     }
     if {[$db_net isDoNotTouch] || [llength $drivers] != 1 || $clock || [llength $loads] == 0} {
       lappend skipped $name
+      continue
+    }
+    # Give each load of a tie cell a tie of its own beside it
+    # One tie cell held eight memory bit-mask pins on 1.6 mm of wire, over
+    # the memory's pin limit at the fast corner.
+    set driver_master [get_property [get_cells -of_objects $drivers] ref_name]
+    if {[dict exists $::tie_outputs $driver_master]} {
+      set master [[ord::get_db] findMaster $driver_master]
+      foreach pin $loads {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set tie [odb::dbInst_create $block $master extracted_tie_$count]
+        set tie_net [odb::dbNet_create $block extracted_tie_net_$count]
+        $tie setLocation [$box xMin] [$box yMin]
+        $tie setPlacementStatus PLACED
+        [$tie findITerm [dict get $::tie_outputs $driver_master]] connect $tie_net
+        set load [sta::sta_to_db_pin $pin]
+        $load disconnect
+        $load connect $tie_net
+        incr count
+      }
       continue
     }
     # Up to the fanout limit, one buffer beside the driving pin, which for a
@@ -264,8 +296,11 @@ proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
 
 # Repair slew, capacitance, setup and hold
 # Only new and resized cells move when they are legalized.
+set tie_outputs {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
+set_dont_use $eco_weak_buffers
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -verbose
+unset_dont_use $eco_weak_buffers
 remove_buffer_chains $buffer_chain_min
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
@@ -306,18 +341,23 @@ detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$droute_args
 extract_corners eco_second
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_tns -max -digits 3
 set before [cell_places]
 set pins_before [net_pins]
 global_route -start_incremental
-set second_buffers [buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer]
+set_dont_use $eco_weak_buffers
+repair_timing -setup -verbose
+unset_dont_use $eco_weak_buffers
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
 set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
 detailed_placement -max_displacement $repair_displacement
 unlock $locked
 check_placement -verbose
-unroute_changed_nets $before $pins_before
+set unrouted [unroute_changed_nets $before $pins_before]
 global_route -end_incremental -congestion_report_file $reports/eco_second_congestion.rpt
 global_connect
-if {$second_buffers > 0} {
+if {$unrouted > 0} {
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$droute_args
 }
 
