@@ -1,6 +1,6 @@
 name,figure,value
-disparity_histogram,bench_lanes,3
-disparity_histogram,bench_list_cycles,2583
+disparity_histogram,bench_lanes,2
+disparity_histogram,bench_list_cycles,3879
 disparity_histogram,cell_area_um2,40366.8
 disparity_histogram,core_area_um2,805147
 disparity_histogram,die_area_um2,844546
