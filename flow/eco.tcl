@@ -346,7 +346,9 @@ set before [cell_places]
 set pins_before [net_pins]
 global_route -start_incremental
 set_dont_use $eco_weak_buffers
-repair_timing -setup -verbose
+# Buffer removal merges nets, which the incremental global router cannot
+# follow (GRT-0013 on the build of 6886012).
+repair_timing -setup -skip_buffer_removal -verbose
 unset_dont_use $eco_weak_buffers
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
