@@ -58,7 +58,9 @@ proc net_pins {} {
 
 # Unroute the nets that a repair changed
 # A net loses its wires when its pins changed or one of its cells is new,
-# moved or resized, since its wires then end off its pins.
+# moved or resized, since its wires then end off its pins. Buffer insertion
+# has already taken the wires of the nets it split. Returns the number of
+# nets to route.
 proc unroute_changed_nets {places_before pins_before} {
   set moved {}
   dict for {name place} [cell_places] {
@@ -70,7 +72,7 @@ proc unroute_changed_nets {places_before pins_before} {
   set unrouted 0
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
     set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
@@ -80,7 +82,9 @@ proc unroute_changed_nets {places_before pins_before} {
       }
     }
     if {$changed} {
-      odb::dbWire_destroy [$net getWire]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
       incr unrouted
     }
   }
