@@ -13,14 +13,14 @@ and VSS, on five TopMetal2 taps per rail. The build uses ``LANES`` = 2, so the v
 must be at least 1,024 + 7,680/2 = 4,864 clocks for every frame to be kept (see the section Frame accept of the
 Interface chapter).
 
-The pin, tap and macro positions below were read from the build of commit 04859c7, which had the earlier labeling
-unit and a die of 1673.76 x 3085.80 um. The larger labeling unit makes the band taller (a die of 1673.76 x 3286.14
-um at commit 4101341), so the north-edge positions move up by about 200 um and the partitions of the north row with
-them; the edges, layers and order stay. Take the positions from the hand-off views of the build you receive.
+The pin, tap and macro positions below are read from the final DEF of the build of commit 6886012, whose die is
+1673.76 x 3293.70 um, and the partition's pin positions from the partition's final DEF in the same build. The repair
+stage of that build was run again at later commits, which does not move pins, taps or macros. Positions are in um
+from the lower left corner of the die, or of the partition in its own frame.
 
-Unless a table says otherwise, the figures below come from ``make signoff`` on the top built at commit 04859c7,
-with the partition database of commit f166afd, whose own steps ran at commit 8de516b. Positions are read from the
-final DEF of each level and are in um from the die's lower left corner.
+Unless a table says otherwise, the other figures below come from ``make signoff`` on the top built at commit
+04859c7, with the partition database of commit f166afd, whose own steps ran at commit 8de516b. That build had the
+earlier labeling unit and a die of 1673.76 x 3085.80 um, and the worst points of the IR maps are positions in it.
 
 
 Pins
@@ -34,7 +34,7 @@ on the north and south edges are Metal4 shapes of 0.20 x 0.72 um. The table give
 and east edges and as x on the north and south edges. The bits of a bus are not in order within their range, so take
 each pin's place from the LEF or DEF of the hand-off.
 
-.. list-table:: Top pins (final DEF of the top, commit 04859c7)
+.. list-table:: Top pins (``scripts/integration_positions.py`` on the final DEF of the top, commit 6886012)
    :header-rows: 1
    :widths: 40 8 9 10 33
 
@@ -52,52 +52,52 @@ each pin's place from the LEF or DEF of the hand-off.
      - 10
      - west
      - Metal3
-     - y 1971.48 to 2007.18
+     - y 2179.38 to 2215.08
    * - ``px1_*``, as stripe 0
      - 10
      - west
      - Metal3
-     - y 1969.38 to 2009.28
+     - y 2177.28 to 2217.18
    * - ``px2_*``, as stripe 0
      - 10
      - west
      - Metal3
-     - y 1078.98 to 1118.88
+     - y 1078.98 to 1167.18
    * - ``px3_*``, as stripe 0
      - 10
      - west
      - Metal3
-     - y 1095.78 to 1116.78
+     - y 1095.78 to 1165.08
    * - ``obs_valid``, ``obs_ready``, ``obs_last``
      - 3
      - east
      - Metal3
-     - y 1160.88, 1225.98 and 1288.98
+     - y 1108.38, 1104.18 and 1081.08
    * - ``obs_data[63:0]``
      - 64
      - east
      - Metal3
-     - y 1087.38 to 1561.98
+     - y 1083.18 to 1601.88
    * - ``reg_req``, ``reg_write``, ``reg_ack``
      - 3
      - east
      - Metal3
-     - y 1156.68, 1190.28 and 1198.68
+     - y 1246.98, 1270.08 and 1257.48
    * - ``reg_addr[7:0]``
      - 8
      - east
      - Metal3
-     - y 1078.98 to 1253.28
+     - y 1102.08 to 1286.88
    * - ``reg_wdata[31:0]``
      - 32
      - east
      - Metal3
-     - y 1081.08 to 1538.88
+     - y 1089.48 to 1345.68
    * - ``reg_rdata[31:0]``
      - 32
      - east
      - Metal3
-     - y 1083.18 to 1282.68
+     - y 1152.48 to 1322.58
    * - ``scan_en``, ``test_mode``, ``test_clk``
      - 3
      - south
@@ -122,12 +122,12 @@ Supply taps
 ~~~~~~~~~~~
 
 Each rail enters at five TopMetal2 taps, three on the north edge and two on the south edge. A tap is a landing of
-27.4 x 40.0 um that starts at the die edge, so the north taps span y 3045.80 to 3085.80 and the south taps y 0 to
+27.4 x 40.0 um that starts at the die edge, so the north taps span y 3253.70 to 3293.70 and the south taps y 0 to
 40.00. At each of the five sites the VDD tap stands west of the VSS tap. The sites are near 1/6, 1/2 and 5/6 of the
 die width on the north edge and near 1/4 and 3/4 on the south edge. Each landing runs between two TopMetal2 straps
 of its own net, so that it needs no slits.
 
-.. list-table:: Supply taps (final DEF of the top, commit 04859c7)
+.. list-table:: Supply taps (``scripts/integration_positions.py`` on the final DEF of the top, commit 6886012)
    :header-rows: 1
    :widths: 14 14 72
 
@@ -155,9 +155,9 @@ Placement inside the top
 
 The partitions stand two by two with their pins facing the band across the middle of the die. Each is 802.16 x
 1052.84 um. The channels are 20.00 um to the die edges and 29.44 um between the two columns. The band runs from y
-1072.84 to 2012.96 and holds the top's logic and its two SRAMs, which are turned upright at its west end.
+1072.84 to 2220.86 and holds the top's logic and its two SRAMs, which are turned upright at its west end.
 
-.. list-table:: Macros of the top (final DEF of the top, commit 04859c7)
+.. list-table:: Macros of the top (``scripts/integration_positions.py`` on the final DEF of the top, commit 6886012)
    :header-rows: 1
    :widths: 30 24 17 12 17
 
@@ -168,12 +168,12 @@ The partitions stand two by two with their pins facing the band across the middl
      - Place
    * - ``u_histogram_0``
      - ``disparity_histogram``
-     - (20.00, 2012.96)
+     - (20.00, 2220.86)
      - N (R0)
      - north-west
    * - ``u_histogram_1``
      - ``disparity_histogram``
-     - (851.60, 2012.96)
+     - (851.60, 2220.86)
      - N (R0)
      - north-east
    * - ``u_histogram_2``
@@ -188,12 +188,12 @@ The partitions stand two by two with their pins facing the band across the middl
      - south-east
    * - ``u_register_port/u_table/u_macro``
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
-     - (62.40, 1149.12)
+     - (62.40, 1254.96)
      - E
      - band, west end
    * - ``u_record_output/u_queue/u_macro``
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
-     - (136.80, 1149.12)
+     - (136.80, 1254.96)
      - W
      - band, west end
 
@@ -496,7 +496,7 @@ The block has 20 scan chains, four per region, and each chain has its own ``scan
 the five regions take the edges of ``test_clk`` in turn, so that no two regions switch on one edge. Counting the first
 rising edge with ``scan_en`` high as edge 0, region k takes edges k, k + 5, k + 10 and so on.
 
-.. list-table:: Stagger order (chain definitions of the top, commit 04859c7)
+.. list-table:: Stagger order (chain definitions of the top, build of commit 6886012)
    :header-rows: 1
    :widths: 10 26 14 22 28
 
@@ -528,11 +528,11 @@ rising edge with ``scan_en`` high as edge 0, region k takes edges k, k + 5, k + 
    * - 4
      - top
      - 16 to 19
-     - 1,625, 1,624, 1,623, 1,624
+     - 1,988, 1,988, 1,987, 1,987
      - 5m + 4
 
-One shift cycle is five periods of ``test_clk``, in which every region shifts once. The longest chain has 1,625
-flip-flops, so a full load takes 1,625 shift cycles, which is 81.25 us at 100 MHz. Your test controller must keep to
+One shift cycle is five periods of ``test_clk``, in which every region shifts once. The longest chain has 1,988
+flip-flops, so a full load takes 1,988 shift cycles, which is 99.40 us at 100 MHz. Your test controller must keep to
 this sequence:
 
 #. With ``clk`` and ``test_clk`` stopped low, set ``test_mode`` to 1, hold ``rst_n`` high, and then start
@@ -580,6 +580,9 @@ repository's root, with ``THREADS`` set to the number of threads each OpenROAD s
      - Writes the hand-off views of both levels (see below).
    * - ``python3 scripts/ir_maps.py``
      - Draws the IR maps and their summary into ``doc/images/`` from the runs of ``make signoff``.
+   * - ``python3 scripts/integration_positions.py --commit C``
+     - Prints the pin, tap and macro tables of this chapter from the final DEF of both levels in ``build/``, with
+       the die, channel, band and partition pin figures of the text. C is the commit that the captions name.
    * - ``make gds-obstacle_extractor``
      - Builds the top to GDS, after the partition.
    * - ``make PARTITION_FROZEN=1 gds-obstacle_extractor``
@@ -619,8 +622,9 @@ constraint files.
 Status
 ------
 
-The block is not signed off. The figures in this chapter come from ``make signoff`` on the top built at commit
-04859c7 and on the partition database of commit f166afd, whose steps ran at commit 8de516b.
+The block is not signed off. Apart from the pin, tap and macro positions, the figures in this chapter come from
+``make signoff`` on the top built at commit 04859c7 and on the partition database of commit f166afd, whose steps ran
+at commit 8de516b.
 
 The partition is signed off (``SIGNOFF PASS``, 29 checks). The top's sign-off prints ``SIGNOFF FAIL`` with 27 checks
 passed. It fails slack, clocks, electrical and record, where record only notes that a top row is written by a passing
