@@ -351,10 +351,19 @@ set pins_before [net_pins]
 global_route -start_incremental
 set_dont_use $eco_weak_buffers
 # Buffer removal merges nets, which the incremental global router cannot
-# follow (GRT-0013 on the build of 6886012).
-repair_timing -setup -skip_buffer_removal -verbose
+# follow (GRT-0013 on the build of 6886012). Setup repair then stopped after
+# about 800 moves (-1.815 to -0.388 ns), where it could not rebuild a net
+# from the global routes (RSZ-0074), so a repair that stops keeps the moves
+# it made and the round goes on.
+if {[catch {repair_timing -setup -skip_buffer_removal -verbose} message]} {
+  puts "Setup repair of the second round stopped: $message"
+}
 unset_dont_use $eco_weak_buffers
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+  puts "Hold repair of the second round stopped: $message"
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
 set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
 detailed_placement -max_displacement $repair_displacement
