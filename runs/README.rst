@@ -283,3 +283,25 @@ says otherwise. A dash means the stage did not produce the figure.
      - 0 router markers; 11 antenna nets before the repair stage
      - 50,152 cells after synthesis, die 1673.76 x 3293.70 um
      - ``top_labeler_build.rst``
+   * - repair stage again and ``make -j6 signoff``
+     - 6886012, repair stage at b1b84fc, sign-off at 4adfeed
+     - top
+     - sign-off: FAIL (slack, electrical, antenna; 23 checks pass)
+     - -1.323
+     - -127.8
+     - -0.022
+     - 0
+     - ``drc`` passes; ``test_mode`` antenna ratio 684.85
+     - 1,082,600 um2 of cells, 5.64 m of wire
+     - ``top_repair_rounds.rst``
+   * - partition sign-off
+     - 6886012 build, sign-off at 153d137
+     - partition
+     - sign-off: PASS (32 checks)
+     - +0.829
+     - 0.000
+     - +0.035
+     - 0
+     - ``drc`` passes
+     - 40,367 um2 of cells
+     - ``top_repair_rounds.rst``

@@ -17,32 +17,24 @@ two SRAMs turned upright, side by side, at its west end.
 ## Status
 
 The design is **not signed off**. The partition `disparity_histogram` is signed off: `signoff run` on it prints
-`SIGNOFF PASS` (29 checks, on the partition of commit f166afd, run again by `make signoff` at commit 8de516b, within
-the figures recorded in `runs/signoff.csv`); its RTL and flow settings are unchanged since, and it was rebuilt by
-make at commit 4101341 with the same results up to its abstracts.
+`SIGNOFF PASS` (32 checks with the lock, on the partition of the clean build of commit 6886012, run at commit
+153d137, within the figures recorded in `runs/signoff.csv`).
 
 After RTL freeze the top's labeling unit was rebuilt to the requirements' size: a 128-label merge table in
 flip-flops, a row-end closure that scans all 128 labels in eight clocks, labels mapped to 36 record slots, and a
 four-stage update engine (reason and review in `doc/labeling.rst` and `doc/design_review.rst`). With it the top's
 own logic is 48,992 to 50,152 cells after synthesis, so `LANES` = 2 is the width nearest the estimate and the only
-one with margin under the size check's 51,000 (`runs/synthesis_lanes.rst`). The flow now scales its wire
-capacitance to the extracted wires (`runs/top_wire_model.rst`), takes repair-buffer chains out, buffers the test
-clock's port at the clock stage, repeats clock wires over 250 um, and removes the tree builder's delay buffers that
-made the partitions' clock pins late (`runs/top_clock_tree.rst`).
+one with margin under the size check's 51,000 (`runs/synthesis_lanes.rst`).
 
-The last full sign-off of the top is that of the earlier labeling unit (build of commit 04859c7,
-`runs/top_signoff_build.rst`: SIGNOFF FAIL, 27 checks pass, slack, clocks, electrical and record fail). The top with
-the new unit has been placed (commit 4101341: +0.664 ns at the slow corner in `func`, within 5% of the period) and
-built by make through global routing (4101341: no overflow; the allocator's search missed by 0.869 ns, changed in
-f95e408). The clean build by make of commit 6886012 (`make -j3 THREADS=12 signoff-built`, `build/` empty at the
-start, both levels) reached the repair stage: the partition rebuilt to the same views, the partitions' clock pins
-within their target, global routing without overflow, detailed routing to 0 markers and one round of diodes (375 to
-11 antenna nets), die 1673.76 x 3293.70 um. On the extracted wires the top read -0.928 ns, and -0.338 ns after setup
-repair with `scan_en` (free in the flow, constant in the sign-off modes) as the worst endpoint; hold repair then
-stopped the stage on an output port's kept buffer (RSZ-3009). The stage no longer keeps the output ports' buffers
-(HEAD); that build was not run again, so the new top has no GDS and no sign-off yet (`runs/top_labeler_build.rst`).
-`signoff/pending` lists each miss that stands, with its figure: the top's slack, clocks, electrical and record from
-the last full sign-off, the top's mutant bars (23 of 30 and 13 of 20 at `LANES` = 2), and flat timing.
+The top with the new unit was built by make from a clean checkout of commit 6886012, its repair stage run again at
+b1b84fc, and signed off by `make -j6 signoff` at 4adfeed (`runs/top_repair_rounds.rst`): SIGNOFF FAIL, 23 checks
+pass, among them `drc`, `lvs`, `gatesim`, `power` and `ir`. Setup in `func` missed by 1.323 ns (368 endpoints),
+recovery from `rst_n` in test by 0.486 ns, hold by 0.022 ns, with 47 slew and 7 capacitance pins over at the slow
+corner and 15 memory pins over their own limit at the fast corner; most of it runs through fanout buffers of
+`sg13g2_buf_1` that the repair stage sized on nets without extracted wires, and the rest through nets that the
+stage's full second route detoured (an `a21oi_1` from 216 um to 1,067 um of wire). The repair stage was changed
+accordingly (no weak buffers on unextracted nets, fast-corner pin limits, ties split per load, and a second repair
+round on the full route's own wires with an incremental route).
 
 Open: the top's sign-off with the new labeling unit; the mutant bars; incremental routing in the repair stage
 (three attempts failed, `runs/top_eco_incremental.rst`); the register clock skew between gated and ungated
