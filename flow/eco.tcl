@@ -23,8 +23,10 @@ set eco_antenna_rounds 3
 # A net that a repair creates has no extracted wire, so the repair sizes its
 # buffer on pin loads alone: fanout buffers of sg13g2_buf_1 ended on eight
 # loads over 700 um (2.8 ns of slew, 2 ns of delay on the worst setup path and
-# 1.1 ns on the reset's recovery path at sign-off). Hold repair keeps them.
-set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+# 1.1 ns on the reset's recovery path at sign-off). Without them the repair
+# took a delay cell as a fanout buffer (sg13g2_dlygate4sd2_1, 1.56 ns on the
+# worst setup path), so those are left out too. Hold repair keeps them all.
+set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Time the routed wires
 # The global routes read lighter than the detailed ones and the diodes, so
@@ -223,26 +225,29 @@ proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
     set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     # Loads on kept cells (the clock muxes, the port buffers) stay on the net
     set loads {}
+    set all_loads {}
     set clock 0
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       if {[sta::is_clock $pin]} {
         set clock 1
       }
+      lappend all_loads $pin
       if {![[sta::sta_to_db_inst [get_cells -of_objects $pin]] isDoNotTouch]} {
         lappend loads $pin
       }
     }
-    if {[$db_net isDoNotTouch] || [llength $drivers] != 1 || $clock || [llength $loads] == 0} {
+    if {[$db_net isDoNotTouch] || [llength $drivers] != 1 || $clock || [llength $all_loads] == 0} {
       lappend skipped $name
       continue
     }
     # Give each load of a tie cell a tie of its own beside it
     # One tie cell held eight memory bit-mask pins on 1.6 mm of wire, over
-    # the memory's pin limit at the fast corner.
+    # the memory's pin limit at the fast corner. The memories are kept
+    # cells, so their pins are taken here too.
     set driver_master [get_property [get_cells -of_objects $drivers] ref_name]
     if {[dict exists $::tie_outputs $driver_master]} {
       set master [[ord::get_db] findMaster $driver_master]
-      foreach pin $loads {
+      foreach pin $all_loads {
         set box [[sta::sta_to_db_pin $pin] getBBox]
         set tie [odb::dbInst_create $block $master extracted_tie_$count]
         set tie_net [odb::dbNet_create $block extracted_tie_net_$count]
@@ -254,6 +259,10 @@ proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
         $load connect $tie_net
         incr count
       }
+      continue
+    }
+    if {[llength $loads] == 0} {
+      lappend skipped $name
       continue
     }
     # Up to the fanout limit, one buffer beside the driving pin, which for a
