@@ -305,3 +305,14 @@ says otherwise. A dash means the stage did not produce the figure.
      - ``drc`` passes
      - 40,367 um2 of cells
      - ``top_repair_rounds.rst``
+   * - repair stage with a second round, ``make -j6 signoff``
+     - 6886012, repair stage and sign-off at a29c0dc
+     - top
+     - sign-off: FAIL (slack, electrical, antenna; 26 checks pass)
+     - -0.517
+     - -10.78
+     - +0.046
+     - 0
+     - ``drc`` passes; ``test_mode`` antenna ratio 698.78
+     - 1,089,800 um2 of cells, 5.58 m of wire
+     - ``top_repair_rounds.rst``

@@ -115,3 +115,80 @@ The round's setup repair therefore removes no buffers. A trial of the round on t
 database, routed in the same session, with 3 threads) then showed that ``insert_buffer`` already takes the wires of
 the nets it splits, so the round found no wire to remove, counted no net and skipped its detailed route; every
 changed net is now counted.
+
+Run with the second round
+-------------------------
+
+The repair stage of the same build was run again at commit a29c0dc (``make -j3 THREADS=12 signoff-built`` in a copy
+of the build folder, 81 minutes for the stage), and ``make -j6 signoff`` followed at the same commit, with the
+partition's sign-off taken from its passing run at 153d137 (``make -o step-signoff-disparity_histogram``). The
+stage's own log gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result (flow constraints, test controls free)
+   * - first round, on the first route
+     - -0.928 ns extracted; -0.338 ns after setup repair (``scan_en``); 335 hold buffers; 201 buffers on 145 nets
+   * - full route
+     - 0 markers; extracted -1.815 ns, TNS -689.9, hold -0.081 ns
+   * - second round
+     - setup repair to -0.388 ns before it stopped (RSZ-0074); 11 hold buffers, hold +0.050 ns; 167 buffers on nets
+       over the margins; 948 nets unrouted and routed again, 0 markers
+   * - diodes
+     - three rounds, 149 to 6 to 1 antenna nets (``test_mode``, left)
+   * - final
+     - -0.681 ns, TNS -110.1, hold +0.038 ns
+
+Sign-off of the top at a29c0dc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - sign-off at 4adfeed (one full route)
+     - sign-off at a29c0dc (second round)
+   * - setup, ``func``, slow
+     - -1.323 ns, 368 endpoints, TNS -127.8
+     - -0.517 ns, 83 endpoints, TNS -10.78
+   * - recovery from ``rst_n``, test modes
+     - -0.486 ns, 288 endpoints
+     - met
+   * - hold, fast
+     - -0.022 ns, 6 endpoints
+     - met, +0.046 ns
+   * - slew, slow
+     - 47 pins, worst 3.062 ns
+     - 9 pins, worst 2.645 ns
+   * - capacitance, slow
+     - 7 pins, worst 473 fF
+     - 1 pin, 354 fF
+   * - memory pins, fast
+     - 15 pins, 0.418 ns (bit mask)
+     - 11 pins, 0.514 ns (BIST data in), 0.42 ns (bit mask)
+   * - antenna
+     - ``test_mode``, ratio 684.85
+     - ``test_mode``, ratio 698.78
+
+The worst setup path now runs through a delay cell that setup repair took as a fanout buffer once ``sg13g2_buf_1``
+and ``sg13g2_buf_2`` were barred::
+
+   8  289.2856    1.8160    1.5611   10.7553 ^ fanout34196/X (sg13g2_dlygate4sd2_1)
+
+The memory pins over their limit are tied pins (``A_BIST_DIN``, ``A_BM``) whose tie cells serve up to 13 pins over
+2.4 mm of wire. The violator pass flagged their nets but dropped the memories' pins as pins of kept cells before it
+looked at the driver, so no tie was split. ``test_mode`` keeps its antenna miss through three rounds of diodes: its
+port is on the south edge at x = 817.92 um, its port buffer ``input102`` at the foot of the band 1,077 um north of it,
+and the diodes beside the buffer leave the Metal2 run up the channel between the southern partitions over the
+limit. Commit b39f297 bars the delay
+cells from setup repair as well and splits ties on the memories' pins; it has not been run yet.
+
+The rest of that ``make signoff``: the top passed 26 checks, among them ``drc`` (30 minutes), ``lvs``, ``gatesim``,
+``power`` (68.7 mW) and ``ir``; ``clocks`` failed only because the pending row for clock slew was still listed at that
+commit (dropped since). Every project step passed except flat timing in ``func`` at the slow corner (-0.681 ns, 184
+endpoints, TNS -38.7 ns): scan shift through all 20 chains (9,254 flip-flops), the reset check on RTL and on both
+netlists, flat timing in ``capture`` and ``shift`` and at the fast corner (hold +0.038 ns), the physical figures (hold
+buffers 2.04% of the cell area, 1,359 cells; register clock skew 1.111 ns at the slow corner), the shift IR by slot,
+the IR budget (functional 1.174%, shift 1.071%, both on VSS) and the floorplan rules. ``make handoff`` on the same
+build wrote its 30 views in 4 minutes.

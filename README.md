@@ -10,9 +10,9 @@ control, status, counters and the ground and threshold table.
 
 ![Routed top level](doc/images/obstacle_extractor_routed.png)
 
-The picture shows the routed top built by make at commit 04859c7: the four signed-off partitions two by two
-(their abstract views), and the band across the middle with the top's logic, the clock cells at its centre and the
-two SRAMs turned upright, side by side, at its west end.
+The picture shows the routed top of the build of commit 6886012 with its repair stage at a29c0dc: the four
+signed-off partitions two by two (their abstract views), and the band across the middle with the top's logic and
+the two SRAMs turned upright, side by side, at its west end.
 
 ## Status
 
@@ -26,39 +26,47 @@ four-stage update engine (reason and review in `doc/labeling.rst` and `doc/desig
 own logic is 48,992 to 50,152 cells after synthesis, so `LANES` = 2 is the width nearest the estimate and the only
 one with margin under the size check's 51,000 (`runs/synthesis_lanes.rst`).
 
-The top with the new unit was built by make from a clean checkout of commit 6886012, its repair stage run again at
-b1b84fc, and signed off by `make -j6 signoff` at 4adfeed (`runs/top_repair_rounds.rst`): SIGNOFF FAIL, 23 checks
-pass, among them `drc`, `lvs`, `gatesim`, `power` and `ir`. Setup in `func` missed by 1.323 ns (368 endpoints),
-recovery from `rst_n` in test by 0.486 ns, hold by 0.022 ns, with 47 slew and 7 capacitance pins over at the slow
-corner and 15 memory pins over their own limit at the fast corner; most of it runs through fanout buffers of
-`sg13g2_buf_1` that the repair stage sized on nets without extracted wires, and the rest through nets that the
-stage's full second route detoured (an `a21oi_1` from 216 um to 1,067 um of wire). The repair stage was changed
-accordingly (no weak buffers on unextracted nets, fast-corner pin limits, ties split per load, and a second repair
-round on the full route's own wires with an incremental route).
+The top with the new unit was built by make from a clean checkout of commit 6886012, and its repair stage was run
+again as the stage changed (`runs/top_repair_rounds.rst`). Signed off by `make -j6 signoff` with the stage at b1b84fc
+(one full second route), it failed with setup in `func` at -1.323 ns, recovery from `rst_n` in test at -0.486 ns,
+hold at -0.022 ns and 47 slew pins, most of it through fanout buffers of `sg13g2_buf_1` that repair had sized on nets
+without extracted wires, and the rest through nets that the full route detoured. With the stage at a29c0dc (no weak
+buffers on unextracted nets, and a second repair round on the full route's own wires with an incremental route),
+`make -j6 signoff` at a29c0dc gives SIGNOFF FAIL with setup in `func` at -0.517 ns (83 endpoints, TNS -10.78 ns),
+recovery and hold met, 9 slew pins (worst 2.645 ns), 1 capacitance pin (354 fF), 11 memory pins over their own limit
+at the fast corner (tied pins), and the `test_mode` antenna (ratio 698.78); 26 checks pass, among them `drc`,
+`lvs`, `gatesim`, `power` (68.7 mW) and `ir`. In the same run every project check passes but flat timing in `func`
+at the slow corner (-0.681 ns, 184 endpoints): scan shift through all 20 chains, the reset check on RTL and
+netlists, flat timing in `capture` and `shift` and at the fast corner, the physical figures, the shift IR by slot,
+the IR budget and the floorplan rules. The worst setup path now runs through a delay cell that setup repair took
+as a fanout buffer, and the violator pass never split the memories' tie nets; HEAD (b39f297) bars the delay cells
+and splits those ties, and has not been run. `signoff/pending` lists each miss with its figure.
 
-Open: the top's sign-off with the new labeling unit; the mutant bars; incremental routing in the repair stage
-(three attempts failed, `runs/top_eco_incremental.rst`); the register clock skew between gated and ungated
-branches (0.45 ns against setup on the allocator path at global routing); release 1.0.
+Open: the top's setup in `func` (-0.517 ns), its slew, capacitance and tied memory pins, the `test_mode`
+antenna, flat timing in `func` at the slow corner, the top's mutant bar for the full draw (23 of 30 against 26), the
+register clock skew (1.111 ns at the slow corner, `scripts/physical_report.tcl`), the record of the top, and
+release 1.0. The repair stage routes changed nets incrementally only in its second round; the first round still
+routes the level again in full (`runs/top_eco_incremental.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 115 MHz (8.695 ns) | signed off at 8.695 ns on the partition, slow and fast corners, 5% OCV | `signoff run signoff/disparity_histogram.toml` |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks | `runs/partition_backend.rst`, `make signoff` at 8de516b |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 32 checks | `runs/top_repair_rounds.rst`, sign-off at 153d137 on the build of 6886012 |
 | partition setup / hold, every mode | met | +0.829 / +0.035 ns | same run |
-| top sign-off | `SIGNOFF PASS` | not signed off; earlier labeling unit: 27 checks pass, slack, clocks, electrical and record fail | `runs/top_signoff_build.rst`, `make signoff` at 04859c7 |
-| top placed slack, new labeling unit | within 5% of the period | +0.664 ns, `func`, slow corner | `runs/synthesis_lanes.rst`, `make place` at 4101341 |
+| top sign-off | `SIGNOFF PASS` | not signed off: 26 checks pass; slack, electrical, antenna fail (clocks only on a stale pending row) | `runs/top_repair_rounds.rst`, `make signoff` at a29c0dc |
+| top setup / hold, every mode | met | setup -0.517 ns in `func` (83 endpoints), met in `capture` and `shift`; hold met | same run |
 | 128-label merge table, closure in 8 clocks per row | as the requirements | 128 labels; 30-root closures end 2 to 3 scan clocks after their capture; at most 49 labels in use (bound 94) | `tb/run_bench.sh` label watch, `+test=labels` |
 | list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,879 clocks on the workload, 3,964 on the worst map | `+test=workload`, `+test=dense` at 4adfeed |
-| bench runs on RTL | all pass | 12 of 12 pass at the top, 10 of 10 at the partition | `signoff run --only bench`, 18a840b |
-| mutants caught, top | 85% of 30, 70% of 20 control | 23 of 30 (two more proved equivalent), 13 of 20 (open) | top mutants in CI, 18a840b |
+| bench runs on RTL | all pass | 12 of 12 pass at the top, 10 of 10 at the partition, 19.5 s of processor time | `signoff run --only bench`, 4adfeed |
+| mutants caught, top | 85% of 30, 70% of 20 control | 23 of 30 (open, reasons in `signoff/pending`), 14 of 20 | top mutants, 4adfeed |
 | mutants caught, partition | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | partition sign-off |
 | cells, partition | 12,500 (estimate) | 1,008 after synthesis | `runs/synthesis_lanes.rst` |
 | cells, top own | 17,000 (estimate) | 50,152 after synthesis at `LANES` = 2 (size check bound 51,000) | `make synth` at f95e408 |
 | partition starting utilization | 56% of the core less macros and halos | 57.8% (79.9% with macros) | `scripts/physical_report.tcl` |
-| top channels | at most 40 um | 29.4 um at every partition | `scripts/physical_report.tcl`, 04859c7 |
-| hold buffers | under 10% of cell area | partition 1.74% (43 cells); top 0.48% (252 cells) with the earlier unit | `scripts/physical_report.tcl`, 04859c7 |
-| scan | 20 chains, 4 per region, within 5% | all 20 chains shift through the final netlists under the stagger (earlier unit) | `scripts/scan_shift.py`, 04859c7 |
-| static IR drop | 2% at 1.25 times each workload | functional 0.850% (both levels summed), shift 0.829% (worst slot), earlier unit; maps in `doc/images/ir_*.png` | `scripts/ir_budget.py`, `scripts/ir_maps.py`, 04859c7 |
+| top channels | at most 40 um | 29.4 um between the partition columns, 20.0 um at the die edges | `scripts/integration_positions.py`, build of 6886012 |
+| hold buffers | under 10% of cell area | partition 1.74% (43 cells); top 2.04% (1,359 cells) | `scripts/physical_report.tcl`, `make signoff` at a29c0dc |
+| scan | 20 chains, 4 per region, within 5% | all 20 chains (9,254 flip-flops) shift through the final netlists under the stagger | `scripts/scan_shift.py`, same run |
+| static IR drop | 2% at 1.25 times each workload | functional 1.174% (VSS, both levels summed), shift 1.071% (VSS, worst slot); maps in `doc/images/ir_*.png` | `scripts/ir_budget.py`, `scripts/ir_maps.py`, same run |
 
 `runs/README.rst` lists every run.
 
@@ -92,7 +100,7 @@ module, Python 3.11 with numpy, GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, 
 |---|---|
 | `make ci` | the test command: model tests and case check, bench, coverage and mutants on both levels, the self-tests of the project's own sign-off scripts, partition through global placement with the floorplan rules, and early sign-off of both levels' constraints |
 | `make gds-disparity_histogram abstract-disparity_histogram` | the partition through scan, clock tree, routing, fill and GDS, and its LEF and Liberty at slow, typical and fast, one corner per session |
-| `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, detailed routing with a round of diodes, repair on the extracted wires (clock nets split to the fanout limit, slew, capacitance, setup and hold repair, buffers on the nets that the extracted wires show near their limits) with a second route and two rounds of diodes (`eco`), fill and GDS, after the partition |
+| `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, detailed routing with a round of diodes, repair on the extracted wires (clock nets split to the fanout limit, slew, capacitance, setup and hold repair, buffers on the nets that the extracted wires show near their limits) with a second route, then a second repair round on that route's own wires whose changed nets are routed incrementally, and up to three rounds of diodes (`eco`), fill and GDS, after the partition |
 | `make -j6 signoff` | builds both levels to GDS, then runs `signoff run` on both levels and on their shift-power variants and the project's own checks side by side: scan shift through every chain, the four-state reset check, flat timing across the levels in every mode at both corners, the physical figures, the IR budget across the levels and the floorplan rules; each step's verdict and log are left in `build/signoff/steps/` |
 | `make place` | synthesis, floorplan, power grid, pins and global placement of both levels |
 | `tb/run_bench.sh` | builds the bench with Verilator and runs all twelve runs, then three of them again with the label watch, which asserts the labeling unit's label rules on its internal states |
