@@ -622,20 +622,21 @@ constraint files.
 Status
 ------
 
-The block is not signed off. Apart from the pin, tap and macro positions, the figures in this chapter come from
-``make signoff`` on the top built at commit 04859c7 and on the partition database of commit f166afd, whose steps ran
-at commit 8de516b.
+The block is not signed off. Apart from the pin, tap and macro positions and the stagger table, the figures in the
+chapters above come from ``make signoff`` on the top built at commit 04859c7, which had the earlier labeling unit, and
+on the partition database of commit f166afd, whose steps ran at commit 8de516b.
 
-The partition is signed off (``SIGNOFF PASS``, 29 checks). The top's sign-off prints ``SIGNOFF FAIL`` with 27 checks
-passed. It fails slack, clocks, electrical and record, where record only notes that a top row is written by a passing
-run. DRC, LVS, routing, antennas, hold in every mode, power and IR pass, and so do the scan shift simulation through
-all 20 chains, the reset check, the floorplan rules and the IR budget across the levels. These are still open:
+The latest sign-off is ``make signoff`` at commit a29c0dc on the clean build of commit 6886012, with the 128-label
+labeling unit. The partition is signed off (``SIGNOFF PASS``, 32 checks). The top prints ``SIGNOFF FAIL`` with 26
+checks passed. DRC, LVS, routing, gate-level simulation, power and IR pass, hold and recovery are met in every mode,
+and so do the scan shift simulation through all 20 chains, the reset check, flat timing in ``capture`` and ``shift``,
+the floorplan rules and the IR budget across the levels (functional 1.174%, shift 1.071% of 2%). These are still open:
 
-* setup in ``func`` at the slow corner, -0.789 ns on 23 endpoints in the labeling unit, and flat timing across the
-  levels at the same corner, -0.946 ns on the same paths,
-* slew on 10 pins (worst 2.779 ns against 2.507 ns) and capacitance on 3 pins (328 fF against 300 fF),
-* the missing port buffer on ``test_clk``,
-* the clock slew of one register, 153.3 ps at typical against 150 ps.
+* setup in ``func`` at the slow corner, -0.517 ns on 83 endpoints in the labeling unit, and flat timing across the
+  levels at the same corner, -0.681 ns,
+* slew on 9 pins (worst 2.645 ns against 2.507 ns), capacitance on 1 pin (354 fF against 300 fF), and 11 tied pins
+  of the record queue's SRAM over its own limit of 0.38 ns at the fast corner,
+* the antenna ratio of ``test_mode`` on Metal2 (698.78 against 200).
 
-Until they are closed, the top does not meet 115 MHz at the slow corner. The run record of this build (Top with the
-slit-free supply taps) lists every check and what comes next.
+Until they are closed, the top does not meet 115 MHz at the slow corner. The run record of this build (Repair stage
+on the routed top) lists every check and what comes next.
