@@ -628,9 +628,9 @@ on the partition database of commit f166afd, whose steps ran at commit 8de516b.
 
 The latest sign-off is ``make signoff`` at commit a29c0dc on the clean build of commit 6886012, with the 128-label
 labeling unit. The partition is signed off (``SIGNOFF PASS``, 32 checks). The top prints ``SIGNOFF FAIL`` with 26
-checks passed. DRC, LVS, routing, gate-level simulation, power and IR pass, hold and recovery are met in every mode,
-and so do the scan shift simulation through all 20 chains, the reset check, flat timing in ``capture`` and ``shift``,
-the floorplan rules and the IR budget across the levels (functional 1.174%, shift 1.071% of 2%). These are still open:
+checks passed. DRC, LVS, routing, gate-level simulation, power and IR pass, as do the scan shift simulation through
+all 20 chains, the reset check, flat timing in ``capture`` and ``shift``, the floorplan rules and the IR budget across
+the levels (functional 1.174%, shift 1.071% of 2%). Hold and recovery are met in every mode. These are still open:
 
 * setup in ``func`` at the slow corner, -0.517 ns on 83 endpoints in the labeling unit, and flat timing across the
   levels at the same corner, -0.681 ns,
