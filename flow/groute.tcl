@@ -10,11 +10,13 @@ file mkdir $reports
 # The placer put test_mode's port buffer among its loads, 1,077 um north of
 # the pin, so the pin-to-buffer wire ran up the logic column on Metal2 to one
 # gate and broke the antenna rule at 698 against 200 after three rounds of
-# diodes beside the buffer. Held constant in every sign-off mode, these
-# inputs lose no slack by a buffer at the pin, and the long wire then hangs
-# on the buffer's output, whose diffusion guards it. The repair below buffers
-# that wire for the flow's own slew and timing. Only the top runs this stage.
-set static_input_ports {test_mode scan_en}
+# diodes beside the buffer. Held constant in every sign-off mode, test_mode
+# loses no slack by a buffer at the pin, and the long wire then hangs on the
+# buffer's output, whose diffusion guards it. The repair below buffers that
+# wire for the flow's own slew and timing. scan_en stays where it is: the
+# flow times it (it is free there, for hold repair of the shift paths) and
+# its paths are the flow's worst. Only the top runs this stage.
+set static_input_ports {test_mode}
 if {[llength $static_input_ports] > 0} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
