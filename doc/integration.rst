@@ -18,9 +18,8 @@ The pin, tap and macro positions below are read from the final DEF of the build 
 stage of that build was run again at later commits, which does not move pins, taps or macros. Positions are in um
 from the lower left corner of the die, or of the partition in its own frame.
 
-Unless a table says otherwise, the other figures below come from ``make signoff`` on the top built at commit
-04859c7, with the partition database of commit f166afd, whose own steps ran at commit 8de516b. That build had the
-earlier labeling unit and a die of 1673.76 x 3085.80 um, and the worst points of the IR maps are positions in it.
+Unless a table says otherwise, the other figures below come from ``make signoff`` at commit a29c0dc on the clean build
+of commit 6886012. That build has the die given above, so the worst points of the IR maps are positions in it too.
 
 
 Pins
@@ -257,10 +256,11 @@ while both clocks are stopped. Timing is signed off with 0.25 ns of setup uncert
      - 1
      - region k takes one edge of ``test_clk`` in five, in turn (see `Scan test`_)
 
-Port budgets count from the mean clock arrival at the block's port registers, not from the ``clk`` pin. In the
-top's sign-off at 04859c7 that arrival is 3.315 ns after the pin at the slow corner, 2.07 ns at typical and 1.36 ns
-at the fast corner, and no port register is more than 0.210 ns from that mean at the slow corner. Your clock tree must
-therefore deliver the block's ``clk`` pin that much ahead of the registers that talk to its ports.
+Port budgets count from the mean clock arrival at the block's port registers, not from the ``clk`` pin. In ``make
+signoff`` at commit a29c0dc on the clean build of commit 6886012 that arrival is 4.749 ns after the pin at the slow
+corner, 2.977 ns at typical and 1.978 ns at the fast corner, and no port register is more than 0.461 ns from that mean
+at the slow corner. Your clock tree must therefore deliver the block's ``clk`` pin that much ahead of the registers
+that talk to its ports.
 
 
 Port budgets
@@ -396,7 +396,8 @@ the slot drawing five times its average dynamic power and every other region its
 own slot is counted as five times that of its shift run. The block's shift drop is 1.25 times the sum of the top's
 worst slot and that partition figure.
 
-.. list-table:: Static drop per rail (``make signoff``, top at 04859c7, partition of f166afd)
+.. list-table:: Static drop per rail (``scripts/integration_figures.py`` on ``make signoff`` at commit a29c0dc, build
+   of commit 6886012)
    :header-rows: 1
    :widths: 22 10 17 17 17 17
 
@@ -408,38 +409,38 @@ worst slot and that partition figure.
      - Limit
    * - functional
      - VDD
-     - 0.6431%
-     - 0.2068%
-     - 0.8499%
+     - 0.3140%
+     - 0.2066%
+     - 0.5205%
      - 2%
    * - functional
      - VSS
-     - 0.2275%
-     - 0.1490%
-     - 0.3765%
+     - 1.0252%
+     - 0.1487%
+     - 1.1740%
      - 2%
    * - shift, slot 4
      - VDD
-     - 0.6388%
+     - 0.7869%
      - 0.1901%
-     - 0.8289%
+     - 0.9770%
      - 2%
    * - shift, slot 4
      - VSS
-     - 0.6445%
+     - 0.9337%
      - 0.1375%
-     - 0.7820%
+     - 1.0712%
      - 2%
 
 Every figure is at 1.25 times the workload. The top's worst shift slot is slot 4, its own, on both rails. On the
-functional workload the block draws 57.54 mW, with each partition at 11.56 mW included. In shift it draws 79.07 mW
-within the top's own slot and 28.02 mW within each partition's slot (``scripts/shift_ir.tcl``, same run).
+functional workload the block draws 68.69 mW, with each partition at 11.37 mW included. In shift it draws 97.30 mW
+within the top's own slot and 28.00 mW within each partition's slot (``scripts/shift_ir.tcl``, same run).
 
 The maps show the drop over the die, with both levels added. Inside a partition each point carries the top's drop at
-that partition's supply node plus the partition's own drop there, so the worst point of a map lies at or below the
-sum in the table, which adds the two levels' worst points wherever they are. The colour steps are 0.5 mV on a common
-scale of 0 to 8 mV. Grey areas hold no cell terminal (the SRAMs, the partitions' banks and the channels), the white
-boxes are the rail's taps, and the cross marks the worst point.
+that partition's supply node plus the partition's own drop there, so the worst point of a map lies at or below the sum
+in the table, which adds the two levels' worst points wherever they are. The colour steps are 0.5 mV on a common scale
+of 0 to 12.5 mV. Grey areas hold no cell terminal (the SRAMs, the partitions' banks and the channels), the white boxes
+are the rail's taps, and the cross marks the worst point.
 
 .. list-table:: Static drop maps at 1.25 times each workload (``scripts/ir_maps.py``, same run)
    :header-rows: 1
@@ -459,7 +460,8 @@ boxes are the rail's taps, and the cross marks the worst point.
      - .. image:: images/ir_shift_VSS.png
           :width: 190px
 
-.. list-table:: Worst points of the maps (same run)
+.. list-table:: Worst points of the maps (``scripts/integration_figures.py`` on ``make signoff`` at commit a29c0dc,
+   build of commit 6886012, summary of ``scripts/ir_maps.py``)
    :header-rows: 1
    :widths: 22 10 16 52
 
@@ -469,24 +471,26 @@ boxes are the rail's taps, and the cross marks the worst point.
      - Where (um)
    * - functional
      - VDD
-     - 7.717 mV (0.6431%)
-     - ``hold25915`` at (4.52, 2010.64), in the band's top row at its west end
+     - 4.267 mV (0.3556%)
+     - ``u_histogram_1/delaybuf_27_clk`` at (1622.92, 2765.63), in ``u_histogram_1``
    * - functional
      - VSS
-     - 3.051 mV (0.2543%)
-     - ``u_histogram_3/clkbuf_1_0_0_clk`` at (1622.92, 532.00), in the partition's logic column
+     - 12.303 mV (1.0252%)
+     - ``FILLER_301_304`` at (148.80, 2218.86), in the band's top row at its west end
    * - shift, slot 4
      - VDD
-     - 7.665 mV (0.6388%)
-     - ``FILLER_112_1755`` at (845.28, 1504.44), beside the clock cells at the band's centre
+     - 9.443 mV (0.7869%)
+     - ``g_region[1].u_clock_mux/u_mux`` at (839.05, 1648.46), in the band at its centre
    * - shift, slot 4
      - VSS
-     - 7.734 mV (0.6445%)
-     - ``delaybuf_69_clk`` at (853.88, 1507.92), beside the clock cells at the band's centre
+     - 11.204 mV (0.9336%)
+     - ``FILLER_301_3476`` at (1671.12, 2218.86), in the band's top row at its east end
 
 ``scripts/ir_maps.py`` draws the maps and writes these figures to ``doc/images/ir_summary.tsv``. It reads the voltage
 files of both levels' sign-off runs and of their shift runs, the top's slots from ``scripts/shift_ir.tcl`` and the
 final DEF of both levels, and it stops with a message if any of them is missing or belongs to another run.
+``scripts/integration_figures.py`` takes the table above from that summary. It stops if the summary was drawn from
+other databases or drops than the sign-off run that it reads, or if the pictures' scale does not fit the summary.
 
 
 Scan test
@@ -583,6 +587,10 @@ repository's root, with ``THREADS`` set to the number of threads each OpenROAD s
    * - ``python3 scripts/integration_positions.py --commit C``
      - Prints the pin, tap and macro tables of this chapter from the final DEF of both levels in ``build/``, with
        the die, channel, band and partition pin figures of the text. C is the commit that the captions name.
+   * - ``python3 scripts/integration_figures.py --commit C --build-commit B``
+     - Prints the clock arrival, static drop, power and IR worst point figures of this chapter from the runs of
+       ``make signoff`` in ``build/signoff`` and the summary of the IR maps. C is the commit at which the sign-off
+       ran and B that of the build it signed off. With ``--write`` it puts them into this chapter.
    * - ``make gds-obstacle_extractor``
      - Builds the top to GDS, after the partition.
    * - ``make PARTITION_FROZEN=1 gds-obstacle_extractor``
@@ -622,9 +630,8 @@ constraint files.
 Status
 ------
 
-The block is not signed off. Apart from the pin, tap and macro positions and the stagger table, the figures in the
-chapters above come from ``make signoff`` on the top built at commit 04859c7, which had the earlier labeling unit, and
-on the partition database of commit f166afd, whose steps ran at commit 8de516b.
+The block is not signed off. The pin, tap and macro positions and the stagger table come from the build named in
+their captions, and the other figures in the chapters above come from the sign-off run named in the introduction.
 
 The latest sign-off is ``make signoff`` at commit a29c0dc on the clean build of commit 6886012, with the 128-label
 labeling unit. The partition is signed off (``SIGNOFF PASS``, 32 checks). The top prints ``SIGNOFF FAIL`` with 26
