@@ -358,6 +358,12 @@ report_tns -max -digits 3
 set before [cell_places]
 set pins_before [net_pins]
 global_route -start_incremental
+# Buffer the nets over the margins while their loads are still the extracted
+# wires: setup repair swapped the pins of a net that this extraction showed
+# at 194 fF on an xnor2_1, its load then came from a wire estimate, so the
+# pass after the repairs let it through, and its new route detoured again
+# (2.645 ns of slew at sign-off, build of 6886012).
+buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
 set_dont_use $eco_weak_buffers
 # Buffer removal merges nets, which the incremental global router cannot
 # follow (GRT-0013 on the build of 6886012). Setup repair then stopped after
@@ -387,5 +393,31 @@ if {$unrouted > 0} {
 
 # Repair antennas on the detailed routes
 repair_routed_antennas $reports $eco_antenna_rounds
+
+# Buffer what the last routes left over the margins
+# The routes of the second round and the diode rounds can still detour a net
+# that was within them. The final wires are extracted once more, and each
+# net over the margins gets its buffer, with an incremental route of only
+# the nets that this changes and a diode round on them.
+extract_corners eco_final
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set before [cell_places]
+set pins_before [net_pins]
+global_route -start_incremental
+set final_buffers [buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer]
+if {$final_buffers > 0} {
+  set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
+  detailed_placement -max_displacement $repair_displacement
+  unlock $locked
+  check_placement -verbose
+}
+set unrouted [unroute_changed_nets $before $pins_before]
+global_route -end_incremental -congestion_report_file $reports/eco_final_congestion.rpt
+global_connect
+if {$unrouted > 0} {
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$droute_args
+  repair_routed_antennas $reports $eco_antenna_rounds
+}
 
 save_stage eco
