@@ -6,50 +6,38 @@ open_stage cts
 set reports $output/reports
 file mkdir $reports
 
-# Bring the static test inputs' port buffers to their pins
-# The placer put test_mode's port buffer among its loads, 1,077 um north of
-# the pin, so the pin-to-buffer wire ran up the logic column on Metal2 to one
-# gate and broke the antenna rule at 698 against 200 after three rounds of
-# diodes beside the buffer. Held constant in every sign-off mode, test_mode
-# loses no slack by a buffer at the pin, and the long wire then hangs on the
-# buffer's output, whose diffusion guards it. The repair below buffers that
-# wire for the flow's own slew and timing. scan_en stays where it is: the
-# flow times it (it is free there, for hold repair of the shift paths) and
-# its paths are the flow's worst. Only the top runs this stage.
-set static_input_ports {test_mode}
-if {[llength $static_input_ports] > 0} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach port $static_input_ports {
-    set bterm [$block findBTerm $port]
-    set buffers {}
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^input[0-9]+$} [[$iterm getInst] getName]]} {
-        lappend buffers [$iterm getInst]
-      }
+# Give test_mode's port a buffer with a large gate
+# The test ports' pins stand on the die's south edge, 1,077 um below the
+# band's first row at their place (the channel between the partitions holds
+# no rows), so each pin reaches its port buffer over about 1.1 mm of Metal2
+# with no diffusion on it. On the input of an sg13g2_buf_4 (0.3146 um2 of
+# gate) that broke the antenna rule at 698.78 against 200, and diodes beside
+# the buffer did not lower the ratio that sign-off reads. sg13g2_buf_16 has
+# 1.4508 um2 of gate, which brings the same wire to about 152. test_clk's
+# port buffer (sg13g2_buf_8, clock stage) passes; scan_en's and the chain
+# inputs' pins reach their buffers on wires that pass. The buffer is kept
+# from resizing. Only the top runs this stage.
+set large_gate_ports {test_mode}
+set large_gate_buffer sg13g2_buf_16
+foreach port $large_gate_ports {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set buffers {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^input[0-9]+$} [[$iterm getInst] getName]]} {
+      lappend buffers [$iterm getInst]
     }
-    if {[llength $buffers] != 1} {
-      error "port $port has [llength $buffers] port buffers, expected 1"
-    }
-    set buffer [lindex $buffers 0]
-    set pin_x [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]
-    set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
-    set row_y {}
-    foreach row [$block getRows] {
-      set y [[$row getBBox] yMin]
-      if {$row_y eq "" || abs($y - $pin_y) < abs($row_y - $pin_y)} {
-        set row_y $y
-      }
-    }
-    set from [$buffer getLocation]
-    $buffer setLocation $pin_x $row_y
-    puts [format "Port buffer %s of %s moved from (%.2f, %.2f) to the pin at (%.2f, %.2f)" \
-      [$buffer getName] $port [expr {double([lindex $from 0]) / $dbu}] [expr {double([lindex $from 1]) / $dbu}] \
-      [expr {double($pin_x) / $dbu}] [expr {double($row_y) / $dbu}]]
   }
-  detailed_placement
-  check_placement -verbose
+  if {[llength $buffers] != 1} {
+    error "port $port has [llength $buffers] port buffers, expected 1"
+  }
+  set buffer [lindex $buffers 0]
+  set from [[$buffer getMaster] getName]
+  replace_cell [get_cells [$buffer getName]] $large_gate_buffer
+  $buffer setDoNotTouch 1
+  puts "Port buffer [$buffer getName] of $port: $from -> $large_gate_buffer, kept"
 }
+detailed_placement
+check_placement -verbose
 
 # Keep tracks back on each layer for the detailed router
 set_routing_layers -signal $bottom_signal_layer-$top_signal_layer -clock $bottom_signal_layer-$top_signal_layer
