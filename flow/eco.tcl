@@ -31,6 +31,13 @@ set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlyg
 # Time the routed wires
 # The global routes read lighter than the detailed ones and the diodes, so
 # drivers that placement sized for a short net now drive slow edges.
+# Placement estimates are loaded first, so that a net that a repair creates
+# or changes is judged on its estimated wire (scaled as in placement) and not
+# on pin loads alone (EST-0027), and so that the second round's repairs never
+# rebuild a net from the global routes, where setup repair stopped after ten
+# moves (RSZ-0074, a buffer's net whose route reached one of its two pins).
+# The extracted wires of every other net replace the estimates.
+estimate_parasitics -placement
 extract_corners eco
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -351,6 +358,7 @@ detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$droute_args
 # where the routers still hold their own wires, and only the nets that the
 # buffers change are routed again. Read back from a database instead, the
 # wires of the ports and partition pins stop the detailed router (DRT-1010).
+estimate_parasitics -placement
 extract_corners eco_second
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -399,6 +407,7 @@ repair_routed_antennas $reports $eco_antenna_rounds
 # that was within them. The final wires are extracted once more, and each
 # net over the margins gets its buffer, with an incremental route of only
 # the nets that this changes and a diode round on them.
+estimate_parasitics -placement
 extract_corners eco_final
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
