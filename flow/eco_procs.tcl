@@ -251,6 +251,33 @@ proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
   return $count
 }
 
+# Unroute the nets on the partitions' pins and the ports
+# Read back from the database, a wire that the detailed router took to a pin
+# off the track grid is a diagonal segment, which the router rejects
+# (DRT-1010: 22 of them stopped the first run of touchup). Returns the number
+# of nets unrouted.
+proc unroute_pin_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set pin_net [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set pin_net 1
+        break
+      }
+    }
+    if {$pin_net} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "Unrouted $count nets on partition pins and ports"
+  return $count
+}
+
 # One incremental round on the routed wires
 # The wires are extracted, the nets over the margins are buffered while their
 # loads are still the extracted wires, setup and hold are repaired where
@@ -258,8 +285,10 @@ proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
 # and only the nets that this changed are routed again, in the same session,
 # where the routers still hold their own wires (read back from a database,
 # the wires of the ports and partition pins stop the detailed router,
-# DRT-1010). Returns the number of nets routed again.
-proc incremental_round {prefix repairs} {
+# DRT-1010). In a session that read the routed database (fresh), the nets
+# on the partitions' pins and the ports are unrouted as well and routed again
+# from the global routes. Returns the number of nets routed again.
+proc incremental_round {prefix repairs {fresh 0}} {
   global extracted_slew_margin extracted_cap_margin extracted_buffer eco_weak_buffers
   estimate_parasitics -placement
   extract_corners $prefix
@@ -287,6 +316,12 @@ proc incremental_round {prefix repairs} {
     }
     unset_dont_use $eco_weak_buffers
   }
+  # The buffers of the pass after the repairs speed up the paths through
+  # their nets, so hold is repaired after them: the last round of the repair
+  # stage, which buffered and repaired nothing else, left hold at -0.050 ns.
+  if {[llength $repairs] > 0} {
+    incr added [buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer]
+  }
   if {"hold" in $repairs} {
     if {[catch {repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent -verbose} message]} {
       puts "Hold repair of round $prefix stopped: $message"
@@ -295,7 +330,6 @@ proc incremental_round {prefix repairs} {
   if {[llength $repairs] > 0} {
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
-    incr added [buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer]
   }
   if {$added > 0 || [llength $repairs] > 0} {
     set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
@@ -304,6 +338,9 @@ proc incremental_round {prefix repairs} {
     check_placement -verbose
   }
   set unrouted [unroute_changed_nets $before $pins_before]
+  if {$fresh} {
+    incr unrouted [unroute_pin_nets]
+  }
   global_route -end_incremental -congestion_report_file $::reports/${prefix}_congestion.rpt
   global_connect
   if {$unrouted > 0} {

@@ -17,7 +17,7 @@ set droute_args [list -droute_end_iter $droute_end_iteration]
 source [file dirname [info script]]/eco_procs.tcl
 
 keep_port_nets
-if {[incremental_round touchup {setup hold}] > 0} {
+if {[incremental_round touchup {setup hold} 1] > 0} {
   repair_routed_antennas $reports $eco_antenna_rounds
 }
 
