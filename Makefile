@@ -110,23 +110,18 @@ $(TOP)_scan_inputs := $(BUILD)/$(PARTITION)/chains.txt
 $(TOP)_route_from := $(BUILD)/$(TOP)/groute.odb
 $(TOP)_route_script := flow/droute.tcl
 
-# The top repairs timing on its extracted wires after routing, once more on
-# the repair stage's final wires, and finishes from that database.
+# The top repairs timing on its extracted wires after routing, and finishes
+# from that database.
 $(PARTITION)_final_from := route
-$(TOP)_final_from := touchup
+$(TOP)_final_from := eco
 
 $(BUILD)/$(TOP)/eco.key: $(BUILD)/$(TOP)/route.odb FORCE
-	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/eco.tcl flow/eco_procs.tcl flow/route_procs.tcl \
-	  flow/extract.tcl constraints/$(TOP)/flow.sdc $(BUILD)/$(TOP)/route.odb)
-
-$(BUILD)/$(TOP)/touchup.key: $(BUILD)/$(TOP)/eco.odb FORCE
-	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/touchup.tcl flow/eco_procs.tcl flow/route_procs.tcl \
-	  flow/extract.tcl constraints/$(TOP)/flow.sdc $(BUILD)/$(TOP)/eco.odb)
+	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/eco.tcl flow/route_procs.tcl flow/extract.tcl \
+	  constraints/$(TOP)/flow.sdc $(BUILD)/$(TOP)/route.odb)
 
 groute-$(TOP): $(BUILD)/$(TOP)/groute.odb
 eco-$(TOP): $(BUILD)/$(TOP)/eco.odb
-touchup-$(TOP): $(BUILD)/$(TOP)/touchup.odb
-.PHONY: groute-$(TOP) eco-$(TOP) touchup-$(TOP)
+.PHONY: groute-$(TOP) eco-$(TOP)
 
 $(BUILD)/$(TOP)/groute.key: $(BUILD)/$(TOP)/cts.odb FORCE
 	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/groute.tcl constraints/$(TOP)/flow.sdc $(BUILD)/$(TOP)/cts.odb)

@@ -8,7 +8,25 @@ source [file dirname [info script]]/route_procs.tcl
 source [file dirname [info script]]/extract.tcl
 set_routing_layers -signal $bottom_signal_layer-$top_signal_layer -clock $bottom_signal_layer-$top_signal_layer
 set droute_args [list -droute_end_iter $droute_end_iteration]
-source [file dirname [info script]]/eco_procs.tcl
+
+# Settings of this stage
+# Margins of the buffering on extracted wires below, in percent of the
+# limits: two drivers at 93% and 98% of the slew limit here came out over it
+# once routed again, and at a margin of 15% others from under 85% did. Rerouting the whole level after repair left 5 antenna
+# nets after one round of diodes and one (test_mode) after two, so this stage takes up to three.
+set extracted_slew_margin 25
+set extracted_cap_margin 10
+set extracted_buffer sg13g2_buf_4
+set eco_antenna_rounds 3
+
+# Buffers that repair may not insert here
+# A net that a repair creates has no extracted wire, so the repair sizes its
+# buffer on pin loads alone: fanout buffers of sg13g2_buf_1 ended on eight
+# loads over 700 um (2.8 ns of slew, 2 ns of delay on the worst setup path and
+# 1.1 ns on the reset's recovery path at sign-off). Without them the repair
+# took a delay cell as a fanout buffer (sg13g2_dlygate4sd2_1, 1.56 ns on the
+# worst setup path), so those are left out too. Hold repair keeps them all.
+set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Time the routed wires
 # The global routes read lighter than the detailed ones and the diodes, so
@@ -24,15 +42,109 @@ extract_corners eco
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3
+
+# Note each cell's place
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
 set before [cell_places]
 
-# Keep the port nets and the input ports' buffers and diodes (eco_procs.tcl)
-keep_port_nets
+# Note each net's pins
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return $pins
+}
+
+# Unroute the nets that a repair changed
+# A net loses its wires when its pins changed or one of its cells is new,
+# moved or resized, since its wires then end off its pins. Buffer insertion
+# has already taken the wires of the nets it split. Returns the number of
+# nets to route.
+proc unroute_changed_nets {places_before pins_before} {
+  set moved {}
+  dict for {name place} [cell_places] {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+      dict set moved $name 1
+    }
+  }
+  set pins_after [net_pins]
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr unrouted
+    }
+  }
+  puts "Unrouted $unrouted nets for the incremental route; [dict size $moved] cells new or moved"
+  return $unrouted
+}
+
+# Keep the port nets and the input ports' buffers and diodes
+# Repair leaves them as the clock stage built them. An output's buffer stays
+# free, because hold repair on a register that drives it alone must put its
+# delay cells ahead of it: with the buffer kept, the stage stopped on
+# reg_rdata[8] (RSZ-3009, no load to buffer).
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  $net setDoNotTouch 1
+  if {[$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+
+# Group placed loads by halving along the longer side
+# Groups cut from one sorted list spanned the whole die in the other
+# direction, and one register sat 183 ps of clock slew from its buffer.
+# Each element of placed is {pin x y}.
+proc place_groups {placed size} {
+  if {[llength $placed] <= $size} {
+    return [list $placed]
+  }
+  set xs [lmap load $placed {lindex $load 1}]
+  set ys [lmap load $placed {lindex $load 2}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$x_span >= $y_span ? 1 : 2}] $placed]
+  # Halve at a multiple of the group size, so that few groups come out short
+  set groups [expr {([llength $placed] + $size - 1) / $size}]
+  set half [expr {($groups + 1) / 2 * $size}]
+  return [concat [place_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [place_groups [lrange $sorted $half end] $size]]
+}
 
 # Split the clock nets over the fanout limit
 # The tree builder drives a gated clock of a few dozen registers from one
 # root buffer, past the kit's fanout limit of 8. Its loads go to buffers of
 # at most 8 each, grouped by place, until the driver is within the limit.
+set clock_fanout_max 8
 set clock_split_buffer sg13g2_buf_8
 set split 0
 foreach net [get_nets *] {
@@ -75,9 +187,136 @@ foreach net [get_nets *] {
 }
 puts "Split clock loads with $split buffers"
 
+# Buffer the nets that the extracted wires show within the margins
+# repair_design judges its own wire estimate, not the extracted wires
+# (EST-0027): a nand4_1 that drives 253 um of routed wire, or an o21ai_1
+# that drives a clock gate's enable 260 um away, stayed at 2.7 to 3.1 ns
+# after it. The limits are tightened by the margins for one report at the
+# slow corner, and each net on it gets a strong buffer beside its driver.
+proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # The slow library's default limits, which every cell's output takes. The
+  # fast corner is read too, for the memories' own pin limits there.
+  set lib_slew 2.5074
+  set lib_cap 0.3
+  set_max_transition [expr {$lib_slew * (100 - $slew_margin) / 100.0}] [current_design]
+  set_max_capacitance [expr {$lib_cap * (100 - $cap_margin) / 100.0}] [current_design]
+  set text ""
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -corner $corner
+    append text [sta::redirect_string_end] "\n"
+  }
+  set_max_transition $lib_slew [current_design]
+  set_max_capacitance $lib_cap [current_design]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set count 0
+  set skipped {}
+  puts "[dict size $nets] nets over the margins on extracted wires"
+  dict for {name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    # Loads on kept cells (the clock muxes, the port buffers) stay on the net
+    set loads {}
+    set all_loads {}
+    set clock 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        set clock 1
+      }
+      lappend all_loads $pin
+      if {![[sta::sta_to_db_inst [get_cells -of_objects $pin]] isDoNotTouch]} {
+        lappend loads $pin
+      }
+    }
+    if {[$db_net isDoNotTouch] || [llength $drivers] != 1 || $clock || [llength $all_loads] == 0} {
+      lappend skipped $name
+      continue
+    }
+    # Give each load of a tie cell a tie of its own beside it
+    # One tie cell held eight memory bit-mask pins on 1.6 mm of wire, over
+    # the memory's pin limit at the fast corner. The memories are kept
+    # cells, so their pins are taken here too.
+    set driver_master [get_property [get_cells -of_objects $drivers] ref_name]
+    if {[dict exists $::tie_outputs $driver_master]} {
+      set master [[ord::get_db] findMaster $driver_master]
+      foreach pin $all_loads {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set tie [odb::dbInst_create $block $master extracted_tie_$count]
+        set tie_net [odb::dbNet_create $block extracted_tie_net_$count]
+        $tie setLocation [$box xMin] [$box yMin]
+        $tie setPlacementStatus PLACED
+        [$tie findITerm [dict get $::tie_outputs $driver_master]] connect $tie_net
+        set load [sta::sta_to_db_pin $pin]
+        $load disconnect
+        $load connect $tie_net
+        incr count
+      }
+      continue
+    }
+    if {[llength $loads] == 0} {
+      lappend skipped $name
+      continue
+    }
+    # Up to the fanout limit, one buffer beside the driving pin, which for a
+    # partition's output is at its edge. Over it (a partition's output that
+    # fans out to 126 gates), one buffer for each group of loads by place,
+    # until the driver is within the limit: a single buffer there broke the
+    # fanout limit instead.
+    if {[llength $loads] <= $::clock_fanout_max} {
+      set box [[sta::sta_to_db_pin $drivers] getBBox]
+      set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+      insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads -location $location \
+        -buffer_name extracted_buffer_$count -net_name extracted_net_$count
+      incr count
+    }
+    while {[llength $loads] > $::clock_fanout_max} {
+      set placed {}
+      foreach pin $loads {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        lappend placed [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      foreach group [place_groups $placed $::clock_fanout_max] {
+        set x 0
+        set y 0
+        foreach load $group {
+          incr x [lindex $load 1]
+          incr y [lindex $load 2]
+        }
+        set location [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
+        insert_buffer -buffer_cell $buffer_cell -net $net -load_pins [lmap load $group {lindex $load 0}] \
+          -location $location -buffer_name extracted_buffer_$count -net_name extracted_net_$count
+        incr count
+      }
+      set loads {}
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![[sta::sta_to_db_inst [get_cells -of_objects $pin]] isDoNotTouch]} {
+          lappend loads $pin
+        }
+      }
+    }
+  }
+  puts "Inserted $count buffers on [expr {[dict size $nets] - [llength $skipped]}] nets over the margins on extracted wires; left [llength $skipped]: [lrange $skipped 0 9]"
+  return $count
+}
 
 # Repair slew, capacitance, setup and hold
 # Only new and resized cells move when they are legalized.
+set tie_outputs {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
 set_dont_use $eco_weak_buffers
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -verbose
@@ -115,9 +354,50 @@ detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$droute_args
 # The full route detours some nets that the first round left well within the
 # margins (an a21oi_1 at 0.68 ns of slew on 215 um came out at 2.91 ns on
 # 1,067 um), and the new nets of the repairs had no extracted wires to judge.
-# Both are found on this route's extraction, with setup and hold repaired
-# again, in an incremental round.
-incremental_round eco_second {setup hold}
+# Both are found on this route's extraction and buffered in the same session,
+# where the routers still hold their own wires, and only the nets that the
+# buffers change are routed again. Read back from a database instead, the
+# wires of the ports and partition pins stop the detailed router (DRT-1010).
+estimate_parasitics -placement
+extract_corners eco_second
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+set before [cell_places]
+set pins_before [net_pins]
+global_route -start_incremental
+# Buffer the nets over the margins while their loads are still the extracted
+# wires: setup repair swapped the pins of a net that this extraction showed
+# at 194 fF on an xnor2_1, its load then came from a wire estimate, so the
+# pass after the repairs let it through, and its new route detoured again
+# (2.645 ns of slew at sign-off, build of 6886012).
+buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
+set_dont_use $eco_weak_buffers
+# Buffer removal merges nets, which the incremental global router cannot
+# follow (GRT-0013 on the build of 6886012). Setup repair then stopped after
+# about 800 moves (-1.815 to -0.388 ns), where it could not rebuild a net
+# from the global routes (RSZ-0074), so a repair that stops keeps the moves
+# it made and the round goes on.
+if {[catch {repair_timing -setup -skip_buffer_removal -verbose} message]} {
+  puts "Setup repair of the second round stopped: $message"
+}
+unset_dont_use $eco_weak_buffers
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+  puts "Hold repair of the second round stopped: $message"
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
+set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
+detailed_placement -max_displacement $repair_displacement
+unlock $locked
+check_placement -verbose
+set unrouted [unroute_changed_nets $before $pins_before]
+global_route -end_incremental -congestion_report_file $reports/eco_second_congestion.rpt
+global_connect
+if {$unrouted > 0} {
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$droute_args
+}
 
 # Repair antennas on the detailed routes
 repair_routed_antennas $reports $eco_antenna_rounds
@@ -127,7 +407,25 @@ repair_routed_antennas $reports $eco_antenna_rounds
 # that was within them. The final wires are extracted once more, and each
 # net over the margins gets its buffer, with an incremental route of only
 # the nets that this changes and a diode round on them.
-if {[incremental_round eco_final {}] > 0} {
+estimate_parasitics -placement
+extract_corners eco_final
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set before [cell_places]
+set pins_before [net_pins]
+global_route -start_incremental
+set final_buffers [buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer]
+if {$final_buffers > 0} {
+  set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
+  detailed_placement -max_displacement $repair_displacement
+  unlock $locked
+  check_placement -verbose
+}
+set unrouted [unroute_changed_nets $before $pins_before]
+global_route -end_incremental -congestion_report_file $reports/eco_final_congestion.rpt
+global_connect
+if {$unrouted > 0} {
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$droute_args
   repair_routed_antennas $reports $eco_antenna_rounds
 }
 
