@@ -382,12 +382,14 @@ if {[catch {repair_timing -setup -skip_buffer_removal -verbose} message]} {
   puts "Setup repair of the second round stopped: $message"
 }
 unset_dont_use $eco_weak_buffers
+# Hold is repaired after the buffers on nets over the margins, which speed up
+# the paths through them.
+buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
   puts "Hold repair of the second round stopped: $message"
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
 set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
 detailed_placement -max_displacement $repair_displacement
 unlock $locked
@@ -402,11 +404,14 @@ if {$unrouted > 0} {
 # Repair antennas on the detailed routes
 repair_routed_antennas $reports $eco_antenna_rounds
 
-# Buffer what the last routes left over the margins
+# Repair again on the last routes
 # The routes of the second round and the diode rounds can still detour a net
-# that was within them. The final wires are extracted once more, and each
-# net over the margins gets its buffer, with an incremental route of only
-# the nets that this changes and a diode round on them.
+# that was within the margins. The final wires are extracted once more, each
+# net over the margins gets its buffer, and setup and hold are repaired again:
+# with buffers alone this round left hold at -0.050 ns at the fast corner
+# (16 endpoints), setup at -0.055 ns and the recovery of rst_n in test at
+# -0.047 ns at sign-off (run B of runs/top_final_round.rst). Only the nets that
+# this changes are routed again, with diode rounds on them.
 estimate_parasitics -placement
 extract_corners eco_final
 report_worst_slack -max -digits 3
@@ -414,13 +419,22 @@ report_worst_slack -min -digits 3
 set before [cell_places]
 set pins_before [net_pins]
 global_route -start_incremental
-set final_buffers [buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer]
-if {$final_buffers > 0} {
-  set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
-  detailed_placement -max_displacement $repair_displacement
-  unlock $locked
-  check_placement -verbose
+buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
+set_dont_use $eco_weak_buffers
+if {[catch {repair_timing -setup -skip_buffer_removal -verbose} message]} {
+  puts "Setup repair of the last round stopped: $message"
 }
+unset_dont_use $eco_weak_buffers
+buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+  puts "Hold repair of the last round stopped: $message"
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
+detailed_placement -max_displacement $repair_displacement
+unlock $locked
+check_placement -verbose
 set unrouted [unroute_changed_nets $before $pins_before]
 global_route -end_incremental -congestion_report_file $reports/eco_final_congestion.rpt
 global_connect
