@@ -350,96 +350,80 @@ global_connect
 # Route in detail
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$droute_args
 
+# One repair round on the routed wires, in the session that routed them
+# The wires are extracted, the nets over the margins are buffered while their
+# loads are still the extracted wires, setup is repaired, the new nets are
+# buffered on their estimates, and hold is repaired last, since the buffers
+# speed up the paths through their nets. Only the nets that this changes are
+# routed again. Returns the number of nets routed again.
+proc repair_round {prefix round_name} {
+  global extracted_slew_margin extracted_cap_margin extracted_buffer eco_weak_buffers
+  global hold_margin hold_buffer_percent repair_displacement reports droute_args
+  estimate_parasitics -placement
+  extract_corners $prefix
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -max -digits 3
+  set before [cell_places]
+  set pins_before [net_pins]
+  global_route -start_incremental
+  # Buffer the nets over the margins while their loads are still the
+  # extracted wires: setup repair swapped the pins of a net that the second
+  # round's extraction showed at 194 fF on an xnor2_1, its load then came
+  # from a wire estimate, so the pass after the repairs let it through, and
+  # its new route detoured again (2.645 ns of slew at sign-off, build of
+  # 6886012).
+  buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
+  set_dont_use $eco_weak_buffers
+  # Buffer removal merges nets, which the incremental global router cannot
+  # follow (GRT-0013 on the build of 6886012). Setup repair then stopped after
+  # about 800 moves (-1.815 to -0.388 ns), where it could not rebuild a net
+  # from the global routes (RSZ-0074), so a repair that stops keeps the moves
+  # it made and the round goes on.
+  if {[catch {repair_timing -setup -skip_buffer_removal -verbose} message]} {
+    puts "Setup repair of the $round_name round stopped: $message"
+  }
+  unset_dont_use $eco_weak_buffers
+  buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+    puts "Hold repair of the $round_name round stopped: $message"
+  }
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
+  detailed_placement -max_displacement $repair_displacement
+  unlock $locked
+  check_placement -verbose
+  set unrouted [unroute_changed_nets $before $pins_before]
+  global_route -end_incremental -congestion_report_file $reports/${prefix}_congestion.rpt
+  global_connect
+  if {$unrouted > 0} {
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$droute_args
+  }
+  return $unrouted
+}
+
 # Buffer again on the new wires
 # The full route detours some nets that the first round left well within the
 # margins (an a21oi_1 at 0.68 ns of slew on 215 um came out at 2.91 ns on
 # 1,067 um), and the new nets of the repairs had no extracted wires to judge.
-# Both are found on this route's extraction and buffered in the same session,
-# where the routers still hold their own wires, and only the nets that the
-# buffers change are routed again. Read back from a database instead, the
-# wires of the ports and partition pins stop the detailed router (DRT-1010).
-estimate_parasitics -placement
-extract_corners eco_second
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -max -digits 3
-set before [cell_places]
-set pins_before [net_pins]
-global_route -start_incremental
-# Buffer the nets over the margins while their loads are still the extracted
-# wires: setup repair swapped the pins of a net that this extraction showed
-# at 194 fF on an xnor2_1, its load then came from a wire estimate, so the
-# pass after the repairs let it through, and its new route detoured again
-# (2.645 ns of slew at sign-off, build of 6886012).
-buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
-set_dont_use $eco_weak_buffers
-# Buffer removal merges nets, which the incremental global router cannot
-# follow (GRT-0013 on the build of 6886012). Setup repair then stopped after
-# about 800 moves (-1.815 to -0.388 ns), where it could not rebuild a net
-# from the global routes (RSZ-0074), so a repair that stops keeps the moves
-# it made and the round goes on.
-if {[catch {repair_timing -setup -skip_buffer_removal -verbose} message]} {
-  puts "Setup repair of the second round stopped: $message"
-}
-unset_dont_use $eco_weak_buffers
-# Hold is repaired after the buffers on nets over the margins, which speed up
-# the paths through them.
-buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
-  puts "Hold repair of the second round stopped: $message"
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
-detailed_placement -max_displacement $repair_displacement
-unlock $locked
-check_placement -verbose
-set unrouted [unroute_changed_nets $before $pins_before]
-global_route -end_incremental -congestion_report_file $reports/eco_second_congestion.rpt
-global_connect
-if {$unrouted > 0} {
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$droute_args
-}
+# Both are found on this route's extraction and repaired in a round in the
+# same session, where the routers still hold their own wires. Read back from
+# a database instead, the wires of the ports and partition pins stop the
+# detailed router (DRT-1010).
+repair_round eco_second second
 
 # Repair antennas on the detailed routes
 repair_routed_antennas $reports $eco_antenna_rounds
 
 # Repair again on the last routes
 # The routes of the second round and the diode rounds can still detour a net
-# that was within the margins. The final wires are extracted once more, each
-# net over the margins gets its buffer, and setup and hold are repaired again:
-# with buffers alone this round left hold at -0.050 ns at the fast corner
+# that was within the margins, so the final wires get a round of their own:
+# with buffers alone, this round left hold at -0.050 ns at the fast corner
 # (16 endpoints), setup at -0.055 ns and the recovery of rst_n in test at
-# -0.047 ns at sign-off (run B of runs/top_final_round.rst). Only the nets that
-# this changes are routed again, with diode rounds on them.
-estimate_parasitics -placement
-extract_corners eco_final
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-set before [cell_places]
-set pins_before [net_pins]
-global_route -start_incremental
-buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
-set_dont_use $eco_weak_buffers
-if {[catch {repair_timing -setup -skip_buffer_removal -verbose} message]} {
-  puts "Setup repair of the last round stopped: $message"
-}
-unset_dont_use $eco_weak_buffers
-buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
-  puts "Hold repair of the last round stopped: $message"
-}
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
-detailed_placement -max_displacement $repair_displacement
-unlock $locked
-check_placement -verbose
-set unrouted [unroute_changed_nets $before $pins_before]
-global_route -end_incremental -congestion_report_file $reports/eco_final_congestion.rpt
-global_connect
-if {$unrouted > 0} {
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$droute_args
+# -0.047 ns at sign-off (run B of runs/top_final_round.rst). Diode rounds
+# follow on the nets that it routes again.
+if {[repair_round eco_final last] > 0} {
   repair_routed_antennas $reports $eco_antenna_rounds
 }
 
