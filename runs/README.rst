@@ -316,3 +316,47 @@ says otherwise. A dash means the stage did not produce the figure.
      - ``drc`` passes; ``test_mode`` antenna ratio 698.78
      - 1,089,800 um2 of cells, 5.58 m of wire
      - ``top_repair_rounds.rst``
+   * - repair stage at b39f297 (run A), sign-off of the failed checks
+     - 6886012, repair stage at 0623db5
+     - top
+     - ``signoff run --only antenna,slack,electrical,clocks``: slack and memory pins open
+     - -0.304
+     - -1.618
+     - +0.063
+     - 0
+     - 7 bit-mask pins of a memory at 0.4275 ns (fast); no antenna miss
+     - \-
+     - ``top_final_round.rst``
+   * - from global routing at f368f16, repair stage at 93fff8c (run B)
+     - 6886012, global routing and later at f368f16 and 93fff8c
+     - top
+     - final (repair stage 93 minutes)
+     - -0.656 (flow constraints, a ``test_mode`` path free in the flow only)
+     - -468.8 (flow constraints)
+     - -0.086 (flow constraints)
+     - 0
+     - 0 router markers; 0 antenna nets
+     - \-
+     - ``top_final_round.rst``
+   * - last repair stage ``touchup`` on run B's database
+     - c50b4b2, 834d018
+     - top
+     - stopped in detailed routing (DRT-1010; then 1,286,161 markers after three passes)
+     - \-
+     - \-
+     - \-
+     - \-
+     - taken out again at bbbbe45
+     - \-
+     - ``top_final_round.rst``
+   * - ``make -j6 signoff`` of run B
+     - sign-off at bbbbe45
+     - top
+     - sign-off: FAIL (27 checks pass; antenna and electrical only on stale pending rows; slack, mutants, record open)
+     - -0.055
+     - -0.055
+     - -0.050
+     - 0
+     - ``drc`` passes (29 minutes); antenna and every electrical limit met
+     - 1,092,700 um2 of cells, 5.58 m of wire
+     - ``top_final_round.rst``

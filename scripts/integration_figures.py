@@ -378,13 +378,13 @@ def main():
     parser = argparse.ArgumentParser(description="Sign-off figures of the integration notes")
     parser.add_argument("--signoff", default=os.path.join(ROOT, "build", "signoff"), help="folder of make signoff")
     parser.add_argument("--commit", required=True, help="commit at which make signoff ran")
-    parser.add_argument("--build-commit", required=True, help="commit of the clean build that it signed off")
+    parser.add_argument("--build-commit", required=True, help="commit of the build that it signed off, with any later stages in brackets")
     parser.add_argument("--summary", default=os.path.join(ROOT, "doc", "images", "ir_summary.tsv"),
                         help="summary of scripts/ir_maps.py on the same run")
     parser.add_argument("--doc", default=os.path.join(ROOT, "doc", "integration.rst"))
     parser.add_argument("--write", action="store_true", help="rewrite the document instead of printing the text")
     args = parser.parse_args()
-    run = f"``make signoff`` at commit {args.commit} on the clean build of commit {args.build_commit}"
+    run = f"``make signoff`` at commit {args.commit} on the build of commit {args.build_commit}"
     steps = os.path.join(args.signoff, "steps")
 
     # Read the sign-off runs

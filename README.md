@@ -10,7 +10,8 @@ control, status, counters and the ground and threshold table.
 
 ![Routed top level](doc/images/obstacle_extractor_routed.png)
 
-The picture shows the routed top of the build of commit 6886012 with its repair stage at a29c0dc: the four
+The picture shows the routed top of the build of commit 6886012 with its stages from global routing on at f368f16
+and 93fff8c (`scripts/layout_picture.py` on its final DEF): the four
 signed-off partitions two by two (their abstract views), and the band across the middle with the top's logic and
 the two SRAMs turned upright, side by side, at its west end.
 
@@ -26,35 +27,37 @@ four-stage update engine (reason and review in `doc/labeling.rst` and `doc/desig
 own logic is 48,992 to 50,152 cells after synthesis, so `LANES` = 2 is the width nearest the estimate and the only
 one with margin under the size check's 51,000 (`runs/synthesis_lanes.rst`).
 
-The top with the new unit was built by make from a clean checkout of commit 6886012, and its repair stage was run
-again as the stage changed (`runs/top_repair_rounds.rst`). Signed off by `make -j6 signoff` with the stage at b1b84fc
-(one full second route), it failed with setup in `func` at -1.323 ns, recovery from `rst_n` in test at -0.486 ns,
-hold at -0.022 ns and 47 slew pins, most of it through fanout buffers of `sg13g2_buf_1` that repair had sized on nets
-without extracted wires, and the rest through nets that the full route detoured. With the stage at a29c0dc (no weak
-buffers on unextracted nets, and a second repair round on the full route's own wires with an incremental route),
-`make -j6 signoff` at a29c0dc gives SIGNOFF FAIL with setup in `func` at -0.517 ns (83 endpoints, TNS -10.78 ns),
-recovery and hold met, 9 slew pins (worst 2.645 ns), 1 capacitance pin (354 fF), 11 memory pins over their own limit
-at the fast corner (tied pins), and the `test_mode` antenna (ratio 698.78); 26 checks pass, among them `drc`,
-`lvs`, `gatesim`, `power` (68.7 mW) and `ir`. In the same run every project check passes but flat timing in `func`
-at the slow corner (-0.681 ns, 184 endpoints): scan shift through all 20 chains, the reset check on RTL and
-netlists, flat timing in `capture` and `shift` and at the fast corner, the physical figures, the shift IR by slot,
-the IR budget and the floorplan rules. The worst setup path now runs through a delay cell that setup repair took
-as a fanout buffer, and the violator pass never split the memories' tie nets; HEAD (b39f297) bars the delay cells
-and splits those ties, and has not been run. `signoff/pending` lists each miss with its figure.
+The top with the new unit was built by make from a clean checkout of commit 6886012, and its later stages were run
+again as they changed. In the latest build (`runs/top_final_round.rst`) the stages from global routing on ran again
+at f368f16 and 93fff8c: `test_mode`'s port buffer has a large gate for its 1.1 mm pin wire, the repair stage loads
+placement estimates under the extracted wires (so that its second round's setup repair runs to its end), buffers
+the nets over the margins before and after setup repair, and ends with a last round on the final wires.
+`make -j6 signoff` at bbbbe45 on that build gives `SIGNOFF FAIL` with 27 checks passed, among them `drc`, `lvs`,
+`routing`, `gatesim`, `clocks`, `power` (68.7 mW) and `ir`; `antenna` and `electrical` failed only on pending rows
+that no longer matched a miss, and pass with those rows removed (`signoff run --only antenna,electrical`): no slew,
+capacitance or memory pin limit is broken at any corner, and the `test_mode` antenna is closed. Left open in
+`slack`: setup in `func` at the slow corner -0.055 ns on 1 endpoint (was -0.517 ns on 83), hold -0.050 ns at the fast
+corner on 16 endpoints, and the recovery of `rst_n` in test against its 5.0 ns bound, -0.047 ns on 31 endpoints;
+the hold and recovery misses come from the repair stage's last round, which buffers without repairing timing. Every
+project check passes but flat timing, which fails in all six runs on the same classes (hold inside the top -0.086 ns,
+`rst_n` recovery into the partitions -0.100 ns, one setup endpoint -0.195 ns). HEAD (7cdaf63) repairs setup and hold
+in that last round and has not been signed off. A last repair stage in a session of its own was tried and taken
+out: its detailed route cannot take the read-back wires to the partitions' pins (`runs/top_final_round.rst`).
+`signoff/pending` lists each miss with its figure.
 
-Open: the top's setup in `func` (-0.517 ns), its slew, capacitance and tied memory pins, the `test_mode`
-antenna, flat timing in `func` at the slow corner, the top's mutant bar for the full draw (23 of 30 against 26), the
-register clock skew (1.111 ns at the slow corner, `scripts/physical_report.tcl`), the record of the top, and
-release 1.0. The repair stage routes changed nets incrementally only in its second round; the first round still
-routes the level again in full (`runs/top_eco_incremental.rst`).
+Open: the top's slack (setup -0.055 ns, hold -0.050 ns, `rst_n` recovery in test -0.047 ns), flat timing, the top's
+mutant bar for the full draw (23 of 30 against 26), the register clock skew (1.205 ns at the slow corner,
+`scripts/physical_report.tcl`), the record of the top, the clean release run (both levels from an empty `build/` at
+one commit) and release 1.0. The repair stage's first round still routes the level again in full
+(`runs/top_eco_incremental.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 115 MHz (8.695 ns) | signed off at 8.695 ns on the partition, slow and fast corners, 5% OCV | `signoff run signoff/disparity_histogram.toml` |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 32 checks | `runs/top_repair_rounds.rst`, sign-off at 153d137 on the build of 6886012 |
 | partition setup / hold, every mode | met | +0.829 / +0.035 ns | same run |
-| top sign-off | `SIGNOFF PASS` | not signed off: 26 checks pass; slack, electrical, antenna fail (clocks only on a stale pending row) | `runs/top_repair_rounds.rst`, `make signoff` at a29c0dc |
-| top setup / hold, every mode | met | setup -0.517 ns in `func` (83 endpoints), met in `capture` and `shift`; hold met | same run |
+| top sign-off | `SIGNOFF PASS` | not signed off: 27 checks pass, and antenna and electrical with the stale pending rows removed; slack, mutants and record open | `runs/top_final_round.rst`, `make signoff` at bbbbe45 |
+| top setup / hold, every mode | met | setup -0.055 ns in `func` (1 endpoint), met in `capture` and `shift`; hold -0.050 ns (16 endpoints); `rst_n` recovery in test -0.047 ns (31) | same run |
 | 128-label merge table, closure in 8 clocks per row | as the requirements | 128 labels; 30-root closures end 2 to 3 scan clocks after their capture; at most 49 labels in use (bound 94) | `tb/run_bench.sh` label watch, `+test=labels` |
 | list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,879 clocks on the workload, 3,964 on the worst map | `+test=workload`, `+test=dense` at 4adfeed |
 | bench runs on RTL | all pass | 12 of 12 pass at the top, 10 of 10 at the partition, 19.5 s of processor time | `signoff run --only bench`, 4adfeed |
@@ -64,9 +67,9 @@ routes the level again in full (`runs/top_eco_incremental.rst`).
 | cells, top own | 17,000 (estimate) | 50,152 after synthesis at `LANES` = 2 (size check bound 51,000) | `make synth` at f95e408 |
 | partition starting utilization | 56% of the core less macros and halos | 57.8% (79.9% with macros) | `scripts/physical_report.tcl` |
 | top channels | at most 40 um | 29.4 um between the partition columns, 20.0 um at the die edges | `scripts/integration_positions.py`, build of 6886012 |
-| hold buffers | under 10% of cell area | partition 1.74% (43 cells); top 2.04% (1,359 cells) | `scripts/physical_report.tcl`, `make signoff` at a29c0dc |
+| hold buffers | under 10% of cell area | partition 1.74% (43 cells); top 2.17% (1,453 cells) | `scripts/physical_report.tcl`, `make signoff` at bbbbe45 |
 | scan | 20 chains, 4 per region, within 5% | all 20 chains (9,254 flip-flops) shift through the final netlists under the stagger | `scripts/scan_shift.py`, same run |
-| static IR drop | 2% at 1.25 times each workload | functional 1.174% (VSS, both levels summed), shift 1.071% (VSS, worst slot); maps in `doc/images/ir_*.png` | `scripts/ir_budget.py`, `scripts/ir_maps.py`, same run |
+| static IR drop | 2% at 1.25 times each workload | functional 1.316% (VSS, both levels summed), shift 1.067% (VSS, worst slot); maps in `doc/images/ir_*.png` | `scripts/ir_budget.py`, `scripts/ir_maps.py`, same run |
 
 `runs/README.rst` lists every run.
 
