@@ -151,5 +151,6 @@ slow corner on 1 endpoint (-0.195 ns), and recovery of ``rst_n`` into the partit
 
 Compared with the sign-off at a29c0dc, setup in ``func`` went from -0.517 ns on 83 endpoints to -0.055 ns on one,
 the slew, capacitance and memory pin misses and the ``test_mode`` antenna closed, and hold and the recovery of
-``rst_n`` in test, met there, now miss by up to 0.050 ns. Commit 7cdaf63 repairs setup and hold in the repair
-stage's last round and repairs hold after the buffers in both rounds; it was started on run B's detailed route.
+``rst_n`` in test, met there, now miss by up to 0.050 ns. Commits 7cdaf63 and 5983a46 repair setup and hold in
+the repair stage's last round and repair hold after the buffers in both rounds (one procedure for both rounds); the
+stage was started with them on run B's detailed route and had not ended when this record was written.

@@ -40,8 +40,8 @@ capacitance or memory pin limit is broken at any corner, and the `test_mode` ant
 corner on 16 endpoints, and the recovery of `rst_n` in test against its 5.0 ns bound, -0.047 ns on 31 endpoints;
 the hold and recovery misses come from the repair stage's last round, which buffers without repairing timing. Every
 project check passes but flat timing, which fails in all six runs on the same classes (hold inside the top -0.086 ns,
-`rst_n` recovery into the partitions -0.100 ns, one setup endpoint -0.195 ns). HEAD (7cdaf63) repairs setup and hold
-in that last round and has not been signed off. A last repair stage in a session of its own was tried and taken
+`rst_n` recovery into the partitions -0.100 ns, one setup endpoint -0.195 ns). Commits 7cdaf63 and 5983a46 repair
+setup and hold in that last round; the stage has not been run to its end or signed off with them. A last repair stage in a session of its own was tried and taken
 out: its detailed route cannot take the read-back wires to the partitions' pins (`runs/top_final_round.rst`).
 `signoff/pending` lists each miss with its figure.
 
