@@ -154,3 +154,16 @@ the slew, capacitance and memory pin misses and the ``test_mode`` antenna closed
 ``rst_n`` in test, met there, now miss by up to 0.050 ns. Commits 7cdaf63 and 5983a46 repair setup and hold in
 the repair stage's last round and repair hold after the buffers in both rounds (one procedure for both rounds); the
 stage was started with them on run B's detailed route and had not ended when this record was written.
+
+Run C: the last round with repairs
+----------------------------------
+
+The repair stage at 7cdaf63 (the commands of 5983a46) on run B's detailed route, in a copy of its build folder
+(``make -j3 THREADS=8 signoff-built``, about 110 minutes for the stage): the last round buffered 74 nets on the
+final wires, repaired setup, buffered 50 more and inserted 34 hold buffers, and routed 291 nets again to 0 markers
+with no antenna net left. Sign-off of the checks that had failed (``signoff run ... --only antenna,slack,electrical``
+at 7cdaf63, with the pending list of this commit): antenna and electrical pass, hold is met in every mode
+(+0.056 ns), setup in ``func`` at the slow corner is -0.029 ns on the same endpoint as in run B, and the recovery of
+``rst_n`` in ``capture`` and ``shift`` got worse, -0.210 ns on 203 endpoints (TNS -12.63 ns). The full sign-off of
+run C and the cause of the recovery loss (the hold buffers of the last round on the reset tree, or its setup repair
+working on flow-only paths of the free test controls) were not taken this session.
