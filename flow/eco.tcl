@@ -9,6 +9,33 @@ source [file dirname [info script]]/extract.tcl
 set_routing_layers -signal $bottom_signal_layer-$top_signal_layer -clock $bottom_signal_layer-$top_signal_layer
 set droute_args [list -droute_end_iter $droute_end_iteration]
 
+# Constraints of this stage
+# Every sign-off mode holds test_mode and scan_en by case analysis (func.sdc,
+# capture.sdc, shift.sdc), so sign-off times no path that starts at either
+# port. The flow's constraints leave them free, so that placement and the
+# tree see shift and capture paths in one view; here their setup paths
+# (u_histogram_1/scan_en at -0.46 ns against the 4.0 ns scan input budget)
+# held the last round's setup repair for 1,200 of its moves without gain,
+# while sign-off paths waited (run C of runs/top_final_round.rst). Only
+# paths that start at the two ports go: the scan muxes' data paths stay timed.
+set_false_path -from [get_ports {test_mode scan_en}]
+# Recovery from rst_n with a margin for the partitions' reset trees: flat
+# timing read rst_n into u_histogram_3 at -0.100 ns where the top's sign-off
+# on the partitions' views read no rst_n path below -0.047 ns (run B), so
+# the repairs work to a bound 0.15 ns inside the 5.0 ns of common.sdc.
+set reset_margin 0.15
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {5.0 - $reset_margin}]
+# The partitions' views hide most of their own reset path from that bound.
+# Their rst_n pin carries a setup arc of 1.076 ns at the slow corner, but
+# flat timing of run B found 2.712 ns from the pin to the worst register's
+# recovery inside (a 1.0 ns input buffer, the reset mux and the reset tree):
+# the view counts from the partition's clock arrival, which the top's bound
+# ignores. So a path into a partition's rst_n gets the bound less what the
+# view leaves out, and the same margin.
+set partition_reset_hidden 1.64
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_histogram_*/rst_n] \
+  [expr {5.0 - $partition_reset_hidden - $reset_margin}]
+
 # Settings of this stage
 # Margins of the buffering on extracted wires below, in percent of the
 # limits: two drivers at 93% and 98% of the slew limit here came out over it
@@ -193,6 +220,8 @@ puts "Split clock loads with $split buffers"
 # that drives a clock gate's enable 260 um away, stayed at 2.7 to 3.1 ns
 # after it. The limits are tightened by the margins for one report at the
 # slow corner, and each net on it gets a strong buffer beside its driver.
+set extracted_cut_midway 0
+set extracted_cut_halves 0
 proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -211,9 +240,17 @@ proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
   set_max_transition $lib_slew [current_design]
   set_max_capacitance $lib_cap [current_design]
   set nets {}
+  set wire_nets {}
+  set section ""
   foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance)\y} $line -> section]} {
+      continue
+    }
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
+    }
+    if {$section eq ""} {
+      error "buffer_extracted_violators: a violation before any report heading: $line"
     }
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     if {$pin eq ""} {
@@ -222,6 +259,9 @@ proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
       dict set nets [get_full_name $net] $net
+      if {$section eq "capacitance"} {
+        dict set wire_nets [get_full_name $net] 1
+      }
     }
   }
   set count 0
@@ -277,9 +317,61 @@ proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
     # fans out to 126 gates), one buffer for each group of loads by place,
     # until the driver is within the limit: a single buffer there broke the
     # fanout limit instead.
+    # A net over the capacitance limit, or one that a buffer at least as
+    # strong as the repair's already drives, is over it by its wire, which a
+    # buffer beside the driver takes over whole: each round then put one
+    # more buffer ahead of the last, and the reset tree in test came out
+    # with five in series (rst_n recovery -0.210 ns on 203 endpoints, run C
+    # of runs/top_final_round.rst). Such a net is cut in its wire instead:
+    # one buffer halfway between the driver and its loads where the way to
+    # them is longer than their spread, else one buffer for each half of the
+    # loads by place, at the half's centre.
+    set driver_box [[sta::sta_to_db_pin $drivers] getBBox]
+    set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+    set by_wire [dict exists $wire_nets $name]
+    if {[regexp {^sg13g2_buf_([0-9]+)$} $driver_master -> strength] && \
+        [regexp {^sg13g2_buf_([0-9]+)$} $buffer_cell -> own_strength] && $strength >= $own_strength} {
+      set by_wire 1
+    }
+    if {$by_wire && [llength $loads] <= $::clock_fanout_max} {
+      set placed {}
+      foreach pin $loads {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        lappend placed [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+      set xs [lmap load $placed {lindex $load 1}]
+      set ys [lmap load $placed {lindex $load 2}]
+      set centre_x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+      set centre_y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+      set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set way [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+      if {[llength $loads] == 1 || $way > $spread} {
+        set location [list [expr {($driver_x + $centre_x) / 2.0 / $dbu}] [expr {($driver_y + $centre_y) / 2.0 / $dbu}]]
+        insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads -location $location \
+          -buffer_name extracted_buffer_$count -net_name extracted_net_$count
+        incr count
+        incr ::extracted_cut_midway
+      } else {
+        set half [expr {([llength $loads] + 1) / 2}]
+        foreach group [place_groups $placed $half] {
+          set x 0
+          set y 0
+          foreach load $group {
+            incr x [lindex $load 1]
+            incr y [lindex $load 2]
+          }
+          set location [list [expr {double($x) / [llength $group] / $dbu}] [expr {double($y) / [llength $group] / $dbu}]]
+          insert_buffer -buffer_cell $buffer_cell -net $net -load_pins [lmap load $group {lindex $load 0}] \
+            -location $location -buffer_name extracted_buffer_$count -net_name extracted_net_$count
+          incr count
+        }
+        incr ::extracted_cut_halves
+      }
+      continue
+    }
     if {[llength $loads] <= $::clock_fanout_max} {
-      set box [[sta::sta_to_db_pin $drivers] getBBox]
-      set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+      set location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]]
       insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $loads -location $location \
         -buffer_name extracted_buffer_$count -net_name extracted_net_$count
       incr count
@@ -310,7 +402,7 @@ proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
       }
     }
   }
-  puts "Inserted $count buffers on [expr {[dict size $nets] - [llength $skipped]}] nets over the margins on extracted wires; left [llength $skipped]: [lrange $skipped 0 9]"
+  puts "Inserted $count buffers on [expr {[dict size $nets] - [llength $skipped]}] nets over the margins on extracted wires ([dict size $wire_nets] over the capacitance margin; nets cut by their wire so far: $::extracted_cut_midway halfway, $::extracted_cut_halves in halves); left [llength $skipped]: [lrange $skipped 0 9]"
   return $count
 }
 
