@@ -360,3 +360,14 @@ says otherwise. A dash means the stage did not produce the figure.
      - ``drc`` passes (29 minutes); antenna and every electrical limit met
      - 1,092,700 um2 of cells, 5.58 m of wire
      - ``top_final_round.rst``
+   * - release run, clean checkout and empty build
+     - 440aaf0
+     - both
+     - partition: ``signoff --release`` PASS; top: stopped in the repair stage
+     - +0.829 (partition); +0.014 (top, second round, flow constraints)
+     - 0.000 (partition)
+     - +0.035 (partition); +0.050 (top, flow constraints)
+     - 0
+     - partition ``drc`` passes; top 0 router violations
+     - \-
+     - ``release_build.rst``

@@ -45,6 +45,12 @@ setup and hold in that last round; the stage has not been run to its end or sign
 out: its detailed route cannot take the read-back wires to the partitions' pins (`runs/top_final_round.rst`).
 `signoff/pending` lists each miss with its figure.
 
+A release run from a clean checkout of commit 440aaf0 with an empty `build/` (`runs/release_build.rst`) built the
+partition and signed it off with `signoff run signoff/disparity_histogram.toml --release`: `SIGNOFF PASS`, 32
+checks, every fault caught, figures within 2% of `runs/signoff.csv`. Its top reached the repair stage of 440aaf0
+(second round +0.014 ns setup, +0.050 ns hold on the flow constraints) and was not run to its end, so the figures
+of the top above are still those of `make signoff` at bbbbe45.
+
 Open: the top's slack (setup -0.055 ns, hold -0.050 ns, `rst_n` recovery in test -0.047 ns), flat timing, the top's
 mutant bar for the full draw (23 of 30 against 26), the register clock skew (1.205 ns at the slow corner,
 `scripts/physical_report.tcl`), the record of the top, the clean release run (both levels from an empty `build/` at
@@ -111,6 +117,6 @@ module, Python 3.11 with numpy, GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, 
 | `make ir-maps` | after `make signoff`, draws the static IR maps of both workloads into `doc/images/` from the sign-off's voltage files and the shift solve |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the model |
 
-Set `THREADS` to pin the thread count of the OpenROAD stages (default 4; the partition's figures come from 4 and
-the top's from 12). Each stage reruns only when the content of its inputs changes. `PARTITION_FROZEN=1`
+Set `THREADS` to pin the thread count of the OpenROAD stages (default 4; the partition's figures come from 4, the
+top's from 12 and the release run's top from 8). Each stage reruns only when the content of its inputs changes. `PARTITION_FROZEN=1`
 builds the top against the partition's views, chain file and GDS as they stand in the build folder.
