@@ -101,8 +101,10 @@ $(TOP)_block_lefs := $(CURDIR)/$(BUILD)/$(PARTITION)/$(PARTITION).lef
 kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 platform := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-# The partition routes in one stage. The top routes globally with repair on
-# the routed wires first, and routes in detail from that database.
+# The partition routes in one stage. The top routes globally with repair
+# first; its repair stage then routes in detail and repairs on the routed
+# wires in the same session, so that each round routes only the nets it
+# changed. route-$(TOP) is a detailed route alone, outside the flow.
 $(PARTITION)_route_from := $(BUILD)/$(PARTITION)/cts.odb
 $(PARTITION)_route_script := flow/route.tcl
 $(PARTITION)_scan_inputs :=
@@ -110,14 +112,13 @@ $(TOP)_scan_inputs := $(BUILD)/$(PARTITION)/chains.txt
 $(TOP)_route_from := $(BUILD)/$(TOP)/groute.odb
 $(TOP)_route_script := flow/droute.tcl
 
-# The top repairs timing on its extracted wires after routing, and finishes
-# from that database.
+# The top finishes from its repair stage.
 $(PARTITION)_final_from := route
 $(TOP)_final_from := eco
 
-$(BUILD)/$(TOP)/eco.key: $(BUILD)/$(TOP)/route.odb FORCE
+$(BUILD)/$(TOP)/eco.key: $(BUILD)/$(TOP)/groute.odb FORCE
 	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/eco.tcl flow/route_procs.tcl flow/extract.tcl \
-	  constraints/$(TOP)/flow.sdc $(BUILD)/$(TOP)/route.odb)
+	  constraints/$(TOP)/flow.sdc $(BUILD)/$(TOP)/groute.odb)
 
 groute-$(TOP): $(BUILD)/$(TOP)/groute.odb
 eco-$(TOP): $(BUILD)/$(TOP)/eco.odb

@@ -1,8 +1,14 @@
-# Repair on the routed wires
+# Detailed routing and repair on the routed wires
+# The level is routed in detail here, and each repair round then routes only
+# the nets that it changed, in the same session. Read back from a database,
+# a wire that the detailed router took to a pin off the track grid (the
+# ports, the partitions' pins) is a diagonal segment, which the router
+# rejects (DRT-1010, runs/top_eco_incremental.rst): a separate routing stage
+# would make this stage route the whole level again.
 
 source [file dirname [info script]]/setup.tcl
 set ::clock_tree_built 1
-open_stage route
+open_stage groute
 set reports $output/reports
 source [file dirname [info script]]/route_procs.tcl
 source [file dirname [info script]]/extract.tcl
@@ -46,6 +52,9 @@ set extracted_cap_margin 10
 set extracted_buffer sg13g2_buf_4
 set eco_antenna_rounds 3
 
+# Tie cells' outputs by master, for the buffering on extracted wires
+set tie_outputs {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
+
 # Buffers that repair may not insert here
 # A net that a repair creates has no extracted wire, so the repair sizes its
 # buffer on pin loads alone: fanout buffers of sg13g2_buf_1 ended on eight
@@ -55,21 +64,6 @@ set eco_antenna_rounds 3
 # worst setup path), so those are left out too. Hold repair keeps them all.
 set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
-# Time the routed wires
-# The global routes read lighter than the detailed ones and the diodes, so
-# drivers that placement sized for a short net now drive slow edges.
-# Placement estimates are loaded first, so that a net that a repair creates
-# or changes is judged on its estimated wire (scaled as in placement) and not
-# on pin loads alone (EST-0027), and so that the second round's repairs never
-# rebuild a net from the global routes, where setup repair stopped after ten
-# moves (RSZ-0074, a buffer's net whose route reached one of its two pins).
-# The extracted wires of every other net replace the estimates.
-estimate_parasitics -placement
-extract_corners eco
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -max -digits 3
-
 # Note each cell's place
 proc cell_places {} {
   set places {}
@@ -78,7 +72,6 @@ proc cell_places {} {
   }
   return $places
 }
-set before [cell_places]
 
 # Note each net's pins
 proc net_pins {} {
@@ -174,6 +167,7 @@ proc place_groups {placed size} {
 set clock_fanout_max 8
 set clock_split_buffer sg13g2_buf_8
 set split 0
+set masters_before_split [cell_masters]
 foreach net [get_nets *] {
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   set db_net [sta::sta_to_db_net $net]
@@ -406,32 +400,16 @@ proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
   return $count
 }
 
-# Repair slew, capacitance, setup and hold
-# Only new and resized cells move when they are legalized.
-set tie_outputs {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
-set_dont_use $eco_weak_buffers
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -verbose
-unset_dont_use $eco_weak_buffers
-remove_buffer_chains $buffer_chain_min
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
-set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
+# Legalize the clock split buffers
+# Only the new buffers move.
+set locked [lock_unchanged $masters_before_split]
 detailed_placement -max_displacement $repair_displacement
 unlock $locked
 check_placement -verbose
 
-# Unroute every signal net
-# Read back from the database, a wire that the detailed router took to a
-# pin off the track grid (the ports, the partitions' pins) is a diagonal
-# segment, which the router rejects (DRT-1010) and which turned into
-# thousands of markers when only the changed nets were unrouted. So the
-# repaired placement is routed again from the start.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# Route the level
+# The clock splits above join the global routes, which the repair rounds
+# below then change incrementally.
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -495,21 +473,21 @@ proc repair_round {prefix round_name} {
   return $unrouted
 }
 
-# Buffer again on the new wires
-# The full route detours some nets that the first round left well within the
-# margins (an a21oi_1 at 0.68 ns of slew on 215 um came out at 2.91 ns on
-# 1,067 um), and the new nets of the repairs had no extracted wires to judge.
-# Both are found on this route's extraction and repaired in a round in the
-# same session, where the routers still hold their own wires. Read back from
-# a database instead, the wires of the ports and partition pins stop the
-# detailed router (DRT-1010).
-repair_round eco_second second
+# Repair on the routed wires
+# The detailed routes detour some nets well past the global routes (an
+# a21oi_1 at 0.68 ns of slew on 215 um came out at 2.91 ns on 1,067 um), so
+# the first round judges the extracted wires of this route. Until commit
+# 440aaf0 a separate stage routed the level, this stage repaired on its
+# wires read back from the database and then routed the whole level again,
+# and the round after that full route did most of the work (-1.918 ns
+# before it, +0.014 ns after its repairs; runs/release_build.rst).
+repair_round eco_first first
 
 # Repair antennas on the detailed routes
 repair_routed_antennas $reports $eco_antenna_rounds
 
 # Repair again on the last routes
-# The routes of the second round and the diode rounds can still detour a net
+# The routes of the first round and the diode rounds can still detour a net
 # that was within the margins, so the final wires get a round of their own:
 # with buffers alone, this round left hold at -0.050 ns at the fast corner
 # (16 endpoints), setup at -0.055 ns and the recovery of rst_n in test at
