@@ -109,7 +109,7 @@ module, Python 3.11 with numpy, GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, 
 |---|---|
 | `make ci` | the test command: model tests and case check, bench, coverage and mutants on both levels, the self-tests of the project's own sign-off scripts, partition through global placement with the floorplan rules, and early sign-off of both levels' constraints |
 | `make gds-disparity_histogram abstract-disparity_histogram` | the partition through scan, clock tree, routing, fill and GDS, and its LEF and Liberty at slow, typical and fast, one corner per session |
-| `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, detailed routing with a round of diodes, repair on the extracted wires (clock nets split to the fanout limit, slew, capacitance, setup and hold repair, buffers on the nets that the extracted wires show near their limits) with a second route, then a second repair round on that route's own wires whose changed nets are routed incrementally, and up to three rounds of diodes (`eco`), fill and GDS, after the partition |
+| `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, then the repair stage (`eco`): clock nets split to the fanout limit, global and detailed routing, and in the same session a repair round on the extracted wires (buffers on the nets near their slew and capacitance limits, setup and hold repair) whose changed nets alone are routed again, up to three rounds of diodes and a last repair round on the final wires; then fill and GDS, after the partition |
 | `make -j6 signoff` | builds both levels to GDS, then runs `signoff run` on both levels and on their shift-power variants and the project's own checks side by side: scan shift through every chain, the four-state reset check, flat timing across the levels in every mode at both corners, the physical figures, the IR budget across the levels and the floorplan rules; each step's verdict and log are left in `build/signoff/steps/` |
 | `make place` | synthesis, floorplan, power grid, pins and global placement of both levels |
 | `tb/run_bench.sh` | builds the bench with Verilator and runs all twelve runs, then three of them again with the label watch, which asserts the labeling unit's label rules on its internal states |
