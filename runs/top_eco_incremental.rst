@@ -55,3 +55,24 @@ session extracts the new wires, buffers the nets over the margins, and routes on
 ``global_route -start_incremental`` / ``-end_incremental`` and the detailed router, as the antenna rounds already do
 in one session. A run of it on the routed database of commit 4101341's flow (before the labeling change) was
 stopped in its first full route to free the machine for the builds, so it gave no result.
+
+Attempt 4: one session from the global routes
+---------------------------------------------
+
+Commit e016638 takes the detailed route into the repair stage. The stage opens the global-route database, splits the
+clock nets over the fanout limit and legalizes the split buffers, routes the level globally and in detail, and then
+runs its repair rounds in the same session. Each round extracts the wires, repairs, legalizes only the new and
+resized cells, destroys the wires of the nets whose pins changed or whose cells are new or moved, and routes with
+``global_route -start_incremental`` / ``-end_incremental`` and the detailed router. The other nets keep their
+wires as the detailed router's starting point: the incremental global router routes the nets that have no wire, and
+the detailed router works from the wires in the database and changes others only where its repair passes rip them up
+to clear a marker. That is how the tools are documented to work; the run below did not compare the untouched nets'
+wires before and after a round. No wire is read back from a saved database, so ``DRT-1010`` does not arise.
+
+In the release run at e016638 (``runs/release_build.rst``) the first route took 48 minutes to 0 violations, and the
+first round routed 978 nets again. Its detailed route took 83 minutes: the router's first pass ran over the whole
+level and left 25,054 markers, which the later passes worked down to 0. The cause of so many markers was not looked
+into; the round's 574 new and resized cells, legalized onto rows whose wires were already routed, are the first
+suspect. An antenna round followed (489 diodes), and its route was still running when the session ended. So a round
+costs about as much as a full detailed route, but the separate routing stage of 8,730 s (detailed route and one
+antenna round) and the full second route of the level are gone.

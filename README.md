@@ -45,22 +45,26 @@ setup and hold in that last round; the stage has not been run to its end or sign
 out: its detailed route cannot take the read-back wires to the partitions' pins (`runs/top_final_round.rst`).
 `signoff/pending` lists each miss with its figure.
 
-A release run from a clean checkout of commit 440aaf0 with an empty `build/` (`runs/release_build.rst`) built the
-partition and signed it off with `signoff run signoff/disparity_histogram.toml --release`: `SIGNOFF PASS`, 32
-checks, every fault caught, figures within 2% of `runs/signoff.csv`. Its top reached the repair stage of 440aaf0
-(second round +0.014 ns setup, +0.050 ns hold on the flow constraints) and was not run to its end, so the figures
-of the top above are still those of `make signoff` at bbbbe45.
+Two release runs from a clean checkout with an empty `build/` (`runs/release_build.rst`) built the partition and
+signed it off with `signoff run signoff/disparity_histogram.toml --release`: `SIGNOFF PASS`, 32 checks, every fault
+caught, figures within 2% of `runs/signoff.csv`, the second time at commit e016638 with the same figures. Neither
+top ran to its end. Since e016638 the top has no separate detailed-routing stage: the repair stage routes the level
+in detail and repairs in the same session, and each round routes only the nets that it changed (`runs/top_eco_incremental.rst`). In the run at e016638 the first route took 48 minutes (was 8,730 s with its antenna round), the first round took
+-1.053 ns (extracted, flow constraints) to -0.098 ns before its route, but its route of 978 nets took 83 minutes,
+and the run was in its first antenna round when the session ended. So the figures of the top above are still those
+of `make signoff` at bbbbe45.
 
 Open: the top's slack (setup -0.055 ns, hold -0.050 ns, `rst_n` recovery in test -0.047 ns), flat timing, the top's
 mutant bar for the full draw (23 of 30 against 26), the register clock skew (1.205 ns at the slow corner,
 `scripts/physical_report.tcl`), the record of the top, the clean release run (both levels from an empty `build/` at
-one commit) and release 1.0. The repair stage's first round still routes the level again in full
-(`runs/top_eco_incremental.rst`).
+one commit) and release 1.0. The top's repair stage runs a full-length detailed route for each round and each
+antenna round, so a whole release run needs four hours or more of detailed routing at the top and over six hours in
+all; fewer routes in that stage come next (`runs/release_build.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 115 MHz (8.695 ns) | signed off at 8.695 ns on the partition, slow and fast corners, 5% OCV | `signoff run signoff/disparity_histogram.toml` |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 32 checks | `runs/top_repair_rounds.rst`, sign-off at 153d137 on the build of 6886012 |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 32 checks, with `--release` | `runs/release_build.rst`, second release run at e016638 |
 | partition setup / hold, every mode | met | +0.829 / +0.035 ns | same run |
 | top sign-off | `SIGNOFF PASS` | not signed off: 27 checks pass, and antenna and electrical with the stale pending rows removed; slack, mutants and record open | `runs/top_final_round.rst`, `make signoff` at bbbbe45 |
 | top setup / hold, every mode | met | setup -0.055 ns in `func` (1 endpoint), met in `capture` and `shift`; hold -0.050 ns (16 endpoints); `rst_n` recovery in test -0.047 ns (31) | same run |
