@@ -374,12 +374,12 @@ says otherwise. A dash means the stage did not produce the figure.
    * - second release run, clean checkout and empty build
      - e016638 (partition stages built at d67537c, same inputs)
      - both
-     - partition: ``signoff --release`` PASS; top: stopped in the repair stage's first antenna round
-     - +0.829 (partition); -1.053 extracted after the top's first route, -0.098 after the first round's repairs
-       (flow constraints)
+     - partition: ``signoff --release`` PASS; top: stopped in the route of the repair stage's last round
+     - +0.829 (partition); top (flow constraints): -1.053 extracted after the first route, -0.029 extracted before
+       the last round, +0.007 after its repairs
      - 0.000 (partition); -115.9 (top, first route)
-     - +0.035 (partition); +0.050 (top, first round, flow constraints)
+     - +0.035 (partition); +0.050 (top, last round's repairs, flow constraints)
      - 0
-     - partition ``drc`` passes; top 0 router violations after the first round's route
+     - partition ``drc`` passes; top 0 router violations and 0 antenna nets before the last round
      - \-
      - ``release_build.rst``

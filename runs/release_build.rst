@@ -123,13 +123,21 @@ Top
        buffers; -0.098 / +0.050 ns before its route; 978 nets routed again (574 cells new or moved); its
        detailed route 83 minutes, from 25,054 markers after the first pass to 0
    * - repair stage: first antenna round
-     - still running at the end
+     - 54 minutes
      - 367 nets over the antenna ratio after the first round's route, 489 diodes; its detailed route went from
-       15,213 markers after the first pass to 63 after the sixth in 21 minutes, and then one thread worked alone on
-       the seventh pass for over 20 minutes
+       15,213 markers after the first pass to 63 after the sixth in 21 minutes, then spent 24 minutes on its
+       seventh pass on one thread, and ended at 0; 22 nets still over the ratio
+   * - repair stage: second antenna round
+     - 16 minutes
+     - 25 diodes, 0 markers, no net over the antenna ratio
+   * - repair stage: last round
+     - running at the end
+     - extracted -0.029 / +0.044 ns (flow constraints); 75 buffers on extracted wires, 1 cell resized, 3 pin
+       swaps, 6 hold buffers; +0.007 / +0.050 ns before its route; 121 nets routed again (82 cells new or moved),
+       whose detailed route was running at the end
 
-The session that started the run ended while the repair stage was in its first antenna round, so the stage's last
-repair round, fill, GDS, ``make signoff`` and ``make handoff`` did not run, and there is no sign-off of the top at
+The session that started the run ended while the repair stage was in its last round, so that round's route, fill,
+GDS, ``make signoff`` and ``make handoff`` did not run, and there is no sign-off of the top at
 e016638. The figures of the top in the README remain those of ``make signoff`` at bbbbe45.
 
 What the run showed about the time of the top:
@@ -137,11 +145,10 @@ What the run showed about the time of the top:
 - The stages up to global routing took 44 minutes at 12 threads, and the repair stage's first detailed route 48
   minutes. The separate routing stage of the first release run (8,730 s) is gone.
 - A round's detailed route of 978 changed nets took 83 minutes, longer than the first route of the whole level:
-  the router's first pass runs over the whole level and left 25,054 markers. An antenna round costs another
-  detailed route of the same kind. As built, the stage runs at least three detailed routes after the first (the
-  first round, an antenna round, the last round) and up to eight with every antenna round, so at about 80 minutes
-  each the top needs four hours or more of detailed routing at 12 threads.
-- So that a whole release run fits in one session, the next change has to cut the number of detailed routes: put
-  the first round's diodes in with its repairs so that one route serves both, and find why a route of 978 nets
-  starts from 25,054 markers (the round's 574 new and resized cells were legalized up to 75.6 um from where repair
-  put them, onto rows whose wires were already routed).
+  the router's first pass runs over the whole level and left 25,054 markers. The two antenna rounds' routes took 54
+  and 16 minutes, the first of them 24 minutes on one thread in a single pass. Before the last round's route the
+  stage had spent 201 minutes in detailed routing at 12 threads, and the top 4 hours 40 minutes from synthesis.
+- So that a whole release run, sign-off included, fits in six hours, the next change has to cut the number of
+  detailed routes: put the first round's diodes in with its repairs so that one route serves both, and find why a
+  route of 978 nets starts from 25,054 markers (the round's 574 new and resized cells were legalized up to 75.6 um
+  from where repair put them, onto rows whose wires were already routed).

@@ -51,8 +51,9 @@ caught, figures within 2% of `runs/signoff.csv`, the second time at commit e0166
 top ran to its end. Since e016638 the top has no separate detailed-routing stage: the repair stage routes the level
 in detail and repairs in the same session, and each round routes only the nets that it changed (`runs/top_eco_incremental.rst`). In the run at e016638 the first route took 48 minutes (was 8,730 s with its antenna round), the first round took
 -1.053 ns (extracted, flow constraints) to -0.098 ns before its route, but its route of 978 nets took 83 minutes,
-and the run was in its first antenna round when the session ended. So the figures of the top above are still those
-of `make signoff` at bbbbe45.
+two antenna rounds (514 diodes) took 70 minutes more, and the last round began at -0.029 / +0.044 ns extracted and
+repaired to +0.007 / +0.050 ns before its route, which was running when the session ended. So the figures of the top
+above are still those of `make signoff` at bbbbe45.
 
 Open: the top's slack (setup -0.055 ns, hold -0.050 ns, `rst_n` recovery in test -0.047 ns), flat timing, the top's
 mutant bar for the full draw (23 of 30 against 26), the register clock skew (1.205 ns at the slow corner,
