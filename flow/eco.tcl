@@ -473,6 +473,33 @@ proc repair_round {prefix round_name} {
   return $unrouted
 }
 
+# Keep a database of the first detailed route, for reading its wires and
+# markers; no stage starts from it (DRT-1010 above).
+write_db $output/eco_routed.odb
+
+# Diodes on the first detailed route
+# The first round's route connects them, with its own nets: after that
+# route, a separate diode round on 367 nets took a route of 54 minutes of
+# its own and a second one 16 (runs/release_build.rst, release run at
+# e016638). The diodes go in before the round notes each cell's place and
+# each net's pins, so a net that only gains a diode keeps its wires and the
+# router connects the diode to them, as in the diode rounds.
+proc insert_routed_diodes {reports} {
+  set violators [check_antennas -report_file $reports/eco_first_antenna.rpt]
+  puts "Antenna nets on the first detailed route: $violators"
+  if {$violators == 0} {
+    return
+  }
+  set locked [lock_unchanged [cell_masters]]
+  set released [release_nets]
+  repair_antennas $::diode_cell -iterations 1 -ratio_margin $::antenna_margin
+  keep_nets $released
+  unlock $locked
+  check_placement -verbose
+  global_connect
+}
+insert_routed_diodes $reports
+
 # Repair on the routed wires
 # The detailed routes detour some nets well past the global routes (an
 # a21oi_1 at 0.68 ns of slew on 215 um came out at 2.91 ns on 1,067 um), so
@@ -482,8 +509,10 @@ proc repair_round {prefix round_name} {
 # and the round after that full route did most of the work (-1.918 ns
 # before it, +0.014 ns after its repairs; runs/release_build.rst).
 repair_round eco_first first
+write_db $output/eco_first.odb
 
 # Repair antennas on the detailed routes
+# Left are the nets that the first round routed again.
 repair_routed_antennas $reports $eco_antenna_rounds
 
 # Repair again on the last routes
