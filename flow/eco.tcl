@@ -481,9 +481,9 @@ write_db $output/eco_routed.odb
 # The first round's route connects them, with its own nets: after that
 # route, a separate diode round on 367 nets took a route of 54 minutes of
 # its own and a second one 16 (runs/release_build.rst, release run at
-# e016638). The diodes go in before the round notes each cell's place and
-# each net's pins, so a net that only gains a diode keeps its wires and the
-# router connects the diode to them, as in the diode rounds.
+# e016638). The antenna repair takes the wires of the nets that it gives
+# diodes and routes them globally again, so the round judges them on their
+# placement estimates and its route routes them in detail with its own.
 proc insert_routed_diodes {reports} {
   set violators [check_antennas -report_file $reports/eco_first_antenna.rpt]
   puts "Antenna nets on the first detailed route: $violators"
