@@ -18,9 +18,9 @@ The pin, tap and macro positions below are read from the final DEF of the build 
 stage of that build was run again at later commits, which does not move pins, taps or macros. Positions are in um
 from the lower left corner of the die, or of the partition in its own frame.
 
-Unless a table says otherwise, the other figures below come from ``make signoff`` at commit bbbbe45 on the build of
-commit 6886012 (global routing and later stages at f368f16 and 93fff8c). That build has the die given above, so the
-worst points of the IR maps are positions in it too.
+Unless a table says otherwise, the other figures below come from ``make signoff`` at commit d785da8 on the build of
+commit d67537c and e016638 (repair stage, fill and GDS at d785da8). That build has the die given above, so the worst
+points of the IR maps are positions in it too.
 
 
 Pins
@@ -258,10 +258,10 @@ while both clocks are stopped. Timing is signed off with 0.25 ns of setup uncert
      - region k takes one edge of ``test_clk`` in five, in turn (see `Scan test`_)
 
 Port budgets count from the mean clock arrival at the block's port registers, not from the ``clk`` pin. In ``make
-signoff`` at commit bbbbe45 on the build of commit 6886012 (global routing and later stages at f368f16 and 93fff8c)
-that arrival is 4.585 ns after the pin at the slow corner, 2.859 ns at typical and 1.890 ns at the fast corner, and no
-port register is more than 0.434 ns from that mean at the slow corner. Your clock tree must therefore deliver the
-block's ``clk`` pin that much ahead of the registers that talk to its ports.
+signoff`` at commit d785da8 on the build of commit d67537c and e016638 (repair stage, fill and GDS at d785da8) that
+arrival is 4.581 ns after the pin at the slow corner, 2.850 ns at typical and 1.879 ns at the fast corner, and no port
+register is more than 0.411 ns from that mean at the slow corner. Your clock tree must therefore deliver the block's
+``clk`` pin that much ahead of the registers that talk to its ports.
 
 
 Port budgets
@@ -397,8 +397,8 @@ the slot drawing five times its average dynamic power and every other region its
 own slot is counted as five times that of its shift run. The block's shift drop is 1.25 times the sum of the top's
 worst slot and that partition figure.
 
-.. list-table:: Static drop per rail (``scripts/integration_figures.py`` on ``make signoff`` at commit bbbbe45, build
-   of commit 6886012 (global routing and later stages at f368f16 and 93fff8c))
+.. list-table:: Static drop per rail (``scripts/integration_figures.py`` on ``make signoff`` at commit d785da8, build
+   of commit d67537c and e016638 (repair stage, fill and GDS at d785da8))
    :header-rows: 1
    :widths: 22 10 17 17 17 17
 
@@ -410,37 +410,37 @@ worst slot and that partition figure.
      - Limit
    * - functional
      - VDD
-     - 0.3121%
+     - 0.3126%
      - 0.2066%
-     - 0.5187%
+     - 0.5192%
      - 2%
    * - functional
      - VSS
-     - 1.1673%
+     - 0.9750%
      - 0.1487%
-     - 1.3160%
+     - 1.1238%
      - 2%
    * - shift, slot 4
      - VDD
-     - 0.7923%
+     - 0.7937%
      - 0.1901%
-     - 0.9824%
+     - 0.9838%
      - 2%
    * - shift, slot 4
      - VSS
-     - 0.9295%
+     - 1.4303%
      - 0.1375%
-     - 1.0670%
+     - 1.5678%
      - 2%
 
 Every figure is at 1.25 times the workload. The top's worst shift slot is slot 4, its own, on both rails. On the
-functional workload the block draws 68.70 mW, with each partition at 11.37 mW included. In shift it draws 97.42 mW
+functional workload the block draws 68.69 mW, with each partition at 11.37 mW included. In shift it draws 97.44 mW
 within the top's own slot and 28.00 mW within each partition's slot (``scripts/shift_ir.tcl``, same run).
 
 The maps show the drop over the die, with both levels added. Inside a partition each point carries the top's drop at
 that partition's supply node plus the partition's own drop there, so the worst point of a map lies at or below the sum
 in the table, which adds the two levels' worst points wherever they are. The colour steps are 0.5 mV on a common scale
-of 0 to 14.5 mV. Grey areas hold no cell terminal (the SRAMs, the partitions' banks and the channels), the white boxes
+of 0 to 17.5 mV. Grey areas hold no cell terminal (the SRAMs, the partitions' banks and the channels), the white boxes
 are the rail's taps, and the cross marks the worst point.
 
 .. list-table:: Static drop maps at 1.25 times each workload (``scripts/ir_maps.py``, same run)
@@ -461,9 +461,8 @@ are the rail's taps, and the cross marks the worst point.
      - .. image:: images/ir_shift_VSS.png
           :width: 190px
 
-.. list-table:: Worst points of the maps (``scripts/integration_figures.py`` on ``make signoff`` at commit bbbbe45,
-   build of commit 6886012 (global routing and later stages at f368f16 and 93fff8c), summary of
-   ``scripts/ir_maps.py``)
+.. list-table:: Worst points of the maps (``scripts/integration_figures.py`` on ``make signoff`` at commit d785da8,
+   build of commit d67537c and e016638 (repair stage, fill and GDS at d785da8), summary of ``scripts/ir_maps.py``)
    :header-rows: 1
    :widths: 22 10 16 52
 
@@ -473,20 +472,20 @@ are the rail's taps, and the cross marks the worst point.
      - Where (um)
    * - functional
      - VDD
-     - 4.267 mV (0.3556%)
+     - 4.270 mV (0.3558%)
      - ``u_histogram_1/delaybuf_27_clk`` at (1622.92, 2765.63), in ``u_histogram_1``
    * - functional
      - VSS
-     - 14.008 mV (1.1673%)
-     - ``FILLER_301_304`` at (148.80, 2218.86), in the band's top row at its west end
+     - 11.700 mV (0.9750%)
+     - ``FILLER_301_3469`` at (1669.44, 2218.86), in the band's top row at its east end
    * - shift, slot 4
      - VDD
-     - 9.508 mV (0.7923%)
+     - 9.524 mV (0.7936%)
      - ``g_region[1].u_clock_mux/u_mux`` at (839.05, 1648.46), in the band at its centre
    * - shift, slot 4
      - VSS
-     - 11.154 mV (0.9295%)
-     - ``FILLER_301_3476`` at (1671.12, 2218.86), in the band's top row at its east end
+     - 17.164 mV (1.4303%)
+     - ``FILLER_301_3469`` at (1669.44, 2218.86), in the band's top row at its east end
 
 ``scripts/ir_maps.py`` draws the maps and writes these figures to ``doc/images/ir_summary.tsv``. It reads the voltage
 files of both levels' sign-off runs and of their shift runs, the top's slots from ``scripts/shift_ir.tcl`` and the
@@ -635,18 +634,17 @@ Status
 The block is not signed off. The pin, tap and macro positions and the stagger table come from the build named in
 their captions, and the other figures in the chapters above come from the sign-off run named in the introduction.
 
-The latest sign-off is ``make signoff`` at commit bbbbe45 on the build of commit 6886012 whose stages from global
-routing on ran again at f368f16 and 93fff8c, with the 128-label labeling unit. The partition is signed off
-(``SIGNOFF PASS``, 32 checks). The top passes 27 checks, among them DRC, LVS, routing, antenna, every electrical
-limit (slew, capacitance, fanout and the memories' own pin limits at every corner), clocks, gate-level simulation,
-power and IR, as do the scan shift simulation through all 20 chains, the reset check, the physical figures, the
-floorplan rules and the IR budget across the levels (functional 1.316%, shift 1.067% of 2%). These are still open:
+The latest sign-off is ``make signoff`` at commit d785da8 on the build of the third release run: the partition and
+the top's stages up to global routing from a clean checkout (d67537c and e016638), the top's repair stage, fill and
+GDS at d785da8. The partition is signed off (``SIGNOFF PASS``, 32 checks). The top passes 29 checks, among them DRC,
+LVS, routing, antenna, every electrical limit, clocks, gate-level simulation, power and IR, and its timing on the
+partitions' views is met in every mode at every corner (setup +0.053 ns in ``func`` at the slow corner, hold +0.056
+ns at the fast corner). The scan shift simulation through all 20 chains, the reset check, the physical figures, the
+floorplan rules and the IR budget across the levels (functional 1.124%, shift 1.568% of 2%) pass. These are still
+open:
 
-* setup in ``func`` at the slow corner, -0.055 ns on 1 endpoint in the labeling unit,
-* hold, -0.050 ns at the fast corner on 16 endpoints in the labeling unit's update engine, in every mode,
-* recovery of ``rst_n`` in ``capture`` and ``shift`` against its 5.0 ns bound, -0.047 ns on 31 endpoints at the top
-  and -0.100 ns on 179 endpoints in flat timing across the levels, which also fails on the hold paths above,
-* the top's mutant bar (23 of 30 against 26) and the recorded run.
+* flat timing across the levels in ``func`` at the slow corner, -0.106 ns on 3 endpoints, none on a path across the
+  block's boundary,
+* the top's mutant bar (23 of 30 against 26) and its recorded run.
 
-Until they are closed, the top does not meet 115 MHz at the slow corner. The run record of this build (Top from
-global routing with the repair stage's last round) lists every check and what comes next.
+Until they are closed, the block is not released.

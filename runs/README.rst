@@ -383,3 +383,15 @@ says otherwise. A dash means the stage did not produce the figure.
      - partition ``drc`` passes; top 0 router violations and 0 antenna nets before the last round
      - \-
      - ``release_build.rst``
+   * - third release run, the second's build with the repair stage run again
+     - d785da8 (stages before the repair stage built at d67537c and e016638, same inputs)
+     - both
+     - ``make signoff``: partition ``SIGNOFF PASS``; top ``SIGNOFF FAIL`` on ``slack``'s stale pending row alone, with
+       ``mutants`` and ``record`` open; flat timing fails in ``func`` at the slow corner
+     - +0.053 (top, sign-off); -0.106 (flat timing)
+     - -0.147 (flat timing)
+     - +0.056 (top, sign-off)
+     - 0
+     - top ``drc``, ``lvs`` and ``antenna`` pass
+     - 5,512,863 die (top)
+     - ``release_build.rst``

@@ -152,3 +152,102 @@ What the run showed about the time of the top:
   detailed routes: put the first round's diodes in with its repairs so that one route serves both, and find why a
   route of 978 nets starts from 25,054 markers (the round's 574 new and resized cells were legalized up to 75.6 um
   from where repair put them, onto rows whose wires were already routed).
+
+Release run at d785da8
+======================
+
+The third release run continues the build of the second one. Its checkout was moved from e016638 to commit
+d785da8, which changes only the top's repair stage (``flow/eco.tcl``): the diodes for the first detailed route go
+in ahead of the first repair round, so that the round's route connects them with its own nets, and a database is
+kept after the first route and after the first round. The key of every stage before the repair stage hashes the
+same files at both commits, so make ran the top's repair stage, fill and GDS again and nothing else (``make
+THREADS=12 gds-obstacle_extractor``), then ``make -j6 signoff`` and ``make handoff``. Figures below are from the
+run's own logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the repair stage
+     - time
+     - result (flow constraints)
+   * - detailed route
+     - 44 minutes
+     - 0 violations, the same route as the second release run (38,988 markers after the first pass, as there)
+   * - diodes on the first route
+     - under a minute
+     - 386 nets over the antenna ratio, 561 diodes; the antenna repair takes the wires of the nets that it gives
+       diodes and routes them globally again
+   * - first round
+     - about 8 minutes
+     - extracted -0.631 / -0.133 ns (TNS -46.7); 219 buffers on extracted wires, 5 cells resized, 2 pin swaps, 16
+       hold buffers; +0.003 / +0.050 ns before its route; 894 nets routed again (508 cells new or moved, up to
+       84.4 um) besides the 386 diode nets
+   * - first round's detailed route
+     - 56 minutes
+     - from 31,269 markers after the first pass to 0
+   * - antenna rounds
+     - 9 and 3 minutes
+     - 38 nets, 58 diodes, then 2 nets, 2 diodes; no net over the ratio
+   * - last round
+     - about 8 minutes
+     - extracted -0.855 / -0.042 ns (TNS -7.4); 188 buffers on extracted wires, 6 cells resized, 3 pin swaps, 60
+       hold buffers; +0.024 / +0.050 ns before its route; 423 nets routed again (254 cells new or moved)
+   * - last round's detailed route
+     - 51 minutes
+     - from 15,033 markers after the first pass to 0
+   * - antenna round after the last round
+     - 7 minutes
+     - 19 nets, 27 diodes; no net over the ratio
+   * - fill and final extraction
+     - 247 s
+     - -0.274 ns on ``scan_en`` (free in the flow constraints), -0.106 ns on ``read0_slot`` into engine 0's update
+       combine; hold +0.044 ns
+
+The repair stage took 3 hours 35 minutes (12,874 s) at 12 threads, of which 2 hours 51 minutes in detailed
+routing (44, 56, 9, 3, 51 and 7 minutes), against 201 minutes of detailed routing before the last round's route in
+the second release run.
+
+The first round saw better figures than in the second release run (-0.631 against -1.053 ns, 92 nets over the
+margins against 201) because the 386 diode nets had no wires when it was extracted, so it judged them on their
+placement estimates. Their new routes came out longer, and the last round started from -0.855 ns with 112 nets over
+the margins, where it started from -0.029 ns with 75 nets in the second release run. The diodes at the start of the
+first round saved two long antenna routes (54 and 16 minutes before, 9 and 3 now), but the last round then had
+three times the nets to route again. Diodes on the global routes, ahead of the first detailed route, would keep the
+first round's view of the long nets and are the next thing to try.
+
+Sign-off
+--------
+
+``make -j6 signoff`` on this build (about 75 minutes, the top's ``drc`` 62 of them) ran every step. Every step passed
+but two:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff run signoff/disparity_histogram.toml``
+     - ``SIGNOFF PASS``, 32 checks
+   * - ``signoff run signoff/obstacle_extractor.toml``
+     - ``SIGNOFF FAIL``: 29 checks passed, among them ``drc``, ``lvs``, ``antenna``, ``routing``, ``electrical``,
+       ``clocks``, ``gatesim``, ``power`` (68.69 mW) and ``ir``; ``slack`` failed only on its pending row, which no
+       longer matches a miss; ``mutants`` and ``record`` open
+   * - top slack (``slack`` check, partitions' Liberty views)
+     - setup +0.053 ns in ``func`` at the slow corner, +0.660 ns in ``capture`` and ``shift``; hold +0.056 ns at the
+       fast corner in every mode; 73,355 endpoints timed
+   * - flat timing across the levels
+     - ``func`` at the slow corner fails: -0.106 ns on 3 endpoints (TNS -0.147 ns), none of them on a path across the
+       boundary (the worst of those is +0.785 ns); hold +0.105 ns. The other five runs pass
+   * - scan shift, reset check, physical figures, shift IR, IR budget, floorplan rules
+     - pass; 20 chains (9,254 flip-flops); hold buffers 1.91% of the cell area (1,270 cells); register clock skew
+       1.063 ns at the slow corner; IR budget functional 1.124% and shift 1.568% (both on VSS) of 2%
+
+The flow's final report, on its own extraction, has the same worst figure (-0.106 ns, ``read0_slot[0]`` into engine
+0's update combine) with -0.040 ns on a clock gate's enable and -0.002 ns on the allocator's ``candidate1_valid``,
+so flat timing most likely fails on those three. Why sign-off's timing of the top on the partitions' views finds
+them within their bounds was not looked into.
+
+After this run the top's ``slack`` row was taken off the pending list. The top has no row in ``runs/signoff.csv``
+yet, because ``signoff run --record`` was not run (a whole run of the top takes over an hour), and its mutants
+remain 23 of 30 against the bar of 26. So the top is not signed off, and release 1.0 is not made.
+

@@ -10,65 +10,50 @@ control, status, counters and the ground and threshold table.
 
 ![Routed top level](doc/images/obstacle_extractor_routed.png)
 
-The picture shows the routed top of the build of commit 6886012 with its stages from global routing on at f368f16
-and 93fff8c (`scripts/layout_picture.py` on its final DEF): the four
-signed-off partitions two by two (their abstract views), and the band across the middle with the top's logic and
-the two SRAMs turned upright, side by side, at its west end.
+The picture shows the routed top of the third release run, with its repair stage at commit d785da8
+(`scripts/layout_picture.py` on its final DEF): the four signed-off partitions two by two (their abstract views),
+and the band across the middle with the top's logic and the two SRAMs turned upright, side by side, at its west
+end.
 
 ## Status
 
-The design is **not signed off**. The partition `disparity_histogram` is signed off: `signoff run` on it prints
-`SIGNOFF PASS` (32 checks with the lock, on the partition of the clean build of commit 6886012, run at commit
-153d137, within the figures recorded in `runs/signoff.csv`).
+The design is **not signed off**. The partition `disparity_histogram` is signed off: `signoff run
+signoff/disparity_histogram.toml --release` prints `SIGNOFF PASS` (32 checks, every fault caught, figures within 2%
+of `runs/signoff.csv`) on the partition of the second release run, and `make signoff` of the third release run
+passes it again.
 
 After RTL freeze the top's labeling unit was rebuilt to the requirements' size: a 128-label merge table in
 flip-flops, a row-end closure that scans all 128 labels in eight clocks, labels mapped to 36 record slots, and a
 four-stage update engine (reason and review in `doc/labeling.rst` and `doc/design_review.rst`). With it the top's
-own logic is 48,992 to 50,152 cells after synthesis, so `LANES` = 2 is the width nearest the estimate and the only
-one with margin under the size check's 51,000 (`runs/synthesis_lanes.rst`).
+own logic is 50,152 cells after synthesis, so `LANES` = 2 is the width nearest the estimate and the only one with
+margin under the size check's 51,000 (`runs/synthesis_lanes.rst`).
 
-The top with the new unit was built by make from a clean checkout of commit 6886012, and its later stages were run
-again as they changed. In the latest build (`runs/top_final_round.rst`) the stages from global routing on ran again
-at f368f16 and 93fff8c: `test_mode`'s port buffer has a large gate for its 1.1 mm pin wire, the repair stage loads
-placement estimates under the extracted wires (so that its second round's setup repair runs to its end), buffers
-the nets over the margins before and after setup repair, and ends with a last round on the final wires.
-`make -j6 signoff` at bbbbe45 on that build gives `SIGNOFF FAIL` with 27 checks passed, among them `drc`, `lvs`,
-`routing`, `gatesim`, `clocks`, `power` (68.7 mW) and `ir`; `antenna` and `electrical` failed only on pending rows
-that no longer matched a miss, and pass with those rows removed (`signoff run --only antenna,electrical`): no slew,
-capacitance or memory pin limit is broken at any corner, and the `test_mode` antenna is closed. Left open in
-`slack`: setup in `func` at the slow corner -0.055 ns on 1 endpoint (was -0.517 ns on 83), hold -0.050 ns at the fast
-corner on 16 endpoints, and the recovery of `rst_n` in test against its 5.0 ns bound, -0.047 ns on 31 endpoints;
-the hold and recovery misses come from the repair stage's last round, which buffers without repairing timing. Every
-project check passes but flat timing, which fails in all six runs on the same classes (hold inside the top -0.086 ns,
-`rst_n` recovery into the partitions -0.100 ns, one setup endpoint -0.195 ns). Commits 7cdaf63 and 5983a46 repair
-setup and hold in that last round; the stage has not been run to its end or signed off with them. A last repair stage in a session of its own was tried and taken
-out: its detailed route cannot take the read-back wires to the partitions' pins (`runs/top_final_round.rst`).
-`signoff/pending` lists each miss with its figure.
+The latest figures come from `make -j6 signoff` on the build of the third release run (`runs/release_build.rst`):
+the partition and the top's stages up to global routing were built by make from a clean checkout with an empty
+`build/` (at d67537c and e016638, whose inputs to those stages are the same), and the top's repair stage, fill and
+GDS were run again at commit d785da8, which changes only the repair stage. Later commits change documents, run
+records, the pending list and one comment in `flow/eco.tcl`. In that run the top passes 29 checks, among them
+`drc`, `lvs`, `antenna`, `routing`, `electrical`, `clocks`, `gatesim`, `power` (68.69 mW) and `ir`, and its timing
+is met in every mode at every corner: setup +0.053 ns in `func` at the slow corner, hold +0.056 ns at the fast
+corner. Its `slack` check failed only on the pending row of the earlier misses, which no longer matched and has been
+taken off the list. Every project check passes but flat timing in `func` at the slow corner (-0.106 ns on 3
+endpoints, none across the boundary); the other five flat runs pass. The repair stage took 3 hours 35 minutes at 12
+threads, against over 5 hours in the second release run, because the diodes for the first detailed route now go in
+with the first repair round.
 
-Two release runs from a clean checkout with an empty `build/` (`runs/release_build.rst`) built the partition and
-signed it off with `signoff run signoff/disparity_histogram.toml --release`: `SIGNOFF PASS`, 32 checks, every fault
-caught, figures within 2% of `runs/signoff.csv`, the second time at commit e016638 with the same figures. Neither
-top ran to its end. Since e016638 the top has no separate detailed-routing stage: the repair stage routes the level
-in detail and repairs in the same session, and each round routes only the nets that it changed (`runs/top_eco_incremental.rst`). In the run at e016638 the first route took 48 minutes (was 8,730 s with its antenna round), the first round took
--1.053 ns (extracted, flow constraints) to -0.098 ns before its route, but its route of 978 nets took 83 minutes,
-two antenna rounds (514 diodes) took 70 minutes more, and the last round began at -0.029 / +0.044 ns extracted and
-repaired to +0.007 / +0.050 ns before its route, which was running when the session ended. So the figures of the top
-above are still those of `make signoff` at bbbbe45.
-
-Open: the top's slack (setup -0.055 ns, hold -0.050 ns, `rst_n` recovery in test -0.047 ns), flat timing, the top's
-mutant bar for the full draw (23 of 30 against 26), the register clock skew (1.205 ns at the slow corner,
-`scripts/physical_report.tcl`), the record of the top, the clean release run (both levels from an empty `build/` at
-one commit) and release 1.0. The top's repair stage runs a full-length detailed route for each round and each
-antenna round, so a whole release run needs four hours or more of detailed routing at the top and over six hours in
-all; fewer routes in that stage come next (`runs/release_build.rst`).
+Open: flat timing in `func` at the slow corner, the top's mutant bar for the full draw (23 of 30 against 26), the
+top's row in `runs/signoff.csv` (`signoff run --record` not run yet), the register clock skew (1.063 ns at the slow
+corner, `scripts/physical_report.tcl`), one release run of both levels from an empty `build/` at one commit, and
+release 1.0. `signoff/pending` lists each miss with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 115 MHz (8.695 ns) | signed off at 8.695 ns on the partition, slow and fast corners, 5% OCV | `signoff run signoff/disparity_histogram.toml` |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 32 checks, with `--release` | `runs/release_build.rst`, second release run at e016638 |
 | partition setup / hold, every mode | met | +0.829 / +0.035 ns | same run |
-| top sign-off | `SIGNOFF PASS` | not signed off: 27 checks pass, and antenna and electrical with the stale pending rows removed; slack, mutants and record open | `runs/top_final_round.rst`, `make signoff` at bbbbe45 |
-| top setup / hold, every mode | met | setup -0.055 ns in `func` (1 endpoint), met in `capture` and `shift`; hold -0.050 ns (16 endpoints); `rst_n` recovery in test -0.047 ns (31) | same run |
+| top sign-off | `SIGNOFF PASS` | not signed off: `SIGNOFF FAIL` with 29 checks passed, `slack` failing only on its stale pending row (since removed), `mutants` and `record` open | `runs/release_build.rst`, `make signoff` of the third release run (repair stage at d785da8) |
+| top setup / hold, every mode | met | setup +0.053 ns in `func`, +0.660 ns in `capture` and `shift` (slow corner); hold +0.056 ns (fast corner) | same run |
+| flat timing across the levels, 3 modes x 2 corners | met | 5 of 6 pass; `func` at the slow corner -0.106 ns on 3 endpoints (open) | `scripts/flat_timing.tcl`, same run |
 | 128-label merge table, closure in 8 clocks per row | as the requirements | 128 labels; 30-root closures end 2 to 3 scan clocks after their capture; at most 49 labels in use (bound 94) | `tb/run_bench.sh` label watch, `+test=labels` |
 | list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,879 clocks on the workload, 3,964 on the worst map | `+test=workload`, `+test=dense` at 4adfeed |
 | bench runs on RTL | all pass | 12 of 12 pass at the top, 10 of 10 at the partition, 19.5 s of processor time | `signoff run --only bench`, 4adfeed |
@@ -78,9 +63,9 @@ all; fewer routes in that stage come next (`runs/release_build.rst`).
 | cells, top own | 17,000 (estimate) | 50,152 after synthesis at `LANES` = 2 (size check bound 51,000) | `make synth` at f95e408 |
 | partition starting utilization | 56% of the core less macros and halos | 57.8% (79.9% with macros) | `scripts/physical_report.tcl` |
 | top channels | at most 40 um | 29.4 um between the partition columns, 20.0 um at the die edges | `scripts/integration_positions.py`, build of 6886012 |
-| hold buffers | under 10% of cell area | partition 1.74% (43 cells); top 2.17% (1,453 cells) | `scripts/physical_report.tcl`, `make signoff` at bbbbe45 |
+| hold buffers | under 10% of cell area | partition 1.74% (43 cells); top 1.91% (1,270 cells) | `scripts/physical_report.tcl`, `make signoff` of the third release run |
 | scan | 20 chains, 4 per region, within 5% | all 20 chains (9,254 flip-flops) shift through the final netlists under the stagger | `scripts/scan_shift.py`, same run |
-| static IR drop | 2% at 1.25 times each workload | functional 1.316% (VSS, both levels summed), shift 1.067% (VSS, worst slot); maps in `doc/images/ir_*.png` | `scripts/ir_budget.py`, `scripts/ir_maps.py`, same run |
+| static IR drop | 2% at 1.25 times each workload | functional 1.124% (VSS, both levels summed), shift 1.568% (VSS, worst slot); maps in `doc/images/ir_*.png` | `scripts/ir_budget.py`, `scripts/ir_maps.py`, same run |
 
 `runs/README.rst` lists every run.
 
@@ -123,5 +108,5 @@ module, Python 3.11 with numpy, GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, 
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the model |
 
 Set `THREADS` to pin the thread count of the OpenROAD stages (default 4; the partition's figures come from 4, the
-top's from 12 and the release run's top from 8). Each stage reruns only when the content of its inputs changes. `PARTITION_FROZEN=1`
+top's from 12, in the release runs too). Each stage reruns only when the content of its inputs changes. `PARTITION_FROZEN=1`
 builds the top against the partition's views, chain file and GDS as they stand in the build folder.
