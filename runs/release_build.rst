@@ -251,3 +251,6 @@ After this run the top's ``slack`` row was taken off the pending list. The top h
 yet, because ``signoff run --record`` was not run (a whole run of the top takes over an hour), and its mutants
 remain 23 of 30 against the bar of 26. So the top is not signed off, and release 1.0 is not made.
 
+
+``make handoff`` then wrote the 30 views of both levels (558,230,056 bytes) into ``build/handoff/`` with their
+manifest. The manifest was not copied into the repository, since this is not the release run.
