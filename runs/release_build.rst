@@ -253,5 +253,5 @@ remain 23 of 30 against the bar of 26. So the top is not signed off, and release
 
 
 ``make handoff`` then wrote the 30 views of both levels (558,230,056 bytes) into ``build/handoff/`` with their
-manifest, which names the commit as d785da8 marked dirty, because ``make ir-maps`` had
-rewritten ``doc/images/`` in the same checkout while it ran. The manifest was not copied into the repository, since this is not the release run.
+manifest, which names the commit as d785da8 marked dirty, because ``make ir-maps`` had rewritten ``doc/images/`` in
+the same checkout while it ran. The manifest was not copied into the repository, since this is not the release run.
