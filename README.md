@@ -38,7 +38,7 @@ is met in every mode at every corner: setup +0.053 ns in `func` at the slow corn
 corner. Its `slack` check failed only on the pending row of the earlier misses, which no longer matched and has been
 taken off the list. Every project check passes but flat timing in `func` at the slow corner (-0.106 ns on 3
 endpoints, none across the boundary); the other five flat runs pass. The repair stage took 3 hours 35 minutes at 12
-threads, against over 5 hours in the second release run, because the diodes for the first detailed route now go in
+threads, where in the second release run it was still routing after 4 hours 27 minutes, because the diodes for the first detailed route now go in
 with the first repair round.
 
 Open: flat timing in `func` at the slow corner, the top's mutant bar for the full draw (23 of 30 against 26), the
