@@ -32,14 +32,14 @@ The latest figures come from `make -j6 signoff` on the build of the third releas
 the partition and the top's stages up to global routing were built by make from a clean checkout with an empty
 `build/` (at d67537c and e016638, whose inputs to those stages are the same), and the top's repair stage, fill and
 GDS were run again at commit d785da8, which changes only the repair stage. Later commits change documents, run
-records, the pending list and one comment in `flow/eco.tcl`. In that run the top passes 29 checks, among them
-`drc`, `lvs`, `antenna`, `routing`, `electrical`, `clocks`, `gatesim`, `power` (68.69 mW) and `ir`, and its timing
-is met in every mode at every corner: setup +0.053 ns in `func` at the slow corner, hold +0.056 ns at the fast
-corner. Its `slack` check failed only on the pending row of the earlier misses, which no longer matched and has been
-taken off the list. Every project check passes but flat timing in `func` at the slow corner (-0.106 ns on 3
-endpoints, none across the boundary); the other five flat runs pass. The repair stage took 3 hours 35 minutes at 12
-threads, where in the second release run it was still routing after 4 hours 27 minutes, because the diodes for the first detailed route now go in
-with the first repair round.
+records, the pending list and one comment in `flow/eco.tcl`. In that run the top passes 29 checks, among them `drc`,
+`lvs`, `antenna`, `routing`, `electrical`, `clocks`, `gatesim`, `power` (68.69 mW) and `ir`, and its timing is met
+in every mode at every corner: setup +0.053 ns in `func` at the slow corner, hold +0.056 ns at the fast corner. Its
+`slack` check failed only on the pending row of the earlier misses, which no longer matched and has been taken off
+the list. Every project check passes but flat timing in `func` at the slow corner (-0.106 ns on 3 endpoints, none
+across the boundary); the other five flat runs pass. The repair stage took 3 hours 35 minutes at 12 threads, where
+in the second release run it was still routing after 4 hours 27 minutes, because the diodes for the first detailed
+route now go in with the first repair round.
 
 Open: flat timing in `func` at the slow corner, the top's mutant bar for the full draw (23 of 30 against 26), the
 top's row in `runs/signoff.csv` (`signoff run --record` not run yet), the register clock skew (1.063 ns at the slow
