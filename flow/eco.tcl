@@ -425,8 +425,9 @@ detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 {*}$droute_args
 # loads are still the extracted wires, setup is repaired, the new nets are
 # buffered on their estimates, and hold is repaired last, since the buffers
 # speed up the paths through their nets. Only the nets that this changes are
-# routed again. Returns the number of nets routed again.
-proc repair_round {prefix round_name} {
+# routed again. Setup is repaired to setup_margin above zero. Returns the
+# number of nets routed again.
+proc repair_round {prefix round_name setup_margin} {
   global extracted_slew_margin extracted_cap_margin extracted_buffer eco_weak_buffers
   global hold_margin hold_buffer_percent repair_displacement reports droute_args
   estimate_parasitics -placement
@@ -450,7 +451,7 @@ proc repair_round {prefix round_name} {
   # about 800 moves (-1.815 to -0.388 ns), where it could not rebuild a net
   # from the global routes (RSZ-0074), so a repair that stops keeps the moves
   # it made and the round goes on.
-  if {[catch {repair_timing -setup -skip_buffer_removal -verbose} message]} {
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose} message]} {
     puts "Setup repair of the $round_name round stopped: $message"
   }
   unset_dont_use $eco_weak_buffers
@@ -508,7 +509,7 @@ insert_routed_diodes $reports
 # wires read back from the database and then routed the whole level again,
 # and the round after that full route did most of the work (-1.918 ns
 # before it, +0.014 ns after its repairs; runs/release_build.rst).
-repair_round eco_first first
+repair_round eco_first first 0.0
 write_db $output/eco_first.odb
 
 # Repair antennas on the detailed routes
@@ -522,7 +523,14 @@ repair_routed_antennas $reports $eco_antenna_rounds
 # (16 endpoints), setup at -0.055 ns and the recovery of rst_n in test at
 # -0.047 ns at sign-off (run B of runs/top_final_round.rst). Diode rounds
 # follow on the nets that it routes again.
-if {[repair_round eco_final last] > 0} {
+# Its own route moves wires too: in the third release run it repaired setup
+# to +0.024 ns on the kit's views, and its route changed 4,128 nets by more
+# than 1 fF (up to 70 fF), which left three endpoints at -0.106, -0.040 and
+# -0.002 ns (read0_slot into engine 0's update combine, a clock gate enable,
+# candidate1_valid). On those final wires 47 endpoints of func lay within
+# 0.15 ns, so this round repairs to that margin.
+set last_round_setup_margin 0.15
+if {[repair_round eco_final last $last_round_setup_margin] > 0} {
   repair_routed_antennas $reports $eco_antenna_rounds
 }
 
