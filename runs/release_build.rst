@@ -244,8 +244,38 @@ but two:
 
 The flow's final report, on its own extraction, has the same worst figure (-0.106 ns, ``read0_slot[0]`` into engine
 0's update combine) with -0.040 ns on a clock gate's enable and -0.002 ns on the allocator's ``candidate1_valid``,
-so flat timing most likely fails on those three. Why sign-off's timing of the top on the partitions' views finds
-them within their bounds was not looked into.
+so flat timing most likely fails on those three.
+
+Flat timing against sign-off's slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Why sign-off finds +0.053 ns where the flow and flat timing find -0.106 ns on the same path
+(``u_labeler/read0_slot[0]`` to ``u_labeler/u_engine0/u_update_combine/first[26]``) was read from this build
+afterwards, in sessions of OpenROAD and OpenSTA of their own:
+
+- The wires are the same. The flow's ``final_slow.spef`` and sign-off's ``parasitics/slow_1p08V_125C.spef`` hold
+  the same 67,113 nets; sign-off writes the nominal capacitances under ``*C_UNIT 1.12 PF``, the flow writes them
+  scaled by 1.12, and every net's total agrees to 2e-5. Read with sign-off's Liberty files, either SPEF gives the
+  same loads (the ``clk`` net 0.1088 to 0.1091 pF, ``read0_slot[0]``'s 0.0837 to 0.0843 pF).
+- The cell views are not. Sign-off reads the cells' Liberty from the flow platform's copy (revision 0.1.3), which
+  gives each input pin one capacitance; the flow, the partitions' views and flat timing read the kit's own under
+  ``$PDK_ROOT/ihp-sg13g2/libs.ref`` (revision 0.1.4), which gives rise and fall capacitance ranges, and the timer
+  takes their upper end on late paths. With the kit's file the same net reads 0.0813 to 0.0866 pF. Along the path
+  every stage is a little slower, and the data arrive 0.163 ns later (12.899 against 12.736 ns).
+
+So flat timing, on the kit's current views, is the stricter judge of the top's internal paths here, and sign-off's
+``slack`` passes on the older copy. The project keeps the kit's views as its bound: the flow repairs on them, and
+flat timing stays the check that the README reports for these paths. The cause of the miss itself is the last
+round's route: it repaired setup to +0.024 ns, and its route changed 4,128 nets by more than 1 fF (up to 70 fF).
+Commit 2c8d90e makes the last round repair to 0.15 ns above zero; on this build's final wires 47 endpoints of
+``func`` lie within that margin (3 below zero, 20 within 0.1 ns).
+
+What the margin costs was probed on the database that this run kept after its first round (``eco_first.odb``,
+before the diode rounds), with the last round's repairs alone in a session of their own (3 threads; its route was
+not run, since a route read back from a database stops at DRT-1010). Extracted, it starts from -0.863 ns
+(TNS -7.496 ns). With no margin the repairs end at +0.026 ns after 106 s, with 258 cells new or changed; with
+0.15 ns they end at +0.158 ns after 134 s, with 268 (16 cells sized up, 60 hold buffers in both), so the last
+round's route has about as many nets to route again.
 
 After this run the top's ``slack`` row was taken off the pending list. The top has no row in ``runs/signoff.csv``
 yet, because ``signoff run --record`` was not run (a whole run of the top takes over an hour), and its mutants
