@@ -277,9 +277,11 @@ not run, since a route read back from a database stops at DRT-1010). Extracted, 
 0.15 ns they end at +0.158 ns after 134 s, with 268 (16 cells sized up, 60 hold buffers in both), so the last
 round's route has about as many nets to route again.
 
-After this run the top's ``slack`` row was taken off the pending list. The top has no row in ``runs/signoff.csv``
-yet, because ``signoff run --record`` was not run (a whole run of the top takes over an hour), and its mutants
-remain 23 of 30 against the bar of 26. So the top is not signed off, and release 1.0 is not made.
+After this run the top's ``slack`` row was taken off the pending list. ``signoff run
+signoff/obstacle_extractor.toml --record`` on the same build (62 minutes at 6 cores, ``drc`` 4,303 s of them)
+then passed 30 checks and wrote the top's 16 figures into ``runs/signoff.csv``; it failed only ``record``, whose
+pending row it closed, and left ``mutants`` open at 23 of 30 against the bar of 26. So the top is not signed off,
+and release 1.0 is not made.
 
 
 ``make handoff`` then wrote the 30 views of both levels (558,230,056 bytes) into ``build/handoff/`` with their

@@ -31,27 +31,31 @@ margin under the size check's 51,000 (`runs/synthesis_lanes.rst`).
 The latest figures come from `make -j6 signoff` on the build of the third release run (`runs/release_build.rst`):
 the partition and the top's stages up to global routing were built by make from a clean checkout with an empty
 `build/` (at d67537c and e016638, whose inputs to those stages are the same), and the top's repair stage, fill and
-GDS were run again at commit d785da8, which changes only the repair stage. Later commits change documents, run
-records, the pending list and one comment in `flow/eco.tcl`. In that run the top passes 29 checks, among them `drc`,
-`lvs`, `antenna`, `routing`, `electrical`, `clocks`, `gatesim`, `power` (68.69 mW) and `ir`, and its timing is met
-in every mode at every corner: setup +0.053 ns in `func` at the slow corner, hold +0.056 ns at the fast corner. Its
-`slack` check failed only on the pending row of the earlier misses, which no longer matched and has been taken off
-the list. Every project check passes but flat timing in `func` at the slow corner (-0.106 ns on 3 endpoints, none
-across the boundary); the other five flat runs pass. The repair stage took 3 hours 35 minutes at 12 threads, where
-in the second release run it was still routing after 4 hours 27 minutes, because the diodes for the first detailed
-route now go in with the first repair round.
+GDS were run again at commit d785da8, which changes only the repair stage. In that run the top passes 29 checks,
+among them `drc`, `lvs`, `antenna`, `routing`, `electrical`, `clocks`, `gatesim`, `power` (68.69 mW) and `ir`, and
+its timing is met in every mode at every corner: setup +0.053 ns in `func` at the slow corner, hold +0.056 ns at the
+fast corner. `signoff run --record` on the same build then wrote the top's figures into `runs/signoff.csv` (30
+checks passed, `mutants` open).
 
-Open: flat timing in `func` at the slow corner, the top's mutant bar for the full draw (23 of 30 against 26), the
-top's row in `runs/signoff.csv` (`signoff run --record` not run yet), the register clock skew (1.063 ns at the slow
-corner, `scripts/physical_report.tcl`), one release run of both levels from an empty `build/` at one commit, and
-release 1.0. `signoff/pending` lists each miss with its figure.
+Every project check passes but flat timing in `func` at the slow corner (-0.106 ns on 3 endpoints, none across the
+boundary); the other five flat runs pass. Sign-off finds the same path met because it times the cells on the flow
+platform's copy of their Liberty (revision 0.1.3), while the flow and flat timing read the kit's own (revision
+0.1.4), whose pin capacitance ranges make the path 0.163 ns slower. The project holds the top to the kit's views,
+so flat timing is the check that stands for those paths. Commit 2c8d90e makes the repair stage's last round repair
+setup to 0.15 ns above zero, because that round's own route had moved its repaired paths by up to 0.13 ns. A
+fourth release run, from a clean checkout of 2c8d90e with an empty `build/`, is under way; it is the candidate for
+release 1.0. Later commits change documents, run records, the pending list and `runs/signoff.csv`.
+
+Open: flat timing in `func` at the slow corner (until the fourth release run shows the margin's effect), the top's
+mutant bar for the full draw (23 of 30 against 26), the register clock skew (1.063 ns at the slow corner,
+`scripts/physical_report.tcl`), and release 1.0. `signoff/pending` lists each miss with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 115 MHz (8.695 ns) | signed off at 8.695 ns on the partition, slow and fast corners, 5% OCV | `signoff run signoff/disparity_histogram.toml` |
 | partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 32 checks, with `--release` | `runs/release_build.rst`, second release run at e016638 |
 | partition setup / hold, every mode | met | +0.829 / +0.035 ns | same run |
-| top sign-off | `SIGNOFF PASS` | not signed off: `SIGNOFF FAIL` with 29 checks passed, `slack` failing only on its stale pending row (since removed), `mutants` and `record` open | `runs/release_build.rst`, `make signoff` of the third release run (repair stage at d785da8) |
+| top sign-off | `SIGNOFF PASS` | not signed off: 30 checks pass, `mutants` open | `signoff run --record` on the third release run's build (repair stage at d785da8), `runs/release_build.rst` |
 | top setup / hold, every mode | met | setup +0.053 ns in `func`, +0.660 ns in `capture` and `shift` (slow corner); hold +0.056 ns (fast corner) | same run |
 | flat timing across the levels, 3 modes x 2 corners | met | 5 of 6 pass; `func` at the slow corner -0.106 ns on 3 endpoints (open) | `scripts/flat_timing.tcl`, same run |
 | 128-label merge table, closure in 8 clocks per row | as the requirements | 128 labels; 30-root closures end 2 to 3 scan clocks after their capture; at most 49 labels in use (bound 94) | `tb/run_bench.sh` label watch, `+test=labels` |
