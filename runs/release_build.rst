@@ -278,7 +278,7 @@ not run, since a route read back from a database stops at DRT-1010). Extracted, 
 round's route has about as many nets to route again.
 
 After this run the top's ``slack`` row was taken off the pending list. ``signoff run
-signoff/obstacle_extractor.toml --record`` on the same build (62 minutes at 6 cores, ``drc`` 4,303 s of them)
+signoff/obstacle_extractor.toml --record`` on the same build (72 minutes at 6 cores, ``drc`` ending at 4,303 s)
 then passed 30 checks and wrote the top's 16 figures into ``runs/signoff.csv``; it failed only ``record``, whose
 pending row it closed, and left ``mutants`` open at 23 of 30 against the bar of 26. So the top is not signed off,
 and release 1.0 is not made.
