@@ -644,7 +644,10 @@ floorplan rules and the IR budget across the levels (functional 1.124%, shift 1.
 open:
 
 * flat timing across the levels in ``func`` at the slow corner, -0.106 ns on 3 endpoints, none on a path across the
-  block's boundary,
-* the top's mutant bar (23 of 30 against 26) and its recorded run.
+  block's boundary (sign-off's own timing finds them met, because it reads an older revision of the cells' Liberty
+  than the kit's, whose pin capacitance ranges the flow and flat timing use),
+* the top's mutant bar (23 of 30 against 26).
+
+The top's figures are recorded in ``runs/signoff.csv`` from ``signoff run --record`` on the same build.
 
 Until they are closed, the block is not released.
