@@ -645,7 +645,9 @@ open:
 
 * flat timing across the levels in ``func`` at the slow corner, -0.106 ns on 3 endpoints, none on a path across the
   block's boundary (sign-off's own timing finds them met, because it reads an older revision of the cells' Liberty
-  than the kit's, whose pin capacitance ranges the flow and flat timing use),
+  than the kit's, whose pin capacitance ranges the flow and flat timing use). On the build of the fourth release
+  run (commit 2c8d90e, whose last repair round works to a margin of 0.15 ns) flat timing passes in all six runs,
+  +0.008 ns in ``func`` at the slow corner, but that build has not been through ``make signoff`` yet,
 * the top's mutant bar (23 of 30 against 26).
 
 The top's figures are recorded in ``runs/signoff.csv`` from ``signoff run --record`` on the same build.

@@ -395,3 +395,14 @@ says otherwise. A dash means the stage did not produce the figure.
      - top ``drc``, ``lvs`` and ``antenna`` pass
      - 5,512,863 die (top)
      - ``release_build.rst``
+   * - fourth release run, clean checkout and empty build
+     - 2c8d90e
+     - both
+     - GDS of both levels; flat timing passes in all six runs; ``make signoff`` and ``make handoff`` not run yet
+     - +0.008 (flat timing, ``func`` slow); top -0.271 in the flow's final report (``scan_en`` free)
+     - 0.000 (flat timing); -0.533 (flow's final report)
+     - +0.040 (flat timing, fast)
+     - 0
+     - top 0 router violations and 0 antenna nets after the repair stage
+     - \-
+     - ``release_build.rst``

@@ -287,3 +287,54 @@ and release 1.0 is not made.
 ``make handoff`` then wrote the 30 views of both levels (558,230,056 bytes) into ``build/handoff/`` with their
 manifest, which names the commit as d785da8 marked dirty, because ``make ir-maps`` had rewritten ``doc/images/`` in
 the same checkout while it ran. The manifest was not copied into the repository, since this is not the release run.
+
+Release run at 2c8d90e
+======================
+
+The fourth release run: a clean checkout of commit 2c8d90e with an empty ``build/`` (a link to a new folder), then
+``make THREADS=4 gds-disparity_histogram abstract-disparity_histogram`` and ``make THREADS=14
+gds-obstacle_extractor``, with ``make -j6 signoff`` and ``make handoff`` to follow. Commit 2c8d90e differs from
+d785da8 only in the top's repair stage: its last round repairs setup to 0.15 ns above zero. Figures below are from
+the run's own logs.
+
+Every stage of the partition (22 minutes at 4 threads) and every stage of the top up to global routing (59 minutes
+at 14 threads, beside a sign-off run, two probes and a CI run) printed the same figures as the second release run,
+at 12 threads, from synthesis (50,152 cells) to global routing (-0.896 / -0.068 ns, TNS -14.565 ns). The repair
+stage then repeated the third release run up to its last round: the same violation counts in every pass of the
+first detailed route (38,988 down to 0), the same 386 antenna nets, and the same first round (-0.631 / -0.133 ns
+extracted, +0.003 / +0.050 ns after its repairs).
+
+.. list-table:: Last round of the repair stage, third and fourth release runs (flow constraints)
+   :header-rows: 1
+
+   * - figure
+     - third run (d785da8)
+     - fourth run (2c8d90e)
+   * - setup / hold, extracted before the round
+     - -0.855 / -0.042 ns
+     - -0.855 / -0.042 ns
+   * - after its repairs
+     - +0.024 / +0.050 ns
+     - +0.150 / +0.050 ns
+   * - nets routed again
+     - 423
+     - 457
+   * - the repair stage's time
+     - 12,874 s at 12 threads
+     - 14,127 s at 14 threads (a CI run shared the first route)
+   * - final report (flow constraints, ``scan_en`` free)
+     - -0.274 / +0.044 ns, TNS -0.719 ns
+     - -0.271 / +0.040 ns, TNS -0.533 ns
+   * - flat timing, ``func`` at the slow corner
+     - -0.106 ns on 3 endpoints, TNS -0.147 ns
+     - +0.008 ns (``issue1_label[1]`` to ``stage1_slot[0]``), no violation
+
+Flat timing (``scripts/flat_timing.tcl``, the command of the top's configuration, on this build's final netlists
+and the flow's SPEF, all six runs side by side at 2 threads each) now passes in every mode at both corners: setup
++0.008 ns in ``func`` and +0.621 ns in ``capture`` and ``shift`` at the slow corner, hold +0.040 ns at the fast
+corner and +0.106 ns at the slow one. The margin therefore closes the miss of the third run.
+
+``make -j6 signoff`` was started on the GDS and stopped again after a few minutes, because there was no time left to
+let it finish (the top's sign-off takes over an hour). So there is no sign-off of this build
+yet, and ``make handoff`` has not run on it. Both are the next steps, on the same build if it is still there, and
+then release 1.0.

@@ -37,18 +37,22 @@ its timing is met in every mode at every corner: setup +0.053 ns in `func` at th
 fast corner. `signoff run --record` on the same build then wrote the top's figures into `runs/signoff.csv` (30
 checks passed, `mutants` open).
 
-Every project check passes but flat timing in `func` at the slow corner (-0.106 ns on 3 endpoints, none across the
-boundary); the other five flat runs pass. Sign-off finds the same path met because it times the cells on the flow
-platform's copy of their Liberty (revision 0.1.3), while the flow and flat timing read the kit's own (revision
-0.1.4), whose pin capacitance ranges make the path 0.163 ns slower. The project holds the top to the kit's views,
-so flat timing is the check that stands for those paths. Commit 2c8d90e makes the repair stage's last round repair
-setup to 0.15 ns above zero, because that round's own route had moved its repaired paths by up to 0.13 ns. A
-fourth release run, from a clean checkout of 2c8d90e with an empty `build/`, is under way; it is the candidate for
-release 1.0. Later commits change documents, run records, the pending list and `runs/signoff.csv`.
+In that run every project check passed but flat timing in `func` at the slow corner (-0.106 ns on 3 endpoints, none
+across the boundary). Sign-off found the same path met because it times the cells on the flow platform's copy of
+their Liberty (revision 0.1.3), while the flow and flat timing read the kit's own (revision 0.1.4), whose pin
+capacitance ranges make the path 0.163 ns slower. The project holds the top to the kit's views, so flat timing is
+the check that stands for those paths. Commit 2c8d90e makes the repair stage's last round repair setup to 0.15 ns
+above zero, because that round's own route had moved its repaired paths by up to 0.13 ns.
 
-Open: flat timing in `func` at the slow corner (until the fourth release run shows the margin's effect), the top's
-mutant bar for the full draw (23 of 30 against 26), the register clock skew (1.063 ns at the slow corner,
-`scripts/physical_report.tcl`), and release 1.0. `signoff/pending` lists each miss with its figure.
+A fourth release run, from a clean checkout of 2c8d90e with an empty `build/`, has built both levels to GDS. Every
+stage before the last repair round repeated the earlier runs' figures, and on its final netlists and wires flat
+timing passes in all six runs (setup +0.008 ns in `func` at the slow corner, hold +0.040 ns at the fast corner).
+`make signoff` and `make handoff` have not run on that build yet. Later commits change documents, run records, the
+pending list and `runs/signoff.csv`.
+
+Open: `make signoff` and `make handoff` on the fourth release run, the top's mutant bar for the full draw (23 of 30
+against 26), the register clock skew (1.063 ns at the slow corner in the third run, `scripts/physical_report.tcl`),
+and release 1.0. `signoff/pending` lists each miss with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,7 +61,7 @@ mutant bar for the full draw (23 of 30 against 26), the register clock skew (1.0
 | partition setup / hold, every mode | met | +0.829 / +0.035 ns | same run |
 | top sign-off | `SIGNOFF PASS` | not signed off: 30 checks pass, `mutants` open | `signoff run --record` on the third release run's build (repair stage at d785da8), `runs/release_build.rst` |
 | top setup / hold, every mode | met | setup +0.053 ns in `func`, +0.660 ns in `capture` and `shift` (slow corner); hold +0.056 ns (fast corner) | same run |
-| flat timing across the levels, 3 modes x 2 corners | met | 5 of 6 pass; `func` at the slow corner -0.106 ns on 3 endpoints (open) | `scripts/flat_timing.tcl`, same run |
+| flat timing across the levels, 3 modes x 2 corners | met | 6 of 6 pass: setup +0.008 ns (`func`, slow), hold +0.040 ns (fast) | `scripts/flat_timing.tcl` on the fourth release run at 2c8d90e |
 | 128-label merge table, closure in 8 clocks per row | as the requirements | 128 labels; 30-root closures end 2 to 3 scan clocks after their capture; at most 49 labels in use (bound 94) | `tb/run_bench.sh` label watch, `+test=labels` |
 | list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,879 clocks on the workload, 3,964 on the worst map | `+test=workload`, `+test=dense` at 4adfeed |
 | bench runs on RTL | all pass | 12 of 12 pass at the top, 10 of 10 at the partition, 19.5 s of processor time | `signoff run --only bench`, 4adfeed |
