@@ -327,7 +327,7 @@ extracted, +0.003 / +0.050 ns after its repairs).
      - -0.271 / +0.040 ns, TNS -0.533 ns
    * - flat timing, ``func`` at the slow corner
      - -0.106 ns on 3 endpoints, TNS -0.147 ns
-     - +0.008 ns (``issue1_label[1]`` to ``stage1_slot[0]``), no violation
+     - +0.008 ns (``u_labeler/u_engine0/update_slot[0]`` to the enable of clock gate ``_83511_``), no violation
 
 Flat timing (``scripts/flat_timing.tcl``, the command of the top's configuration, on this build's final netlists
 and the flow's SPEF, all six runs side by side at 2 threads each) now passes in every mode at both corners: setup

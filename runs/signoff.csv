@@ -16,17 +16,17 @@ disparity_histogram,timed_endpoints,4009
 disparity_histogram,wire_length_um,449000
 obstacle_extractor,bench_lanes,2
 obstacle_extractor,bench_list_cycles,3879
-obstacle_extractor,cell_area_um2,1.08564e+06
+obstacle_extractor,cell_area_um2,1.08571e+06
 obstacle_extractor,core_area_um2,5.48223e+06
 obstacle_extractor,die_area_um2,5.51286e+06
 obstacle_extractor,excepted_endpoints,31874
 obstacle_extractor,exceptions,11
-obstacle_extractor,hold_slack_ns,0.056067
+obstacle_extractor,hold_slack_ns,0.055887
 obstacle_extractor,list_latency_excess,-985
 obstacle_extractor,max_delays_ns,5
 obstacle_extractor,period_ns,8.695
-obstacle_extractor,power_mw,68.6905
-obstacle_extractor,setup_slack_ns,0.053486
+obstacle_extractor,power_mw,68.6917
+obstacle_extractor,setup_slack_ns,0.140327
 obstacle_extractor,synth_cells,50153
 obstacle_extractor,timed_endpoints,73355
-obstacle_extractor,wire_length_um,5.59857e+06
+obstacle_extractor,wire_length_um,5.59885e+06
