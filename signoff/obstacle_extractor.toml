@@ -120,9 +120,14 @@ says = "SCAN SHIFT FAIL: chains 0 4 8 12"
 needs = ["build/obstacle_extractor/final.v"]
 release = true
 
+# The wire from u_histogram_3/rd_data[31] into the readout sequencer has its
+# resistance and capacitance scaled by 400. On the build of 2c8d90e a factor
+# of 200 left that path met (+0.388 ns in func at the slow corner, and off the
+# list in capture), so the fault planted no miss; at 400 it misses by 14.9 ns
+# in capture at the slow corner.
 [[fault]]
 name = "boundary_wire_lengthened"
-build = "python3 tests/faults/lengthen_wire.py build/obstacle_extractor/final_slow.spef 'u_histogram_3/rd_data[31]' 200"
+build = "python3 tests/faults/lengthen_wire.py build/obstacle_extractor/final_slow.spef 'u_histogram_3/rd_data[31]' 400"
 command = "FLAT_MODE=capture FLAT_CORNER=slow FLAT_OUT=build/checks/flat_timing FLAT_TOP_SPEF=build/obstacle_extractor/final_slow.spef FLAT_BLOCK_SPEF=build/disparity_histogram/final_slow.spef sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl"
 says = "FLAT TIMING FAIL obstacle_extractor capture slow"
 needs = ["build/obstacle_extractor/final.v", "build/obstacle_extractor/final_slow.spef", "build/disparity_histogram/final_slow.spef"]
