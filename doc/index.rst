@@ -12,3 +12,4 @@ Bandundu-OD is the U-disparity obstacle extractor of the stereo SoC, built in IH
    constraints
    integration
    design_review
+   release

@@ -18,9 +18,8 @@ The pin, tap and macro positions below are read from the final DEF of the build 
 stage of that build was run again at later commits, which does not move pins, taps or macros. Positions are in um
 from the lower left corner of the die, or of the partition in its own frame.
 
-Unless a table says otherwise, the other figures below come from ``make signoff`` at commit d785da8 on the build of
-commit d67537c and e016638 (repair stage, fill and GDS at d785da8). That build has the die given above, so the worst
-points of the IR maps are positions in it too.
+Unless a table says otherwise, the other figures below come from ``make signoff`` at commit 2c8d90e on the build of
+commit 2c8d90e. That build has the die given above, so the worst points of the IR maps are positions in it too.
 
 
 Pins
@@ -258,10 +257,10 @@ while both clocks are stopped. Timing is signed off with 0.25 ns of setup uncert
      - region k takes one edge of ``test_clk`` in five, in turn (see `Scan test`_)
 
 Port budgets count from the mean clock arrival at the block's port registers, not from the ``clk`` pin. In ``make
-signoff`` at commit d785da8 on the build of commit d67537c and e016638 (repair stage, fill and GDS at d785da8) that
-arrival is 4.581 ns after the pin at the slow corner, 2.850 ns at typical and 1.879 ns at the fast corner, and no port
-register is more than 0.411 ns from that mean at the slow corner. Your clock tree must therefore deliver the block's
-``clk`` pin that much ahead of the registers that talk to its ports.
+signoff`` at commit 2c8d90e on the build of commit 2c8d90e that arrival is 4.583 ns after the pin at the slow corner,
+2.851 ns at typical and 1.880 ns at the fast corner, and no port register is more than 0.411 ns from that mean at the
+slow corner. Your clock tree must therefore deliver the block's ``clk`` pin that much ahead of the registers that talk
+to its ports.
 
 
 Port budgets
@@ -397,8 +396,8 @@ the slot drawing five times its average dynamic power and every other region its
 own slot is counted as five times that of its shift run. The block's shift drop is 1.25 times the sum of the top's
 worst slot and that partition figure.
 
-.. list-table:: Static drop per rail (``scripts/integration_figures.py`` on ``make signoff`` at commit d785da8, build
-   of commit d67537c and e016638 (repair stage, fill and GDS at d785da8))
+.. list-table:: Static drop per rail (``scripts/integration_figures.py`` on ``make signoff`` at commit 2c8d90e, build
+   of commit 2c8d90e)
    :header-rows: 1
    :widths: 22 10 17 17 17 17
 
@@ -410,31 +409,31 @@ worst slot and that partition figure.
      - Limit
    * - functional
      - VDD
-     - 0.3126%
+     - 0.3125%
      - 0.2066%
-     - 0.5192%
+     - 0.5191%
      - 2%
    * - functional
      - VSS
-     - 0.9750%
+     - 0.9751%
      - 0.1487%
-     - 1.1238%
+     - 1.1239%
      - 2%
    * - shift, slot 4
      - VDD
-     - 0.7937%
+     - 0.7934%
      - 0.1901%
-     - 0.9838%
+     - 0.9835%
      - 2%
    * - shift, slot 4
      - VSS
-     - 1.4303%
+     - 1.4292%
      - 0.1375%
-     - 1.5678%
+     - 1.5667%
      - 2%
 
 Every figure is at 1.25 times the workload. The top's worst shift slot is slot 4, its own, on both rails. On the
-functional workload the block draws 68.69 mW, with each partition at 11.37 mW included. In shift it draws 97.44 mW
+functional workload the block draws 68.69 mW, with each partition at 11.37 mW included. In shift it draws 97.43 mW
 within the top's own slot and 28.00 mW within each partition's slot (``scripts/shift_ir.tcl``, same run).
 
 The maps show the drop over the die, with both levels added. Inside a partition each point carries the top's drop at
@@ -461,8 +460,8 @@ are the rail's taps, and the cross marks the worst point.
      - .. image:: images/ir_shift_VSS.png
           :width: 190px
 
-.. list-table:: Worst points of the maps (``scripts/integration_figures.py`` on ``make signoff`` at commit d785da8,
-   build of commit d67537c and e016638 (repair stage, fill and GDS at d785da8), summary of ``scripts/ir_maps.py``)
+.. list-table:: Worst points of the maps (``scripts/integration_figures.py`` on ``make signoff`` at commit 2c8d90e,
+   build of commit 2c8d90e, summary of ``scripts/ir_maps.py``)
    :header-rows: 1
    :widths: 22 10 16 52
 
@@ -476,15 +475,15 @@ are the rail's taps, and the cross marks the worst point.
      - ``u_histogram_1/delaybuf_27_clk`` at (1622.92, 2765.63), in ``u_histogram_1``
    * - functional
      - VSS
-     - 11.700 mV (0.9750%)
+     - 11.701 mV (0.9751%)
      - ``FILLER_301_3469`` at (1669.44, 2218.86), in the band's top row at its east end
    * - shift, slot 4
      - VDD
-     - 9.524 mV (0.7936%)
+     - 9.521 mV (0.7934%)
      - ``g_region[1].u_clock_mux/u_mux`` at (839.05, 1648.46), in the band at its centre
    * - shift, slot 4
      - VSS
-     - 17.164 mV (1.4303%)
+     - 17.150 mV (1.4292%)
      - ``FILLER_301_3469`` at (1669.44, 2218.86), in the band's top row at its east end
 
 ``scripts/ir_maps.py`` draws the maps and writes these figures to ``doc/images/ir_summary.tsv``. It reads the voltage
@@ -631,25 +630,18 @@ constraint files.
 Status
 ------
 
-The block is not signed off. The pin, tap and macro positions and the stagger table come from the build named in
-their captions, and the other figures in the chapters above come from the sign-off run named in the introduction.
+Release 1.0 is commit 2c8d90e (``doc/release.rst``). The pin, tap and macro positions and the stagger table come from
+the build named in their captions, and the other figures in the chapters above come from the sign-off run named in
+the introduction: ``make signoff`` of the release run, a clean checkout of 2c8d90e with an empty ``build/``.
 
-The latest sign-off is ``make signoff`` at commit d785da8 on the build of the third release run: the partition and
-the top's stages up to global routing from a clean checkout (d67537c and e016638), the top's repair stage, fill and
-GDS at d785da8. The partition is signed off (``SIGNOFF PASS``, 32 checks). The top passes 29 checks, among them DRC,
-LVS, routing, antenna, every electrical limit, clocks, gate-level simulation, power and IR, and its timing on the
-partitions' views is met in every mode at every corner (setup +0.053 ns in ``func`` at the slow corner, hold +0.056
-ns at the fast corner). The scan shift simulation through all 20 chains, the reset check, the physical figures, the
-floorplan rules and the IR budget across the levels (functional 1.124%, shift 1.568% of 2%) pass. These are still
-open:
+The partition is signed off (``SIGNOFF PASS``, 32 checks, also at the release bars). The top passes 30 checks, among
+them DRC, LVS, routing, antenna, every electrical limit, clocks, gate-level simulation, power and IR, and its timing
+on the partitions' views is met in every mode at every corner (setup +0.140 ns in ``func`` at the slow corner, hold
++0.056 ns at the fast corner). The scan shift simulation through all 20 chains, the reset check, flat timing across
+the levels in all six runs (setup +0.008 ns in ``func`` at the slow corner), the physical figures, the floorplan rules
+and the IR budget across the levels (functional 1.124%, shift 1.567% of 2%) pass.
 
-* flat timing across the levels in ``func`` at the slow corner, -0.106 ns on 3 endpoints, none on a path across the
-  block's boundary (sign-off's own timing finds them met, because it reads an older revision of the cells' Liberty
-  than the kit's, whose pin capacitance ranges the flow and flat timing use). On the build of the fourth release
-  run (commit 2c8d90e, whose last repair round works to a margin of 0.15 ns) flat timing passes in all six runs,
-  +0.008 ns in ``func`` at the slow corner, but that build has not been through ``make signoff`` yet,
-* the top's mutant bar (23 of 30 against 26).
-
-The top's figures are recorded in ``runs/signoff.csv`` from ``signoff run --record`` on the same build.
-
-Until they are closed, the block is not released.
+The top is not signed off: its bench catches 23 of the 30 mutants of the full draw, against a bar of 26. That is a
+miss of the verification, not of the layout, and the views above are those of the release run. The register clock
+spread at the top (1.050 ns at the slow corner) is not reduced either. The port budgets hold: the port registers stand
+within 0.411 ns of their mean arrival (at most 0.5 ns).

@@ -398,11 +398,23 @@ says otherwise. A dash means the stage did not produce the figure.
    * - fourth release run, clean checkout and empty build
      - 2c8d90e
      - both
-     - GDS of both levels; flat timing passes in all six runs; ``make signoff`` and ``make handoff`` not run yet
-     - +0.008 (flat timing, ``func`` slow); top -0.271 in the flow's final report (``scan_en`` free)
-     - 0.000 (flat timing); -0.533 (flow's final report)
-     - +0.040 (flat timing, fast)
+     - GDS of both levels, ``make signoff``, ``make handoff``: partition ``SIGNOFF PASS`` (also with ``--release``);
+       top ``SIGNOFF OPEN`` on ``mutants`` and ``record``; every project check passes; release 1.0
+     - +0.140 (top, sign-off); +0.008 (flat timing, ``func`` slow)
+     - 0.000
+     - +0.056 (top, sign-off); +0.040 (flat timing, fast)
      - 0
-     - top 0 router violations and 0 antenna nets after the repair stage
+     - top ``drc``, ``lvs`` and ``antenna`` pass
+     - 5,512,863 die (top)
+     - ``release_build.rst``, ``../doc/release.rst``
+   * - register clock spread at the top, read on the fourth release run's build
+     - 2c8d90e
+     - top
+     - analysis (``scripts/clock_paths.py``)
      - \-
-     - ``release_build.rst``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``clock_skew.rst``

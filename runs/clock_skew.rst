@@ -62,10 +62,10 @@ Summed over its output (26 groups):
 What the groups show:
 
 - Every path shares the port's trunk: seven wire repeaters from the ``clk`` pin to the tree's root (0.91 ns at the
-  slow corner on the worst recovery path's clock in the ``func`` report of sign-off's record run on this build), the stagger multiplexer of
-  region 4 and its test clock gate (``sg13g2_lgcp_1``). That adds latency but no skew; with 5% derates on about
-  4.4 ns of latency it costs up to about 0.2 ns of setup, of which reconvergence pessimism gives back the shared
-  part.
+  slow corner, on the clock of the worst recovery path in the ``func`` report of sign-off's record run on this
+  build), then the stagger multiplexer of region 4 and that region's clock gate (``sg13g2_lgcp_1``). That adds
+  latency but no skew; with 5% derates on about 4.4 ns of latency it costs up to about 0.2 ns of setup, of which
+  reconvergence pessimism gives back the shared part.
 - The tree builder put eight delay buffers (about 0.11 ns each) after the region gate on the branch of the ungated
   registers, to bring them to the gated ones. They still come 0.35 ns earlier on average (4.159 against 4.512 ns).
 - The gated registers themselves spread from 4.119 to 5.032 ns: the sub-trees under the 161 enable gates are 12 to

@@ -10,70 +10,55 @@ control, status, counters and the ground and threshold table.
 
 ![Routed top level](doc/images/obstacle_extractor_routed.png)
 
-The picture shows the routed top of the third release run, with its repair stage at commit d785da8
-(`scripts/layout_picture.py` on its final DEF): the four signed-off partitions two by two (their abstract views),
-and the band across the middle with the top's logic and the two SRAMs turned upright, side by side, at its west
-end.
+The picture shows the routed top of the release run at commit 2c8d90e (`scripts/layout_picture.py` on its final
+DEF): the four signed-off partitions two by two (their abstract views), and the band across the middle with the
+top's logic and the two SRAMs turned upright, side by side, at its west end.
 
 ## Status
 
-The design is **not signed off**. The partition `disparity_histogram` is signed off: `signoff run
-signoff/disparity_histogram.toml --release` prints `SIGNOFF PASS` (32 checks, every fault caught, figures within 2%
-of `runs/signoff.csv`) on the partition of the second release run, and `make signoff` of the third release run
-passes it again.
+Release 1.0 is commit 2c8d90e (`doc/release.rst`). Its figures come from the release run: a clean checkout of
+2c8d90e with an empty `build/`, both levels built to GDS by make, then `make -j6 signoff` and `make handoff` on the
+same build (`runs/release_build.rst`, fourth release run). Later commits change documents, run records, the pending
+list, `runs/signoff.csv` and one fault of the top's sign-off configuration, none of the flow's inputs.
 
-After RTL freeze the top's labeling unit was rebuilt to the requirements' size: a 128-label merge table in
-flip-flops, a row-end closure that scans all 128 labels in eight clocks, labels mapped to 36 record slots, and a
-four-stage update engine (reason and review in `doc/labeling.rst` and `doc/design_review.rst`). With it the top's
-own logic is 50,152 cells after synthesis, so `LANES` = 2 is the width nearest the estimate and the only one with
-margin under the size check's 51,000 (`runs/synthesis_lanes.rst`).
+The partition `disparity_histogram` is **signed off**: `SIGNOFF PASS` in `make signoff`, and `SIGNOFF PASS` with
+`--release` (32 checks, every fault caught, figures within 2% of `runs/signoff.csv`).
 
-The latest figures come from `make -j6 signoff` on the build of the third release run (`runs/release_build.rst`):
-the partition and the top's stages up to global routing were built by make from a clean checkout with an empty
-`build/` (at d67537c and e016638, whose inputs to those stages are the same), and the top's repair stage, fill and
-GDS were run again at commit d785da8, which changes only the repair stage. In that run the top passes 29 checks,
-among them `drc`, `lvs`, `antenna`, `routing`, `electrical`, `clocks`, `gatesim`, `power` (68.69 mW) and `ir`, and
-its timing is met in every mode at every corner: setup +0.053 ns in `func` at the slow corner, hold +0.056 ns at the
-fast corner. `signoff run --record` on the same build then wrote the top's figures into `runs/signoff.csv` (30
-checks passed, `mutants` open).
+The top `obstacle_extractor` is **not signed off**. It misses one bar: its bench catches 23 of the 30 mutants of the
+full draw, against 26. Everything else passes: in `make signoff` 30 checks pass, among them `drc`, `lvs`, `antenna`,
+`routing`, `electrical`, `clocks`, `gatesim`, `power` (68.69 mW) and `ir`, and its timing is met in every mode at
+every corner (setup +0.140 ns in `func` at the slow corner, hold +0.056 ns at the fast corner). `signoff run --record`
+on that build wrote the top's figures into `runs/signoff.csv`, and with `--release` on that build it fails on
+`mutants` alone (32 checks pass, every fault caught, figures within 2% of the record). Every project check passes:
+scan shift through all 20 chains, the four-state reset check, flat timing across the levels in all six runs (setup
++0.008 ns in `func` at the slow corner, hold +0.040 ns at the fast corner), the physical figures, the shift IR by
+slot, the IR budget across the levels and the floorplan rules.
 
-In that run every project check passed but flat timing in `func` at the slow corner (-0.106 ns on 3 endpoints, none
-across the boundary). Sign-off found the same path met because it times the cells on the flow platform's copy of
-their Liberty (revision 0.1.3), while the flow and flat timing read the kit's own (revision 0.1.4), whose pin
-capacitance ranges make the path 0.163 ns slower. The project holds the top to the kit's views, so flat timing is
-the check that stands for those paths. Commit 2c8d90e makes the repair stage's last round repair setup to 0.15 ns
-above zero, because that round's own route had moved its repaired paths by up to 0.13 ns.
-
-A fourth release run, from a clean checkout of 2c8d90e with an empty `build/`, has built both levels to GDS. Every
-stage before the last repair round repeated the earlier runs' figures, and on its final netlists and wires flat
-timing passes in all six runs (setup +0.008 ns in `func` at the slow corner, hold +0.040 ns at the fast corner).
-`make signoff` and `make handoff` have not run on that build yet. Later commits change documents, run records, the
-pending list and `runs/signoff.csv`.
-
-Open: `make signoff` and `make handoff` on the fourth release run, the top's mutant bar for the full draw (23 of 30
-against 26), the register clock skew (1.063 ns at the slow corner in the third run, `scripts/physical_report.tcl`),
-and release 1.0. `signoff/pending` lists each miss with its figure.
+Open: the top's mutant bar (the seven survivors and why no port sequence reaches them are in `signoff/pending`),
+and the register clock spread at the top, 1.050 ns at the slow corner, which is not reduced (`runs/clock_skew.rst`).
+`signoff/pending` lists each miss with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns) | signed off at 8.695 ns on the partition, slow and fast corners, 5% OCV | `signoff run signoff/disparity_histogram.toml` |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 32 checks, with `--release` | `runs/release_build.rst`, second release run at e016638 |
-| partition setup / hold, every mode | met | +0.829 / +0.035 ns | same run |
-| top sign-off | `SIGNOFF PASS` | not signed off: 30 checks pass, `mutants` open | `signoff run --record` on the third release run's build (repair stage at d785da8), `runs/release_build.rst` |
-| top setup / hold, every mode | met | setup +0.053 ns in `func`, +0.660 ns in `capture` and `shift` (slow corner); hold +0.056 ns (fast corner) | same run |
-| flat timing across the levels, 3 modes x 2 corners | met | 6 of 6 pass: setup +0.008 ns (`func`, slow), hold +0.040 ns (fast) | `scripts/flat_timing.tcl` on the fourth release run at 2c8d90e |
+| clock | 115 MHz (8.695 ns) | met at 8.695 ns at both levels, every mode, slow, typical and fast corners, 5% OCV | `make -j6 signoff`, release run at 2c8d90e |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 32 checks, also with `--release` | same, and `signoff run --release` on its build |
+| partition setup / hold, every mode | met | +0.829 / +0.035 ns | `make -j6 signoff`, release run |
+| top sign-off | `SIGNOFF PASS` | not signed off: 30 checks pass, `mutants` missed | same, and `signoff run --record` and `--release` on its build |
+| top setup / hold, every mode | met | setup +0.140 ns in `func`, +0.656 ns in `capture` and `shift` (slow corner); hold +0.056 ns (fast corner) | `make -j6 signoff`, release run |
+| flat timing across the levels, 3 modes x 2 corners | met | 6 of 6 pass: setup +0.008 ns (`func`, slow), hold +0.040 ns (fast) | `scripts/flat_timing.tcl`, same run |
+| port skew at the port registers | at most 0.5 ns | 0.411 ns (slow corner) | sign-off's `clocks`, same run |
 | 128-label merge table, closure in 8 clocks per row | as the requirements | 128 labels; 30-root closures end 2 to 3 scan clocks after their capture; at most 49 labels in use (bound 94) | `tb/run_bench.sh` label watch, `+test=labels` |
-| list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,879 clocks on the workload, 3,964 on the worst map | `+test=workload`, `+test=dense` at 4adfeed |
-| bench runs on RTL | all pass | 12 of 12 pass at the top, 10 of 10 at the partition, 19.5 s of processor time | `signoff run --only bench`, 4adfeed |
-| mutants caught, top | 85% of 30, 70% of 20 control | 23 of 30 (open, reasons in `signoff/pending`), 14 of 20 | top mutants, 4adfeed |
-| mutants caught, partition | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | partition sign-off |
-| cells, partition | 12,500 (estimate) | 1,008 after synthesis | `runs/synthesis_lanes.rst` |
-| cells, top own | 17,000 (estimate) | 50,152 after synthesis at `LANES` = 2 (size check bound 51,000) | `make synth` at f95e408 |
-| partition starting utilization | 56% of the core less macros and halos | 57.8% (79.9% with macros) | `scripts/physical_report.tcl` |
-| top channels | at most 40 um | 29.4 um between the partition columns, 20.0 um at the die edges | `scripts/integration_positions.py`, build of 6886012 |
-| hold buffers | under 10% of cell area | partition 1.74% (43 cells); top 1.91% (1,270 cells) | `scripts/physical_report.tcl`, `make signoff` of the third release run |
-| scan | 20 chains, 4 per region, within 5% | all 20 chains (9,254 flip-flops) shift through the final netlists under the stagger | `scripts/scan_shift.py`, same run |
-| static IR drop | 2% at 1.25 times each workload | functional 1.124% (VSS, both levels summed), shift 1.568% (VSS, worst slot); maps in `doc/images/ir_*.png` | `scripts/ir_budget.py`, `scripts/ir_maps.py`, same run |
+| list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,879 clocks on the workload, 3,964 on the worst map | sign-off's bench figures, release run |
+| bench runs on RTL | all pass | 12 of 12 pass at the top, 10 of 10 at the partition | sign-off's `bench`, release run |
+| mutants caught, top | 85% of 30, 70% of 20 control | 23 of 30 (**missed**, reasons in `signoff/pending`), 14 of 20 | sign-off's `mutants`, release run |
+| mutants caught, partition | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | same |
+| cells, partition | 12,500 (estimate) | 1,008 after synthesis | release run's synthesis |
+| cells, top own | 17,000 (estimate) | 50,152 after synthesis at `LANES` = 2 (size check bound 51,000) | same |
+| partition starting utilization | 56% of the core less macros and halos | 57.8% (79.9% with macros) | `scripts/physical_report.tcl`, release run |
+| top channels | at most 40 um | 29.44 um between the partition columns, 20.00 um at the die edges | `scripts/integration_positions.py`, release run |
+| hold buffers | under 10% of cell area | partition 1.74% (43 cells); top 1.91% (1,270 cells) | `scripts/physical_report.tcl`, release run |
+| scan | 20 chains, 4 per region, within 5% | all 20 chains (9,254 flip-flops) shift through the final netlists under the stagger | `scripts/scan_shift.py`, release run |
+| static IR drop | 2% at 1.25 times each workload | functional 1.124% (VSS, both levels summed), shift 1.567% (VSS, worst slot); maps in `doc/images/ir_*.png` | `scripts/ir_budget.py`, `scripts/ir_maps.py`, release run |
 
 `runs/README.rst` lists every run.
 
@@ -116,5 +101,5 @@ module, Python 3.11 with numpy, GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, 
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the model |
 
 Set `THREADS` to pin the thread count of the OpenROAD stages (default 4; the partition's figures come from 4, the
-top's from 12, in the release runs too). Each stage reruns only when the content of its inputs changes. `PARTITION_FROZEN=1`
+top's from 14 in the release run). Each stage reruns only when the content of its inputs changes. `PARTITION_FROZEN=1`
 builds the top against the partition's views, chain file and GDS as they stand in the build folder.
