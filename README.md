@@ -76,7 +76,7 @@ and the register clock spread at the top, 1.050 ns at the slow corner, which is 
 | `designs/` | design description of each level for sign-off |
 | `doc/` | specification, interface, labeling, constraints, integration notes and the design review (reStructuredText) |
 | `runs/` | the run table and a record of each run that decided something |
-| `scripts/` | the project's own checks (scan shift, reset, flat timing, physical figures, shift IR, IR budget, floorplan rules), the layout picture, the IR maps, the hand-off manifest and the wire model comparison |
+| `scripts/` | the project's own checks (scan shift, reset, flat timing, physical figures, shift IR, IR budget, floorplan rules), the layout picture, the IR maps, the hand-off manifest, the wire model comparison and the clock path report |
 | `views/` | hand-off views that sign-off compares with the build: the chain definitions with their stagger order |
 | `tests/faults/` | bad inputs that the own checks must fail on, planted by sign-off's faults |
 
