@@ -13,6 +13,88 @@ if {[info exists wire_cap_scale]} {
 }
 set_dont_use $dont_use
 
+# Clone each enable clock gate near its registers
+# Synthesis gives one gate to each enable, and the registers behind one gate
+# can lie over a millimetre of the band. The tree below such a gate was then
+# four or five buffers deep (1.6 ns at the slow corner), every path into the
+# gate's enable lost that latency against its capture clock, and the gated
+# registers spread from 4.1 to 5.0 ns (runs/clock_skew.rst). Here the
+# registers of a gate are split by halving their bounding box along its
+# longer side, until a group spans at most cts_gate_clone_span um or has
+# fewer than twice cts_gate_clone_min registers, and each group gets a gate
+# of its own at its centre, on the same enable, test enable and clock. The
+# tree builder then balances the gates as sinks of the region clock, and each
+# gate's own tree is shallow. A level without cts_gate_clone_span keeps one
+# gate per enable.
+proc clone_groups {points span minimum} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $span || [llength $points] < 2 * $minimum} {
+    return [list $points]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clone_groups [lrange $sorted 0 [expr {$half - 1}]] $span $minimum] \
+    [clone_groups [lrange $sorted $half end] $span $minimum]]
+}
+
+if {[info exists cts_gate_clone_span]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gate_master [[ord::get_db] findMaster $cts_gate_clone_cell]
+  set gates 0
+  set clones 0
+  foreach gate [$block getInsts] {
+    if {[$gate getMaster] ne $gate_master} {
+      continue
+    }
+    incr gates
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$gated_net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    set index 0
+    foreach group [clone_groups $points $cts_gate_clone_span $cts_gate_clone_min] {
+      set x [expr {[tcl::mathfunc::max {*}[lmap point $group {lindex $point 1}]] / 2.0
+        + [tcl::mathfunc::min {*}[lmap point $group {lindex $point 1}]] / 2.0}]
+      set y [expr {[tcl::mathfunc::max {*}[lmap point $group {lindex $point 2}]] / 2.0
+        + [tcl::mathfunc::min {*}[lmap point $group {lindex $point 2}]] / 2.0}]
+      if {$index == 0} {
+        set target $gate
+      } else {
+        set target [odb::dbInst_create $block $gate_master [$gate getName]_clone_$index]
+        foreach pin {GATE SCE CLK} {
+          [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$gated_net getName]_clone_$index]
+        $net setSigType CLOCK
+        [$target findITerm GCLK] connect $net
+        foreach point $group {
+          set iterm [lindex $point 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr clones
+      }
+      $target setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $target setPlacementStatus PLACED
+      incr index
+    }
+  }
+  puts "Cloned $gates enable clock gates into [expr {$gates + $clones}] gates"
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+
 # Build the tree
 # The kit's fanout limit of 8 holds on clock nets too, so no leaf buffer
 # takes more than cts_cluster_size sinks, and the trunk is buffered every
@@ -32,6 +114,114 @@ set_propagated_clock [all_clocks]
 # its clock pin came out at 153 ps of slew at typical, over the limit of 150.
 if {[info exists cts_max_wire_length]} {
   repair_clock_nets -max_wire_length $cts_max_wire_length
+}
+
+# Balance the ungated registers to the gated ones
+# The tree builder splits a gate's clock into a branch for its gates and
+# macros and one for its registers (the net NAME_regs), and delays the
+# register branch by its own estimate of the gated subtrees. On the placement
+# estimate the registers behind no enable gate still came 0.17 to 0.21 ns
+# before the mean of the gated ones, and 0.35 ns on extracted wires
+# (runs/clock_skew.rst). With cts_balance_buffer set, that cell is added at
+# the root of each register branch, one at a time, until the branch's mean
+# arrival reaches the mean of the registers behind enable gates of the same
+# gate, less cts_balance_tolerance.
+proc gate_register_arrivals {gate_cell} {
+  # Mean clock arrival of the registers behind an enable gate and of the
+  # others, with the others' branch root, for each gate that clocks both
+  set roots [dict create]
+  set sums [dict create]
+  set counts [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set kind ungated
+    set root ""
+    while {$net ne "NULL"} {
+      if {$kind eq "ungated" && [string match *_regs [$net getName]]} {
+        set root [$net getName]
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {$master eq $gate_cell} {
+        set kind gated
+        set net [[$cell findITerm CLK] getNet]
+        continue
+      } elseif {[$cell findITerm GCLK] ne "NULL"} {
+        # The region gate that both kinds share
+        set region [$cell getName]
+        if {$kind eq "ungated" && $root ne ""} {
+          dict set roots $region $root 1
+        }
+        dict set sums $region,$kind [expr {[dict exists $sums $region,$kind] ? [dict get $sums $region,$kind] + $arrival : $arrival}]
+        dict incr counts $region,$kind
+        break
+      } elseif {![string match sg13g2_buf_* $master]} {
+        break
+      }
+      set net [[$cell findITerm A] getNet]
+    }
+  }
+  set result [dict create]
+  dict for {region branches} $roots {
+    if {![dict exists $counts $region,gated] || ![dict exists $counts $region,ungated]} {
+      continue
+    }
+    if {[dict size $branches] != 1} {
+      error "registers of $region hang on [dict size $branches] register branches: [dict keys $branches]"
+    }
+    dict set result $region [list [lindex [dict keys $branches] 0] \
+      [expr {[dict get $sums $region,ungated] / [dict get $counts $region,ungated]}] \
+      [expr {[dict get $sums $region,gated] / [dict get $counts $region,gated]}]]
+  }
+  return $result
+}
+
+if {[info exists cts_balance_buffer]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  while {1} {
+    set short {}
+    dict for {region values} [gate_register_arrivals $cts_gate_clone_cell] {
+      lassign $values root ungated gated
+      puts [format "%s: registers without an enable gate at %.3f ns, behind one at %.3f ns (mean, slow)" \
+        $region $ungated $gated]
+      if {$ungated < $gated - $cts_balance_tolerance} {
+        lappend short $root
+      }
+    }
+    if {[llength $short] == 0 || $added >= $cts_balance_buffers_max} {
+      break
+    }
+    foreach root $short {
+      set net [$block findNet $root]
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+      if {[llength $loads] == 0} {
+        error "register branch [$net getName] not found in the timing graph"
+      }
+      insert_buffer -buffer_cell $cts_balance_buffer -net [get_nets [$net getName]] -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name balance_$added -net_name balance_net_$added
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  puts "Added $added balance buffers"
 }
 
 # Take the banks out of the tree's latency balancing

@@ -118,6 +118,20 @@ set cts_buffer_distance 200
 # A buffer of sg13g2_buf_8 at a leaf drives about 250 um of routed wire and
 # its loads within the 150 ps clock slew limit at typical.
 set cts_max_wire_length 250
+# The registers behind one enable gate spread over up to 0.5 x 1.1 mm of the
+# band. A gate for each group of them within 250 um (no group under 8
+# registers) gave 507 gates for 161 and took the latency below a gate from
+# 1.07 to 0.67 ns at most on the placement estimate; 400 um and 16 gave 313
+# gates and worse slack (runs/top_gate_clones.rst).
+set cts_gate_clone_cell sg13g2_slgcp_1
+set cts_gate_clone_span 250
+set cts_gate_clone_min 8
+# The ungated registers' branch is then delayed to the gated registers' mean.
+# It stops at the first buffer past the mean less 0.03 ns, which errs late:
+# extracted wires add more to the gated subtrees than to that branch.
+set cts_balance_buffer sg13g2_buf_8
+set cts_balance_tolerance 0.03
+set cts_balance_buffers_max 8
 set slew_margin 30
 set cap_margin 40
 set hold_margin 0.05
