@@ -674,6 +674,14 @@ partition's flip-flops behind its clock pin, as the physical report measures it.
 each pin lands within 0.2 to 0.35 ns of its target. Fast-corner hold between regions, across the multiplexers and
 gates, is the known risk of this structure.
 
+Synthesis gives one enable clock gate (``sg13g2_slgcp_1``) to each register enable, and the registers behind one
+gate can lie over a millimetre of the band. Before the tree is built, the clock-tree stage gives each group of a
+gate's registers within 250 um (groups of at least 8) a gate of its own at the group's centre, on the same enable,
+test enable and clock: the top's 161 gates become 507, and each gate's own tree is one or two levels deep. The
+branch that the tree builder makes for the registers behind no enable gate is then delayed with ``sg13g2_buf_8``
+cells at its root to the gated registers' mean arrival on the placement estimate. Release 1.0 (commit 2c8d90e)
+predates both steps; ``runs/top_gate_clones.rst`` gives what they change.
+
 
 Memories
 --------

@@ -418,3 +418,25 @@ says otherwise. A dash means the stage did not produce the figure.
      - \-
      - \-
      - ``clock_skew.rst``
+   * - enable gate clones and branch balance, trials t0 to t4 on the release build's scan database
+     - ea45191
+     - top
+     - clock tree: register spread 0.794 to 0.509 ns (slow, placement estimate) in t4
+     - +0.747 (t4, ``func``, placement estimate, no derates)
+     - 0.000
+     - -0.011 (t4, fast, before the later stages' hold repair)
+     - \-
+     - \-
+     - \-
+     - ``top_gate_clones.rst``
+   * - t4's clock tree through global routing
+     - ea45191
+     - top
+     - global route
+     - +0.749 (``func``, placement estimate); -2.249 on the flow constraints, one net at 3.3 ns of slew
+     - -354.989 (flow constraints)
+     - +0.181 (slow); -0.019 (flow constraints)
+     - 0
+     - \-
+     - \-
+     - ``top_gate_clones.rst``

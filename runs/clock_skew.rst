@@ -2,7 +2,8 @@ Register clock skew at the top
 ==============================
 
 Where the top's register skew comes from, read on the build of the fourth release run (clean checkout of commit
-2c8d90e, ``runs/release_build.rst``). Nothing in the flow was changed for it, and no run tried a fix.
+2c8d90e, ``runs/release_build.rst``). Nothing in the flow was changed for it; the attempts that followed are in
+``runs/top_gate_clones.rst``.
 
 Figures
 -------
@@ -106,7 +107,7 @@ between a late launch and an earlier capture.
 Left open
 ---------
 
-The skew is not reduced. What the figures point to, none of it tried:
+The skew is not reduced on any routed build. What the figures pointed to:
 
 - clone the enable gates near their registers, so that each gated sub-tree is shallow and the gate's clock pin
   arrives late (this also gives back most of the enable paths' loss);
@@ -114,8 +115,8 @@ The skew is not reduced. What the figures point to, none of it tried:
 - keep ``repair_clock_nets`` repeaters off the gated sub-trees by shorter leaf nets (the cluster diameter) instead of
   repeating long ones, and start the tree nearer the ``clk`` pin to shorten the trunk.
 
-Each needs the top rebuilt from its clock-tree stage through the repair stage, about five hours at 14 threads, and
-then a sign-off; that did not fit beside the release run.
+The first two are in the clock-tree stage since commit ea45191, judged at that stage and at global routing in
+``runs/top_gate_clones.rst``; the third was not tried. No routed build or sign-off of that tree exists yet.
 
 ``scripts/clock_paths.py`` is a report, not a check. It stops with ``CLOCK PATHS FAIL`` when a register of the
 arrivals is missing from the netlist (seen with the partition's arrivals against the top's netlist), when no

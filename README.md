@@ -18,8 +18,15 @@ top's logic and the two SRAMs turned upright, side by side, at its west end.
 
 Release 1.0 is commit 2c8d90e (`doc/release.rst`). Its figures come from the release run: a clean checkout of
 2c8d90e with an empty `build/`, both levels built to GDS by make, then `make -j6 signoff` and `make handoff` on the
-same build (`runs/release_build.rst`, fourth release run). Later commits change documents, run records, the pending
-list, `runs/signoff.csv` and one fault of the top's sign-off configuration, none of the flow's inputs.
+same build (`runs/release_build.rst`, fourth release run). Commits up to d6431a1 changed documents, run records, the
+pending list, `runs/signoff.csv` and one fault of the top's sign-off configuration, none of the flow's inputs.
+
+Since ea45191 the top's clock-tree stage is new: each enable clock gate is cloned for every group of its registers
+within 250 um (161 gates become 507), and the registers behind no enable gate are delayed to the gated ones' mean
+(`runs/top_gate_clones.rst`). `make` at this commit builds the top with that tree, which has been run through global
+routing and into the repair stage only: it is **not signed off**, and every sign-off figure below is still the
+release run's at 2c8d90e. On the first routed and extracted wires it takes the register spread from 0.941 to
+0.650 ns at the slow corner and from 0.370 to 0.247 ns at the fast one; the repair stage's first round then ended at +0.102 ns of setup on the flow's own estimate, against +0.003 ns in the release run.
 
 The partition `disparity_histogram` is **signed off**: `SIGNOFF PASS` in `make signoff`, and `SIGNOFF PASS` with
 `--release` (32 checks, every fault caught, figures within 2% of `runs/signoff.csv`).
@@ -35,7 +42,8 @@ scan shift through all 20 chains, the four-state reset check, flat timing across
 slot, the IR budget across the levels and the floorplan rules.
 
 Open: the top's mutant bar (the seven survivors and why no port sequence reaches them are in `signoff/pending`),
-and the register clock spread at the top, 1.050 ns at the slow corner, which is not reduced (`runs/clock_skew.rst`).
+and the register clock spread at the top, 1.050 ns at the slow corner in the signed-off build (`runs/clock_skew.rst`);
+the new clock tree that reduces it has no routed, repaired and signed-off build yet (`runs/top_gate_clones.rst`).
 `signoff/pending` lists each miss with its figure.
 
 | target | specification | measured | run |
@@ -76,7 +84,7 @@ and the register clock spread at the top, 1.050 ns at the slow corner, which is 
 | `designs/` | design description of each level for sign-off |
 | `doc/` | specification, interface, labeling, constraints, integration notes and the design review (reStructuredText) |
 | `runs/` | the run table and a record of each run that decided something |
-| `scripts/` | the project's own checks (scan shift, reset, flat timing, physical figures, shift IR, IR budget, floorplan rules), the layout picture, the IR maps, the hand-off manifest, the wire model comparison and the clock path report |
+| `scripts/` | the project's own checks (scan shift, reset, flat timing, physical figures, shift IR, IR budget, floorplan rules), the layout picture, the IR maps, the hand-off manifest, the wire model comparison, the clock path report and the clock-tree arrival report (`scripts/tree_arrivals.tcl`) |
 | `views/` | hand-off views that sign-off compares with the build: the chain definitions with their stagger order |
 | `tests/faults/` | bad inputs that the own checks must fail on, planted by sign-off's faults |
 
