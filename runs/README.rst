@@ -440,3 +440,14 @@ says otherwise. A dash means the stage did not produce the figure.
      - \-
      - \-
      - ``top_gate_clones.rst``
+   * - t4's clock tree into the repair stage (stopped during the first round's incremental route)
+     - ea45191
+     - top
+     - first detailed route and extraction; first repair round: +0.102 (flow estimate, before its reroute)
+     - -2.802 (``func``, extracted, before repair; one detoured net)
+     - -316.879 (same)
+     - -0.189 (fast, same); +0.050 after the first round (flow estimate)
+     - 0
+     - 734 markers after the sixth pass of the round's reroute
+     - \-
+     - ``top_gate_clones.rst``

@@ -202,8 +202,14 @@ nets were routed again, at a worst setup slack of +0.102 ns and hold of +0.050 n
 round ended at +0.003 ns and +0.050 ns (``eco.log`` of each run, the round's last ``worst slack`` lines; these are
 the flow's estimates, not sign-off's).
 
-The stage was still running when this record was written; its later rounds, the final stage and sign-off are
-not in it.
+The round then unrouted 735 nets (447 cells new or moved; 894 and 508 in the release run) and routed them again
+in detail. That route converged more slowly than the release run's: 34,888 markers after its first pass, then
+9,715, 8,712, 2,742, 968 and 734 after the sixth, against 31,269 down to 158 in the release run at the same
+pass, and its later passes took 11 to 17 minutes each (the release run's 1 to 8), partly because a CI run shared
+four of the cores from 19:06 to 19:46. The run was stopped at the session's end during that route's seventh
+pass, 2 h 53 min into the stage; the stage's later rounds, the final stage, sign-off and the project's own checks
+did not run on this tree. Why that route converged more slowly (the 507 gates' enable and clock nets, or the
+detours seen at global routing) was not looked into.
 
 Not run
 -------

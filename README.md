@@ -26,7 +26,7 @@ within 250 um (161 gates become 507), and the registers behind no enable gate ar
 (`runs/top_gate_clones.rst`). `make` at this commit builds the top with that tree, which has been run through global
 routing and into the repair stage only: it is **not signed off**, and every sign-off figure below is still the
 release run's at 2c8d90e. On the first routed and extracted wires it takes the register spread from 0.941 to
-0.650 ns at the slow corner and from 0.370 to 0.247 ns at the fast one; the repair stage's first round then ended at +0.102 ns of setup on the flow's own estimate, against +0.003 ns in the release run.
+0.650 ns at the slow corner and from 0.370 to 0.247 ns at the fast one; the repair stage's first round then ended at +0.102 ns of setup on the flow's own estimate, against +0.003 ns in the release run, and its incremental route was still converging (734 markers after six passes) when the run stopped.
 
 The partition `disparity_histogram` is **signed off**: `SIGNOFF PASS` in `make signoff`, and `SIGNOFF PASS` with
 `--release` (32 checks, every fault caught, figures within 2% of `runs/signoff.csv`).
