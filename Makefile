@@ -287,6 +287,12 @@ ci-checks:
 	sh tests/cases/flat/run.sh
 	sh tests/cases/physical/run.sh
 	sh tests/cases/ir/run.sh
+	python3 scripts/mutant_proof.py --self-test --build $(BUILD)/checks/mutant_proof
+
+# Equivalence proofs of the top's survivors that sign-off leaves undecided
+.PHONY: proofs
+proofs:
+	python3 scripts/mutant_proof.py --build $(BUILD)/checks/mutant_proof
 
 ci-bench:
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$(PARTITION)
