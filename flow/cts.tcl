@@ -40,12 +40,52 @@ proc clone_groups {points span minimum} {
     [clone_groups [lrange $sorted $half end] $span $minimum]]
 }
 
+# Keep the gates apart
+# The groups of different enables often share a centre, since their
+# registers interleave in the record file: at 250 um up to 12 gates stood
+# within 15 um of one another, each with the root buffers of its own tree,
+# and the detailed router left shorts between their clock nets and the logic
+# there after every repair route. A gate whose centre lies within spacing um
+# of a gate placed before it takes the nearest free point of a grid of that
+# pitch around its centre.
+proc free_spot {x y taken spacing} {
+  for {set ring 0} {$ring <= 8} {incr ring} {
+    set best {}
+    for {set i -$ring} {$i <= $ring} {incr i} {
+      for {set j -$ring} {$j <= $ring} {incr j} {
+        if {max(abs($i), abs($j)) != $ring} {
+          continue
+        }
+        set cx [expr {$x + $i * $spacing}]
+        set cy [expr {$y + $j * $spacing}]
+        set free 1
+        foreach point $taken {
+          if {abs([lindex $point 0] - $cx) < $spacing && abs([lindex $point 1] - $cy) < $spacing} {
+            set free 0
+            break
+          }
+        }
+        set distance [expr {hypot($i, $j)}]
+        if {$free && ($best eq "" || $distance < [lindex $best 2])} {
+          set best [list $cx $cy $distance]
+        }
+      }
+    }
+    if {$best ne ""} {
+      return [lrange $best 0 1]
+    }
+  }
+  return [list $x $y]
+}
+
 if {[info exists cts_gate_clone_span]} {
+  set spacing [expr {[info exists cts_gate_clone_spacing] ? $cts_gate_clone_spacing : 0}]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set gate_master [[ord::get_db] findMaster $cts_gate_clone_cell]
   set gates 0
   set clones 0
+  set taken {}
   foreach gate [$block getInsts] {
     if {[$gate getMaster] ne $gate_master} {
       continue
@@ -84,6 +124,8 @@ if {[info exists cts_gate_clone_span]} {
         }
         incr clones
       }
+      lassign [free_spot $x $y $taken $spacing] x y
+      lappend taken [list $x $y]
       $target setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $target setPlacementStatus PLACED
       incr index
@@ -93,6 +135,15 @@ if {[info exists cts_gate_clone_span]} {
   global_connect
   detailed_placement
   check_placement -verbose
+
+  # Hold the gates where they stand while the tree is built
+  # The tree builder moves each enable gate to the middle of its sinks, which
+  # put the gates back into the same piles.
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $gate_master} {
+      $inst setPlacementStatus FIRM
+    }
+  }
 }
 
 # Build the tree
@@ -107,6 +158,13 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets \
   {*}[expr {[info exists cts_ndr] ? [list -apply_ndr $cts_ndr] : {}}]
 set_propagated_clock [all_clocks]
+if {[info exists cts_gate_clone_span]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] eq $gate_master} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 
 # Repeat long clock wires
 # A level may set cts_max_wire_length. At the top, a leaf buffer of a gated

@@ -126,6 +126,9 @@ set cts_max_wire_length 250
 set cts_gate_clone_cell sg13g2_slgcp_1
 set cts_gate_clone_span 250
 set cts_gate_clone_min 8
+# Gates whose groups share a centre stand at least 20 um apart in x or y;
+# piles of up to 12 gates left shorts that no route cleared.
+set cts_gate_clone_spacing 20
 # The ungated registers' branch is then delayed to the gated registers' mean.
 # It stops at the first buffer past the mean less 0.03 ns, which errs late:
 # extracted wires add more to the gated subtrees than to that branch.
