@@ -642,6 +642,7 @@ the levels in all six runs (setup +0.008 ns in ``func`` at the slow corner), the
 and the IR budget across the levels (functional 1.124%, shift 1.567% of 2%) pass.
 
 The top is not signed off: its bench catches 23 of the 30 mutants of the full draw, against a bar of 26. That is a
-miss of the verification, not of the layout, and the views above are those of the release run. The register clock
+miss of the verification, not of the layout, and the views above are those of the release run. Three of the seven
+survivors change no output, as ``make proofs`` shows, but sign-off's own prover leaves them undecided. The register clock
 spread at the top (1.050 ns at the slow corner) is not reduced either. The port budgets hold: the port registers stand
 within 0.411 ns of their mean arrival (at most 0.5 ns).

@@ -677,7 +677,9 @@ gates, is the known risk of this structure.
 Synthesis gives one enable clock gate (``sg13g2_slgcp_1``) to each register enable, and the registers behind one
 gate can lie over a millimetre of the band. Before the tree is built, the clock-tree stage gives each group of a
 gate's registers within 250 um (groups of at least 8) a gate of its own at the group's centre, on the same enable,
-test enable and clock: the top's 161 gates become 507, and each gate's own tree is one or two levels deep. The
+test enable and clock: the top's 161 gates become 507, and each gate's own tree is one or two levels deep. Groups
+of different enables often share a centre, so each gate moves to the nearest point of a 20 um grid around its
+centre that is free of the gates placed before it, and the gates are held in place while the tree is built. The
 branch that the tree builder makes for the registers behind no enable gate is then delayed with ``sg13g2_buf_8``
 cells at its root to the gated registers' mean arrival on the placement estimate. Release 1.0 (commit 2c8d90e)
 predates both steps; ``runs/top_gate_clones.rst`` gives what they change.

@@ -451,3 +451,36 @@ says otherwise. A dash means the stage did not produce the figure.
      - 734 markers after the sixth pass of the round's reroute
      - \-
      - ``top_gate_clones.rst``
+   * - mutant proofs (``make proofs``, with ``--self-test``)
+     - 1ddc2a1
+     - top
+     - RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``mutant_proofs.rst``
+   * - build from an empty folder, top through the repair stage's last round (stopped in its route)
+     - 745c7fd
+     - top
+     - last repair round: -0.384 extracted, +0.163 before its route (flow constraints)
+     - -0.388 (``func``, after the first round's route, own extraction)
+     - -6.244 (same)
+     - +0.039 (fast, same)
+     - 0
+     - 9 to 11 shorts left by every route after the first (pass limit)
+     - \-
+     - ``top_gate_clones.rst``
+   * - t6: enable gates held apart, clock tree and global routing
+     - 660b359
+     - top
+     - global routing
+     - -1.818 (flow constraints); +0.844 (``func``, estimate, at the clock tree)
+     - -77.973 (flow constraints)
+     - -0.016 (fast, estimate, at the clock tree)
+     - 0
+     - \-
+     - \-
+     - ``top_gate_clones.rst``

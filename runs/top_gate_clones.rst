@@ -211,10 +211,130 @@ pass, 2 h 53 min into the stage; the stage's later rounds, the final stage, sign
 did not run on this tree. Why that route converged more slowly (the 507 gates' enable and clock nets, or the
 detours seen at global routing) was not looked into.
 
+Build from an empty folder at 745c7fd
+-------------------------------------
+
+A clean checkout of 745c7fd with an empty ``build/``: ``make -j3 THREADS=4 abstract-disparity_histogram
+gds-disparity_histogram synth-obstacle_extractor``, then ``make THREADS=12 gds-obstacle_extractor``. The partition
+repeats its release build stage for stage (route 607 s, final +0.120 / +0.035 ns), and ``signoff run
+signoff/disparity_histogram.toml`` on it gives ``SIGNOFF PASS`` (32 checks, ``record`` 17 of 17 within 2%). The top's
+stages repeat the hand-run stages above to the last figure: placement -0.083 ns, clock tree -0.718 / +0.044 ns (TNS
+-3.819), global routing -2.249 / -0.019 ns (TNS -354.989, 7,169,896 um), and in the repair stage the same first
+route, the same first round (+0.102 / +0.050 ns, 735 nets routed again) and 34,888 markers after that route's first
+pass. On an otherwise idle machine the stages took 355 s (placement), 32 s (scan), 402 s (clock tree) and 484 s
+(global routing), and the repair stage's first route and extraction 38 minutes.
+
+.. list-table:: Repair stage at 745c7fd, ``THREADS=12`` (``eco.log``)
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - first round's detailed route
+     - 75 minutes
+     - stopped at its limit of 20 passes with 9 shorts on Metal2 and Metal3, all within x 571 to 585 um,
+       y 1,793 to 1,817 um
+   * - antenna round 1
+     - 60 minutes
+     - 39 nets, 66 diodes; its route ended at the pass limit with 10 markers
+   * - antenna round 2
+     - about 20 minutes
+     - 3 diodes; ended at the pass limit with 11 markers
+   * - last round
+     - about 5 minutes before its route
+     - extracted -0.384 / +0.040 ns (TNS -6.338), against -0.855 / -0.042 ns (TNS -7.4) in the third release run;
+       170 buffers on extracted wires; +0.163 / +0.051 ns before its route; 327 nets routed again
+   * - last round's detailed route
+     - stopped in its first pass
+     - the run was stopped at 01:36 for the change below
+
+The first round's database (``eco_first.odb``, after its route) was extracted in a session of its own with the
+flow's ``extract_corners`` and read with ``scripts/tree_arrivals.tcl`` (func, no derates):
+
+.. list-table:: After the first round's route, extracted wires
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - register spread
+     - 0.657 ns
+     - 0.251 ns
+   * - ungated / gated mean
+     - 4.588 / 4.551 ns
+     - 1.903 / 1.876 ns
+   * - latency below a gate, mean / max
+     - 0.513 / 0.806 ns
+     - 0.212 / 0.312 ns
+   * - func setup (total) / hold
+     - -0.388 ns (-6.244, at the enable gates) / +0.171 ns
+     - +2.840 ns / +0.039 ns
+
+The spread holds through the repairs (0.650 ns before them), against 1.050 ns at sign-off in the release build.
+
+Piles of enable gates
+~~~~~~~~~~~~~~~~~~~~~
+
+Every route after the first one ran to its pass limit on the same shorts, which cost each of them about 40
+minutes of passes that changed nothing. The spot holds three enable gates (``_83504__clone_5``,
+``_83505__clone_5``, ``_83509__clone_5``) and seven ``sg13g2_buf_8`` buffers of their trees within 25 x 35 um,
+among the record file's logic. Such piles are common: on the clock-tree database, 259 of the 507 gates have at
+least two other gates within 15 um in x and in y, and up to 11 others. The groups of different enables share their
+centres, since the registers of the record file interleave, and the tree builder moves each gate to the middle of
+its sinks: gates that the clone step had put 20 um apart came out of ``clock_tree_synthesis`` at the very places of
+the build above, to the database unit.
+
+Gates held apart (t6)
+~~~~~~~~~~~~~~~~~~~~~
+
+Since commit 660b359 the clone step places each gate at the nearest point of a 20 um grid around its group's centre that lies at
+least 20 um in x or y from every gate placed before it (``cts_gate_clone_spacing``), and the gates are held
+``FIRM`` while ``clock_tree_synthesis`` runs, so that the tree builder keeps them there. A first trial with the
+spacing alone (t5) came out of the tree builder with the gates in the build's places, which showed that the tree
+builder moves them. t6 ran ``flow/cts.tcl`` and ``flow/groute.tcl`` of this change by hand with make's environment
+and ``THREADS=12`` on the scan database of the build above:
+
+.. list-table:: Clock tree and global routing, t4 (the build above) against t6
+   :header-rows: 1
+
+   * - figure
+     - t4
+     - t6
+   * - gates with another gate within 15 um in x and y
+     - 348 of 507 (up to 11 others)
+     - 12 of 507 (one other)
+   * - clock-tree stage, flow constraints: WNS / hold / TNS (ns)
+     - -0.718 / +0.044 / -3.819
+     - -0.609 / +0.048 / -2.115
+   * - func on the placement estimate, slow: setup / hold (ns)
+     - +0.747 / not read
+     - +0.844 / +0.170
+   * - func hold, fast (ns)
+     - -0.011
+     - -0.016
+   * - setup at the enables, slow (ns)
+     - +0.979
+     - +1.020
+   * - register spread, slow (ns); 1st to 99th percentile
+     - 0.509
+     - 0.827; 4.117 to 4.457 (0.340)
+   * - latency below a gate, mean / max, slow (ns)
+     - 0.479 / 0.677
+     - 0.503 / 0.664
+   * - global routing: wire length, WNS / TNS (ns)
+     - 7,169,896 um, -2.249 / -354.989
+     - 7,169,558 um, -1.818 / -77.973
+
+The spread over all registers grew because of five registers: ``slot[0]`` to ``slot[4]`` behind region 4's clock
+gate, on a branch of their own, arrive at 4.86 ns against 4.46 ns for the 99th percentile. Why that branch is late
+(the branch balance or the held region gate) was not read. The worst setup path at global routing again runs into
+the enable of gate ``_83469_``, now through the output of the ``sg13g2_nand4_1`` ``_68131_`` (197 fF, 3.5 ns of slew), which the
+repair stage buffers on its extracted wires.
+
 Not run
 -------
 
-The final stage, sign-off and the project's own checks have not run on this clock tree, so no sign-off figure of
-it exists. The setting that
-the change added to ``flow/obstacle_extractor.tcl`` is an input of every top stage, so ``make`` at ea45191 and
-later rebuilds the top from its floorplan.
+The repair stage, the final stage, sign-off and the project's own checks have not run with the gates held apart,
+so no sign-off figure of the new tree exists. Whether the shorts of the build above are gone can only be seen in a
+detailed route. ``flow/cts.tcl`` and ``flow/obstacle_extractor.tcl`` are inputs of the top's stages, so ``make`` at
+660b359 rebuilds the top from its floorplan.

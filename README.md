@@ -22,11 +22,16 @@ same build (`runs/release_build.rst`, fourth release run). Commits up to d6431a1
 pending list, `runs/signoff.csv` and one fault of the top's sign-off configuration, none of the flow's inputs.
 
 Since ea45191 the top's clock-tree stage is new: each enable clock gate is cloned for every group of its registers
-within 250 um (161 gates become 507), and the registers behind no enable gate are delayed to the gated ones' mean
-(`runs/top_gate_clones.rst`). `make` at this commit builds the top with that tree, which has been run through global
-routing and into the repair stage only: it is **not signed off**, and every sign-off figure below is still the
-release run's at 2c8d90e. On the first routed and extracted wires it takes the register spread from 0.941 to
-0.650 ns at the slow corner and from 0.370 to 0.247 ns at the fast one; the repair stage's first round then ended at +0.102 ns of setup on the flow's own estimate, against +0.003 ns in the release run, and its incremental route was still converging (734 markers after six passes) when the run stopped.
+within 250 um (161 gates become 507), and the registers behind no enable gate are delayed to the gated ones' mean.
+Since 660b359 the gates are also held at least 20 um apart, since the tree builder had piled up to 12 of them within
+15 um (`runs/top_gate_clones.rst`). `make` at this commit builds the top with that tree, which is **not signed off**;
+every sign-off figure below is still the release run's at 2c8d90e. A build of 745c7fd from an empty `build/` ran
+through the repair stage's last round: after the first round's route the register spread was 0.657 ns at the slow
+corner and 0.251 ns at the fast one (1.050 and 0.434 ns in the release build), with func setup at -0.388 ns and hold
+at +0.039 ns before the last round, but every route after the first ended at its pass limit with 9 to 11 shorts in one
+pile of gates and tree buffers. With the gates held apart (660b359) the clock-tree stage and global routing were run
+again (t6): 12 of 507 gates keep a neighbour within 15 um, against 348, and global routing's total negative slack
+falls from -354.989 to -77.973 ns; no detailed route of that tree has run yet.
 
 The partition `disparity_histogram` is **signed off**: `SIGNOFF PASS` in `make signoff`, and `SIGNOFF PASS` with
 `--release` (32 checks, every fault caught, figures within 2% of `runs/signoff.csv`).
@@ -41,9 +46,11 @@ scan shift through all 20 chains, the four-state reset check, flat timing across
 +0.008 ns in `func` at the slow corner, hold +0.040 ns at the fast corner), the physical figures, the shift IR by
 slot, the IR budget across the levels and the floorplan rules.
 
-Open: the top's mutant bar (the seven survivors and why no port sequence reaches them are in `signoff/pending`),
-and the register clock spread at the top, 1.050 ns at the slow corner in the signed-off build (`runs/clock_skew.rst`);
-the new clock tree that reduces it has no routed, repaired and signed-off build yet (`runs/top_gate_clones.rst`).
+Open: the top's mutant bar, and the register clock spread at the top, 1.050 ns at the slow corner in the signed-off
+build (`runs/clock_skew.rst`); the new clock tree that reduces it has no routed, repaired and signed-off build yet
+(`runs/top_gate_clones.rst`). Of the seven survivors of the top's draw, three (0, 2 and 15) change no output, which
+`make proofs` proves with SBY (`scripts/mutant_proof.py`, `runs/mutant_proofs.rst`) and sign-off's own prover leaves
+undecided, so that item's reason in `signoff/pending` starts with `tool:`; the bench catches 23 of the other 27.
 `signoff/pending` lists each miss with its figure.
 
 | target | specification | measured | run |
@@ -58,7 +65,7 @@ the new clock tree that reduces it has no routed, repaired and signed-off build 
 | 128-label merge table, closure in 8 clocks per row | as the requirements | 128 labels; 30-root closures end 2 to 3 scan clocks after their capture; at most 49 labels in use (bound 94) | `tb/run_bench.sh` label watch, `+test=labels` |
 | list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,879 clocks on the workload, 3,964 on the worst map | sign-off's bench figures, release run |
 | bench runs on RTL | all pass | 12 of 12 pass at the top, 10 of 10 at the partition | sign-off's `bench`, release run |
-| mutants caught, top | 85% of 30, 70% of 20 control | 23 of 30 (**missed**, reasons in `signoff/pending`), 14 of 20 | sign-off's `mutants`, release run |
+| mutants caught, top | 85% of 30, 70% of 20 control | 23 of 30 (**missed**, reasons in `signoff/pending`), 14 of 20; survivors 0, 2 and 15 proved equivalent by `make proofs` | sign-off's `mutants`, release run and at 745c7fd; `scripts/mutant_proof.py` at 1ddc2a1 |
 | mutants caught, partition | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | same |
 | cells, partition | 12,500 (estimate) | 1,008 after synthesis | release run's synthesis |
 | cells, top own | 17,000 (estimate) | 50,152 after synthesis at `LANES` = 2 (size check bound 51,000) | same |
@@ -84,13 +91,13 @@ the new clock tree that reduces it has no routed, repaired and signed-off build 
 | `designs/` | design description of each level for sign-off |
 | `doc/` | specification, interface, labeling, constraints, integration notes and the design review (reStructuredText) |
 | `runs/` | the run table and a record of each run that decided something |
-| `scripts/` | the project's own checks (scan shift, reset, flat timing, physical figures, shift IR, IR budget, floorplan rules), the layout picture, the IR maps, the hand-off manifest, the wire model comparison, the clock path report and the clock-tree arrival report (`scripts/tree_arrivals.tcl`) |
+| `scripts/` | the project's own checks (scan shift, reset, flat timing, physical figures, shift IR, IR budget, floorplan rules), the layout picture, the IR maps, the hand-off manifest, the wire model comparison, the clock path report, the clock-tree arrival report (`scripts/tree_arrivals.tcl`) and the mutant equivalence proofs (`scripts/mutant_proof.py`) |
 | `views/` | hand-off views that sign-off compares with the build: the chain definitions with their stagger order |
 | `tests/faults/` | bad inputs that the own checks must fail on, planted by sign-off's faults |
 
 ## Tools
 
-The flow needs Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13, KLayout with its Python
+The flow needs Yosys with `read_slang`, SBY with Yices and Yosys's ABC (for `make proofs` and `make ci`), OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13, KLayout with its Python
 module, Python 3.11 with numpy, GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, and the sign-off command `signoff`
 (1.6 or later), which is the project's sign-off: only `SIGNOFF PASS` from it counts as signed off.
 
@@ -98,11 +105,12 @@ module, Python 3.11 with numpy, GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests and case check, bench, coverage and mutants on both levels, the self-tests of the project's own sign-off scripts, partition through global placement with the floorplan rules, and early sign-off of both levels' constraints |
+| `make ci` | the test command: model tests and case check, bench, coverage and mutants on both levels, the self-tests of the project's own sign-off scripts and of the mutant proofs, partition through global placement with the floorplan rules, and early sign-off of both levels' constraints |
 | `make gds-disparity_histogram abstract-disparity_histogram` | the partition through scan, clock tree, routing, fill and GDS, and its LEF and Liberty at slow, typical and fast, one corner per session |
 | `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, then the repair stage (`eco`): clock nets split to the fanout limit, global and detailed routing, and in the same session a repair round on the extracted wires (buffers on the nets near their slew and capacitance limits, setup and hold repair) whose changed nets alone are routed again, up to three rounds of diodes and a last repair round on the final wires; then fill and GDS, after the partition |
 | `make -j6 signoff` | builds both levels to GDS, then runs `signoff run` on both levels and on their shift-power variants and the project's own checks side by side: scan shift through every chain, the four-state reset check, flat timing across the levels in every mode at both corners, the physical figures, the IR budget across the levels and the floorplan rules; each step's verdict and log are left in `build/signoff/steps/` |
 | `make place` | synthesis, floorplan, power grid, pins and global placement of both levels |
+| `make proofs` | SBY proofs that the top's mutants 0, 2 and 15 change no output, with the miter and properties in `tests/cases/formal/` |
 | `tb/run_bench.sh` | builds the bench with Verilator and runs all twelve runs, then three of them again with the label watch, which asserts the labeling unit's label rules on its internal states |
 | `make handoff` | after the build, writes both levels' hand-off views into `build/handoff/`: database, GDS, LEF, Liberty at slow, typical and fast, netlists with and without supply pins, SPEF at each extraction corner, SDC of each mode, chain definitions, and a manifest with sizes, checksums and the commit |
 | `make ir-maps` | after `make signoff`, draws the static IR maps of both workloads into `doc/images/` from the sign-off's voltage files and the shift solve |
