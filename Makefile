@@ -102,9 +102,9 @@ kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 platform := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # The partition routes in one stage. The top routes globally with repair
-# first; its repair stage then routes in detail and repairs on the routed
-# wires in the same session, so that each round routes only the nets it
-# changed. route-$(TOP) is a detailed route alone, outside the flow.
+# first, then in detail (eco); its repair stage then repairs on the routed
+# wires in rounds, each of which routes the level again from no wires.
+# route-$(TOP) is a detailed route alone, outside the flow.
 $(PARTITION)_route_from := $(BUILD)/$(PARTITION)/cts.odb
 $(PARTITION)_route_script := flow/route.tcl
 $(PARTITION)_scan_inputs :=
@@ -114,15 +114,20 @@ $(TOP)_route_script := flow/droute.tcl
 
 # The top finishes from its repair stage.
 $(PARTITION)_final_from := route
-$(TOP)_final_from := eco
+$(TOP)_final_from := repair
 
 $(BUILD)/$(TOP)/eco.key: $(BUILD)/$(TOP)/groute.odb FORCE
-	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/eco.tcl flow/route_procs.tcl flow/extract.tcl \
+	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/eco.tcl flow/route_procs.tcl flow/eco_procs.tcl \
 	  constraints/$(TOP)/flow.sdc $(BUILD)/$(TOP)/groute.odb)
+
+$(BUILD)/$(TOP)/repair.key: $(BUILD)/$(TOP)/eco.odb FORCE
+	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/repair.tcl flow/route_procs.tcl flow/eco_procs.tcl \
+	  flow/extract.tcl constraints/$(TOP)/flow.sdc $(BUILD)/$(TOP)/eco.odb)
 
 groute-$(TOP): $(BUILD)/$(TOP)/groute.odb
 eco-$(TOP): $(BUILD)/$(TOP)/eco.odb
-.PHONY: groute-$(TOP) eco-$(TOP)
+repair-$(TOP): $(BUILD)/$(TOP)/repair.odb
+.PHONY: groute-$(TOP) eco-$(TOP) repair-$(TOP)
 
 $(BUILD)/$(TOP)/groute.key: $(BUILD)/$(TOP)/cts.odb FORCE
 	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/groute.tcl constraints/$(TOP)/flow.sdc $(BUILD)/$(TOP)/cts.odb)
