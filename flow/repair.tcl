@@ -1,9 +1,10 @@
 # Repair on the routed wires
-# Each round extracts the level's detailed wires, adds diodes on them,
+# Each round adds diodes on the level's detailed wires, extracts them,
 # buffers the nets near their slew and capacitance limits, repairs setup and
-# hold, and then routes the whole level again, globally and in detail, from
-# no wires. Until this stage was split off, each round routed only the nets
-# that it changed, with the kept wires read in the same session; those
+# hold, routes the changed nets globally, and then routes the whole level in
+# detail from no wires on the global routes. Until this stage was split off,
+# each round routed only the nets that it changed, with the kept wires read in
+# the same session; those
 # incremental routes each took the router through the whole level three
 # times and then ended in single-threaded cleanup passes of 17 minutes each
 # that cleared 2 of 96 markers, where a route from no wires took 31 minutes
@@ -264,11 +265,79 @@ proc buffer_extracted_violators {slew_margin cap_margin buffer_cell} {
   return $count
 }
 
-# Route the level again from no wires
-# Every signal net loses its detailed wires, the level is routed globally
-# with the stage settings of flow/eco.tcl, and in detail.
+# Note each cell's place
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Note each net's pins
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return $pins
+}
+
+# Unroute the nets that a repair changed
+# A net loses its wires when its pins changed or one of its cells is new,
+# moved or resized, since its wires then end off its pins. Buffer insertion
+# has already taken the wires of the nets it split. Returns the number of
+# nets whose wires it took.
+proc unroute_changed_nets {places_before pins_before} {
+  set moved {}
+  dict for {name place} [cell_places] {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+      dict set moved $name 1
+    }
+  }
+  set pins_after [net_pins]
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr unrouted
+    }
+  }
+  puts "Unrouted $unrouted changed nets; [dict size $moved] cells new or moved"
+  return $unrouted
+}
+
+# Route the level again from no wires, on the kept global routes
+# The global router routes the nets that have no wires, the changed ones, and
+# keeps the global routes of the others (seen on eco.odb: with 13 nets'
+# wires taken, only those nets' guides changed). Then every signal net loses
+# its wires and the level is routed in detail on those guides. A global route
+# of the whole level instead took the first round's repaired slack from
+# +0.042 ns to -1.253 ns (TNS -217.862 ns) on the wires of its route
+# (runs/top_repair_routes.rst).
 proc route_level {prefix} {
   global layer_adjustments groute_iterations reports droute_args
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations $groute_iterations -allow_congestion -verbose \
+    -congestion_report_file $reports/${prefix}_congestion.rpt
+  global_connect
   set unrouted 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -279,13 +348,7 @@ proc route_level {prefix} {
       incr unrouted
     }
   }
-  puts "Unrouted $unrouted nets"
-  dict for {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -congestion_iterations $groute_iterations -allow_congestion -verbose \
-    -congestion_report_file $reports/${prefix}_congestion.rpt
-  global_connect
+  puts "Took the wires of $unrouted more nets for the detailed route"
   detailed_route -output_drc $reports/${prefix}_drc.rpt -verbose 1 {*}$droute_args
 }
 
@@ -317,17 +380,18 @@ proc insert_routed_diodes {report} {
 # extracted wires, setup is repaired, the new nets are buffered on their
 # estimates, and hold is repaired last, since the buffers speed up the paths
 # through their nets. Setup is repaired to setup_margin above zero. The level
-# is then routed again.
+# is then routed again, on the kept global routes of the unchanged nets.
 proc repair_round {prefix round_name setup_margin} {
   global extracted_slew_margin extracted_cap_margin extracted_buffer eco_weak_buffers
   global hold_margin hold_buffer_percent repair_displacement reports
+  set before [cell_places]
+  set pins_before [net_pins]
   insert_routed_diodes $reports/${prefix}_antenna.rpt
   estimate_parasitics -placement
   extract_corners $prefix
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -max -digits 3
-  set before [cell_masters]
   # Buffer the nets over the margins while their loads are still the
   # extracted wires: setup repair swapped the pins of a net that the second
   # round's extraction showed at 194 fF on an xnor2_1, its load then came
@@ -350,10 +414,11 @@ proc repair_round {prefix round_name setup_margin} {
   }
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
-  set locked [lock_unchanged $before]
+  set locked [lock_unchanged [dict map {name place} $before {lindex $place 0}]]
   detailed_placement -max_displacement $repair_displacement
   unlock $locked
   check_placement -verbose
+  unroute_changed_nets $before $pins_before
   route_level $prefix
 }
 
@@ -394,10 +459,13 @@ repair_round repair_final last $last_round_setup_margin
 set antenna_round 0
 while {$antenna_round < $eco_antenna_rounds} {
   incr antenna_round
+  set before [cell_places]
+  set pins_before [net_pins]
   if {[insert_routed_diodes $reports/repair_antenna_$antenna_round.rpt] == 0} {
     break
   }
   puts "Antenna round $antenna_round of $eco_antenna_rounds"
+  unroute_changed_nets $before $pins_before
   route_level repair_antenna_$antenna_round
 }
 set left [check_antennas -report_file $reports/repair_antenna.rpt]
