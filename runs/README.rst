@@ -484,3 +484,37 @@ says otherwise. A dash means the stage did not produce the figure.
      - \-
      - \-
      - ``top_gate_clones.rst``
+   * - run A: first detailed route of the held-apart gates, first round's incremental route (stopped)
+     - 660b359
+     - top
+     - first repair round's route, pass 9
+     - -1.572 (``func``, extracted first route, before repair); +0.060 after repair (flow constraints)
+     - -31.336 (same)
+     - -0.295 (fast, same)
+     - 0
+     - first route: none after 8 passes (31 min); round's route: 94 after 9 passes (42 min, pass 8 alone 17:50 on one
+       thread)
+     - \-
+     - ``top_repair_routes.rst``
+   * - run B: repair stage of its own, level routed again from a new global route (stopped)
+     - a49976e
+     - top
+     - last repair round's route
+     - -1.253 (``func``, extracted after the first round's route)
+     - -217.862 (same)
+     - -0.229 (fast, same)
+     - 0
+     - none after the first round's route (29 min)
+     - \-
+     - ``top_repair_routes.rst``
+   * - run C: changed nets routed globally, the level in detail on kept guides
+     - c5aee91
+     - top
+     - repair stage, antenna round 2's route (stopped)
+     - -1.149 (``func``, extracted after the first round's route); +0.140 after the last round's repairs (flow constraints), not read after its route
+     - -60.037 (same)
+     - -0.135 (fast, same); +0.050 after the last round's repairs
+     - 0
+     - none after the first round's route (39 min); none after the last round's route (36 min) and antenna round 1's (37 min); 33 antenna nets left before round 2
+     - \-
+     - ``top_repair_routes.rst``

@@ -326,15 +326,22 @@ and ``THREADS=12`` on the scan database of the build above:
      - 7,169,558 um, -1.818 / -77.973
 
 The spread over all registers grew because of five registers: ``slot[0]`` to ``slot[4]`` behind region 4's clock
-gate, on a branch of their own, arrive at 4.86 ns against 4.46 ns for the 99th percentile. Why that branch is late
-(the branch balance or the held region gate) was not read. The worst setup path at global routing again runs into
+gate, on a branch of their own, arrive at 4.86 ns against 4.46 ns for the 99th percentile. Read on t6's
+``cts.odb`` (placement estimate, slow corner): they are the slot ring's registers (``u_slot_ring``, which runs on
+the ungated clock), the only registers that take region 4's clock multiplexer output ahead of its region gate. The
+tree builder gave their branch (``g_region[4].u_clock_gate/clk_regs``) 26 of its own delay buffers
+(``delaybuf_163`` to ``delaybuf_188``, 1.81 to 4.54 ns), which overshoot the other registers by about 0.4 ns; the
+project's branch balance did not add to them. In ``func`` no data path starts or ends at these registers (the only
+checks are the recovery and removal of their resets, +5.61 and +1.51 ns); their outputs open the region gates in
+``shift`` alone. Their paths in ``shift`` were not read (the probe script loaded ``shift.sdc`` on top of
+``func.sdc`` and stopped). The worst setup path at global routing again runs into
 the enable of gate ``_83469_``, now through the output of the ``sg13g2_nand4_1`` ``_68131_`` (197 fF, 3.5 ns of slew), which the
 repair stage buffers on its extracted wires.
 
 Not run
 -------
 
-The repair stage, the final stage, sign-off and the project's own checks have not run with the gates held apart,
-so no sign-off figure of the new tree exists. Whether the shorts of the build above are gone can only be seen in a
-detailed route. ``flow/cts.tcl`` and ``flow/obstacle_extractor.tcl`` are inputs of the top's stages, so ``make`` at
+The final stage, sign-off and the project's own checks have not run with the gates held apart, so no sign-off
+figure of the new tree exists. Its detailed routes and repair stage are in ``runs/top_repair_routes.rst``: the
+first route ended with no marker, without the shorts of the build above. ``flow/cts.tcl`` and ``flow/obstacle_extractor.tcl`` are inputs of the top's stages, so ``make`` at
 660b359 rebuilds the top from its floorplan.

@@ -24,14 +24,17 @@ pending list, `runs/signoff.csv` and one fault of the top's sign-off configurati
 Since ea45191 the top's clock-tree stage is new: each enable clock gate is cloned for every group of its registers
 within 250 um (161 gates become 507), and the registers behind no enable gate are delayed to the gated ones' mean.
 Since 660b359 the gates are also held at least 20 um apart, since the tree builder had piled up to 12 of them within
-15 um (`runs/top_gate_clones.rst`). `make` at this commit builds the top with that tree, which is **not signed off**;
-every sign-off figure below is still the release run's at 2c8d90e. A build of 745c7fd from an empty `build/` ran
-through the repair stage's last round: after the first round's route the register spread was 0.657 ns at the slow
-corner and 0.251 ns at the fast one (1.050 and 0.434 ns in the release build), with func setup at -0.388 ns and hold
-at +0.039 ns before the last round, but every route after the first ended at its pass limit with 9 to 11 shorts in one
-pile of gates and tree buffers. With the gates held apart (660b359) the clock-tree stage and global routing were run
-again (t6): 12 of 507 gates keep a neighbour within 15 um, against 348, and global routing's total negative slack
-falls from -354.989 to -77.973 ns; no detailed route of that tree has run yet.
+15 um (`runs/top_gate_clones.rst`). Since a49976e the repair on routed wires is a stage of its own (`repair`, after
+the first detailed route in `eco`), whose rounds route the whole level in detail again from no wires
+(`runs/top_repair_routes.rst`). `make` at this commit builds the top with that tree and that stage, which are **not
+signed off**; every sign-off figure below is still the release run's at 2c8d90e. On the build of 660b359 the first
+detailed route took 31 minutes to no marker, without the shorts at the pile of gates that had stopped every route of
+the build of 745c7fd. The repair stage then ran (run C): each of its routes from no wires ended with no marker in
+36 to 39 minutes, but after the first round's route the last round read -1.149 ns (TNS -60.037 ns) on the extracted
+wires, since those routes move the wires of nets that the round did not touch, and each route left new nets over the
+antenna rule (95, 58, then 33). The run was stopped in its second diode round; no final stage, sign-off or
+flat timing of it has run. Next: the eco stage writes its global router's segments, and the repair stage reads them
+and routes the changed nets globally with the whole level's usage in view (`runs/top_repair_routes.rst`).
 
 The partition `disparity_histogram` is **signed off**: `SIGNOFF PASS` in `make signoff`, and `SIGNOFF PASS` with
 `--release` (32 checks, every fault caught, figures within 2% of `runs/signoff.csv`).
@@ -47,8 +50,8 @@ scan shift through all 20 chains, the four-state reset check, flat timing across
 slot, the IR budget across the levels and the floorplan rules.
 
 Open: the top's mutant bar, and the register clock spread at the top, 1.050 ns at the slow corner in the signed-off
-build (`runs/clock_skew.rst`); the new clock tree that reduces it has no routed, repaired and signed-off build yet
-(`runs/top_gate_clones.rst`). Of the seven survivors of the top's draw, three (0, 2 and 15) change no output, which
+build (`runs/clock_skew.rst`); the new clock tree that reduces it has no repaired and signed-off build yet: its
+repair stage needs routes that keep the wires of the nets it does not change (`runs/top_repair_routes.rst`). Of the seven survivors of the top's draw, three (0, 2 and 15) change no output, which
 `make proofs` proves with SBY (`scripts/mutant_proof.py`, `runs/mutant_proofs.rst`) and sign-off's own prover leaves
 undecided, so that item's reason in `signoff/pending` starts with `tool:`; the bench catches 23 of the other 27.
 `signoff/pending` lists each miss with its figure.
@@ -107,7 +110,7 @@ module, Python 3.11 with numpy, GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, 
 |---|---|
 | `make ci` | the test command: model tests and case check, bench, coverage and mutants on both levels, the self-tests of the project's own sign-off scripts and of the mutant proofs, partition through global placement with the floorplan rules, and early sign-off of both levels' constraints |
 | `make gds-disparity_histogram abstract-disparity_histogram` | the partition through scan, clock tree, routing, fill and GDS, and its LEF and Liberty at slow, typical and fast, one corner per session |
-| `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, then the repair stage (`eco`): clock nets split to the fanout limit, global and detailed routing, and in the same session a repair round on the extracted wires (buffers on the nets near their slew and capacitance limits, setup and hold repair) whose changed nets alone are routed again, up to three rounds of diodes and a last repair round on the final wires; then fill and GDS, after the partition |
+| `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, its first detailed route (`eco`: clock nets split to the fanout limit, global and detailed routing), then the repair stage (`repair`): two rounds of diodes, buffers on the nets near their slew and capacitance limits on the extracted wires, and setup and hold repair, each followed by a global route of the changed nets and a detailed route of the whole level on the kept global routes, then up to three diode rounds routed the same way; then fill and GDS, after the partition |
 | `make -j6 signoff` | builds both levels to GDS, then runs `signoff run` on both levels and on their shift-power variants and the project's own checks side by side: scan shift through every chain, the four-state reset check, flat timing across the levels in every mode at both corners, the physical figures, the IR budget across the levels and the floorplan rules; each step's verdict and log are left in `build/signoff/steps/` |
 | `make place` | synthesis, floorplan, power grid, pins and global placement of both levels |
 | `make proofs` | SBY proofs that the top's mutants 0, 2 and 15 change no output, with the miter and properties in `tests/cases/formal/` |
