@@ -510,11 +510,11 @@ says otherwise. A dash means the stage did not produce the figure.
    * - run C: changed nets routed globally, the level in detail on kept guides
      - c5aee91
      - top
-     - repair stage, antenna round 2's route (stopped)
+     - repair stage, antenna round 3's route (stopped)
      - -1.149 (``func``, extracted after the first round's route); +0.140 after the last round's repairs (flow constraints), not read after its route
      - -60.037 (same)
      - -0.135 (fast, same); +0.050 after the last round's repairs
      - 0
-     - none after the first round's route (39 min); none after the last round's route (36 min) and antenna round 1's (37 min); 33 antenna nets left before round 2
+     - none after the first round's route (39 min); none after the last round's route (36 min) and antenna round 1's (37 min); 33 and 25 antenna nets left before rounds 2 and 3
      - \-
      - ``top_repair_routes.rst``

@@ -110,8 +110,12 @@ wires (1,013 cells new or moved, the diodes among them); the global router route
      - 36:40 (route)
      - 58 nets over the antenna rule, 97 diodes; 426 nets routed globally; no marker after the route
    * - antenna round 2
+     - 24:56 (route)
+     - 33 nets over the antenna rule on antenna round 1's route, 43 cells new or moved; 244 nets routed globally;
+       no marker after the route, and 25 nets over the antenna rule on it
+   * - antenna round 3
      - route running when this record was written
-     - 33 nets over the antenna rule on antenna round 1's route, 43 cells new or moved; 244 nets routed globally
+     - diodes for those 25 nets
 
 TNS after the first round's route fell from run B's -217.862 ns to -60.037 ns, but the worst path still lost
 1.19 ns to the route. Two reasons were read:
@@ -149,9 +153,9 @@ Not run
 The final stage, fill, GDS, sign-off, flat timing and the project's other checks have not run on any of these
 repair stages, so no sign-off figure exists for the held-apart gates or for the new repair stage; the release
 run's figures stand. Run C's database after its last route was never written (the stage writes only
-``repair_first.odb`` and, at its end, ``repair.odb``), so its timing after that route was not read. Antenna round 2's route was still running when this record was written and the run
+``repair_first.odb`` and, at its end, ``repair.odb``), so its timing after that route was not read. Antenna round 3's route was still running when this record was written and the run
 was stopped with the session. Each route from no wires left new nets over the antenna rule (395 on the first
-route, then 95, 58 and 33), so the stage's limit of three diode rounds may not reach none.
+route, then 95, 58, 33 and 25), so the stage's limit of three diode rounds may not reach none.
 
 Run B and run C did not start from a ``make`` run of ``flow/eco.tcl`` at a49976e: they started from run A's
 ``eco_routed.odb``, as said above. A build from an empty folder runs the eco stage itself.

@@ -32,7 +32,7 @@ detailed route took 31 minutes to no marker, without the shorts at the pile of g
 the build of 745c7fd. The repair stage then ran (run C): each of its routes from no wires ended with no marker in
 36 to 39 minutes, but after the first round's route the last round read -1.149 ns (TNS -60.037 ns) on the extracted
 wires, since those routes move the wires of nets that the round did not touch, and each route left new nets over the
-antenna rule (95, 58, then 33). The run was stopped in its second diode round; no final stage, sign-off or
+antenna rule (95, 58, 33, then 25). The run was stopped in its third diode round; no final stage, sign-off or
 flat timing of it has run. Next: the eco stage writes its global router's segments, and the repair stage reads them
 and routes the changed nets globally with the whole level's usage in view (`runs/top_repair_routes.rst`).
 
