@@ -232,9 +232,12 @@ step_reset-netlist-$(PARTITION) := python3 scripts/reset_check.py --top $(PARTIT
 step_reset-rtl-$(TOP) := python3 scripts/reset_check.py --top $(TOP) --rtl $(RTL_DIR) --build $(BUILD)/checks/reset_rtl_$(TOP)
 step_reset-netlist-$(TOP) := python3 scripts/reset_check.py --top $(TOP) --netlist $(BUILD)/$(TOP)/final.v \
   --netlist $(BUILD)/$(PARTITION)/final.v --build $(BUILD)/checks/reset_netlist_$(TOP)
-flat_steps := $(foreach corner,slow fast,$(foreach mode,func capture shift,flat-$(mode)-$(corner)))
+# The scan_en run times the scan enable as data, which every sign-off mode
+# holds by case analysis, and must find its paths.
+flat_steps := $(foreach corner,slow fast,$(foreach mode,func capture shift scan_en,flat-$(mode)-$(corner)))
 $(foreach step,$(flat_steps),$(eval step_$(step) := env FLAT_MODE=$(word 2,$(subst -, ,$(step))) \
   FLAT_CORNER=$(word 3,$(subst -, ,$(step))) FLAT_OUT=$(BUILD)/checks/flat_timing \
+  $(if $(findstring scan_en,$(step)),FLAT_FROM=scan_en) \
   sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl))
 $(foreach level,$(LEVELS),$(eval step_physical-$(level) := sh -c "PHYS_LEVEL=$(level) openroad -no_init -no_splash \
   -threads 2 -exit scripts/physical_report.tcl && python3 scripts/physical_judge.py build/reports/physical_$(level).tsv"))

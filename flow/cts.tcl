@@ -650,7 +650,14 @@ if {[info exists port_diodes] && $port_diodes} {
   }
   puts "Placed $count diodes on input port nets"
   global_connect
-  detailed_placement -max_displacement $diode_displacement
+
+  # Legalize the diodes beside their gates
+  # Where rows end short of the core edge, a gate's neighbours may find no
+  # site within the bound; the placer then legalizes with its own range.
+  if {[catch {detailed_placement -max_displacement $diode_displacement} message]} {
+    puts "Diode legalization within $diode_displacement um failed ($message), legalizing without the bound"
+    detailed_placement
+  }
   check_placement -verbose
 }
 

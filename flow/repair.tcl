@@ -25,15 +25,10 @@ set droute_args [list -droute_end_iter $droute_end_iteration]
 keep_port_nets
 
 # Constraints of this stage
-# Every sign-off mode holds test_mode and scan_en by case analysis (func.sdc,
-# capture.sdc, shift.sdc), so sign-off times no path that starts at either
-# port. The flow's constraints leave them free, so that placement and the
-# tree see shift and capture paths in one view; here their setup paths
-# (u_histogram_1/scan_en at -0.46 ns against the 4.0 ns scan input budget)
-# held the last round's setup repair for 1,200 of its moves without gain,
-# while sign-off paths waited (run C of runs/top_final_round.rst). Only
-# paths that start at the two ports go: the scan muxes' data paths stay timed.
-set_false_path -from [get_ports {test_mode scan_en}]
+# test_mode is static in test: it is set before test_clk starts and changed
+# only with both clocks stopped, so no path from its port is timed. scan_en
+# switches between two test_clk edges and keeps its 4.0 ns scan budget.
+set_false_path -from [get_ports test_mode]
 # Recovery from rst_n with a margin for the partitions' reset trees: flat
 # timing read rst_n into u_histogram_3 at -0.100 ns where the top's sign-off
 # on the partitions' views read no rst_n path below -0.047 ns (run B), so
@@ -352,6 +347,37 @@ proc route_level {prefix} {
   detailed_route -output_drc $reports/${prefix}_drc.rpt -verbose 1 {*}$droute_args
 }
 
+# Route the changed nets alone
+# A diode round changes a few dozen nets, whose wires the antenna repair took.
+# The router keeps every other wire and routes those nets, within
+# antenna_route_passes passes. Routing the whole level again instead drew new
+# antenna nets each time (395, 95, 58, 33 and 25 over run C's rounds,
+# runs/top_repair_routes.rst). A route that ends with markers, or whose
+# marker report cannot be read, is done again from no wires.
+set antenna_route_passes 6
+proc route_changed_nets {prefix} {
+  global layer_adjustments groute_iterations reports antenna_route_passes
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations $groute_iterations -allow_congestion -verbose \
+    -congestion_report_file $reports/${prefix}_congestion.rpt
+  global_connect
+  set drc $reports/${prefix}_drc.rpt
+  file delete -force $drc
+  detailed_route -output_drc $drc -verbose 1 -droute_end_iter $antenna_route_passes
+  set markers -1
+  if {[file readable $drc]} {
+    set channel [open $drc]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+  }
+  puts "Markers after the route of the changed nets: [expr {$markers < 0 ? {no report} : $markers}]"
+  if {$markers != 0} {
+    route_level ${prefix}_full
+  }
+}
+
 # Diodes on the routed wires
 # The antenna repair takes the wires of the nets that it gives diodes, so the
 # round that follows judges them on their placement estimates and its route
@@ -455,7 +481,7 @@ set last_round_setup_margin 0.15
 repair_round repair_final last $last_round_setup_margin
 
 # Diodes on the last routes
-# Each round adds diodes and routes the level again, up to eco_antenna_rounds.
+# Each round adds diodes and routes the nets it changed, up to eco_antenna_rounds.
 set antenna_round 0
 while {$antenna_round < $eco_antenna_rounds} {
   incr antenna_round
@@ -466,7 +492,7 @@ while {$antenna_round < $eco_antenna_rounds} {
   }
   puts "Antenna round $antenna_round of $eco_antenna_rounds"
   unroute_changed_nets $before $pins_before
-  route_level repair_antenna_$antenna_round
+  route_changed_nets repair_antenna_$antenna_round
 }
 set left [check_antennas -report_file $reports/repair_antenna.rpt]
 puts "Antenna nets left: $left"

@@ -30,6 +30,7 @@ set block_spef [setting FLAT_BLOCK_SPEF build/signoff/$block/parasitics/$spef_co
 set out [setting FLAT_OUT build/reports/flat_timing]
 set unannotated_limit [setting FLAT_UNANNOTATED_MAX 0]
 set path_count [setting FLAT_PATHS 10]
+set from_ports [setting FLAT_FROM ""]
 set memories [setting FLAT_MEMORIES \
   "RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist"]
 set label "$top $mode $corner"
@@ -409,6 +410,29 @@ if {[catch {
     }
     report_checks -path_delay $side -group_path_count $path_count -endpoint_path_count 1 \
       -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $stem.$check.rpt
+  }
+
+  # Report the paths from the named ports
+  # A run that names ports must find timed paths from each of them, at setup
+  # and at hold, so that a port that the constraints leave untimed fails.
+  foreach port $from_ports {
+    if {[get_ports -quiet $port] eq ""} {
+      lappend failures "no port $port"
+      continue
+    }
+    foreach {side check} {max setup min hold} {
+      set paths [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} {
+        lappend failures "no timed $check path from $port"
+        puts [format "%-7s from %s: no timed path" $check $port]
+        continue
+      }
+      set path [lindex $paths 0]
+      puts [format "%-7s from %s: worst %8s ns at %s" $check $port [ns [$path slack]] \
+        [get_full_name [get_property $path endpoint]]]
+      report_checks -from [get_ports $port] -path_delay $side -group_path_count $path_count -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $stem.from_$port.$check.rpt
+    }
   }
 
   # Report the worst paths across the boundary

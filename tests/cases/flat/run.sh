@@ -36,8 +36,18 @@ flat missing_netlist "no netlist defines flat_block" FLAT_NETLISTS=$cases/flat_t
 flat setup_miss "setup violations" FLAT_SDC=$cases/flat_tight.sdc
 flat coupled pass FLAT_TOP_SPEF=$cases/flat_top_coupled.spef
 flat stray "not connected to their net" FLAT_TOP_SPEF=$cases/flat_top_stray.spef
+flat from_port pass FLAT_FROM=din
+flat from_absent "no port scan_en" FLAT_FROM=scan_en
+flat from_untimed "no timed setup path from din" FLAT_FROM=din FLAT_SDC=$cases/flat_din_free.sdc
+flat from_miss "setup violations" FLAT_FROM=din FLAT_SDC=$cases/flat_din_late.sdc
 
 # Check that the clean run saw both instances and a path across each boundary
+if grep -q "^setup   from din: worst" "$out/from_port.log" && grep -q "^hold    from din: worst" "$out/from_port.log"; then
+  echo "ok    from_port: setup and hold paths from din reported"
+else
+  echo "wrong from_port: no setup or hold path from din in $out/from_port.log"
+  failed=1
+fi
 if grep -q "u_block_0, u_block_1" "$out/clean.log" && grep -q "u_launch/Q (flat_top) -> u_block_0/u_register/D (u_block_0)" "$out/clean.log"; then
   echo "ok    clean: both instances linked and a boundary path reported"
 else
