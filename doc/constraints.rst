@@ -11,7 +11,8 @@ and then through a ``clock_gate`` cell, which the slot ring opens in shift.
 The constraints are in ``constraints/LEVEL/``. Each level has one file per
 sign-off mode (``func.sdc``, ``capture.sdc``, ``shift.sdc``), a file for
 placement and repair (``flow.sdc``), and ``common.sdc``, which every other file
-sources for the derates, port drivers and loads, and the port budgets. Every
+sources for the derates, port drivers and loads, and the port budgets. The top
+also has ``scan_en.sdc`` for the flat timing of ``scan_en`` (see Modes). Every
 file names ports only, so it can be read on the flat final layout.
 
 Clocks
@@ -79,11 +80,25 @@ reset straight from ``rst_n``, and every flip-flop takes its D input. In
 region gates in turn. The clock that a mode does not use is held at 0, because
 the two clocks are exclusive and the muxes block it anyway.
 
+Because every sign-off mode holds ``scan_en``, the switch between shift and
+capture is timed by the flat-timing check instead. Its ``scan_en`` run
+(``scripts/flat_timing.tcl`` with ``FLAT_MODE=scan_en``) reads
+``constraints/obstacle_extractor/scan_en.sdc``, which holds ``test_mode`` at 1
+and ``clk`` at 0 and leaves ``scan_en`` free. ``scan_en`` is then timed from
+its port as a data input against ``test_clk``, with the scan budget of 4.0 ns
+(the same as ``scan_in``), for setup and hold at the slow and fast corners,
+across both levels flat.
+
+``test_mode`` is static in test. It is set before ``test_clk`` starts and
+changed only with both clocks stopped, so sign-off does not time it as data.
+
 The flow constraints leave ``test_mode`` and ``scan_en`` free, so that
 placement, the clock tree and timing repair see functional, capture and shift
-paths at once. Both clocks are defined there. The two test controls are timed
-against ``test_clk`` with the scan budget, so the switch between shift and
-capture is timed in the flow. Note that ``check_setup`` on a flow file lists
+paths at once. Both clocks are defined there. Placement, the clock tree and
+repair time ``scan_en`` against ``test_clk`` with the same budget at the top's
+port (5.7 ns at the partition's pin, see Port budgets) and repair its paths.
+The repair stage keeps a false path from the ``test_mode`` port, because
+``test_mode`` is static. Note that ``check_setup`` on a flow file lists
 every register under two clocks. This is expected, because both clocks reach
 every register through the clock muxes.
 
@@ -177,10 +192,15 @@ clock to output, wire and setup time.
      - 4.7 ns
      - 4.0 ns at the top's south pins plus 0.7 ns of the top's buffers and
        wire
-   * - ``test_mode``, ``scan_en`` (flow only)
+   * - ``test_mode`` (flow only)
      - in
      - 4.7 ns
      - as ``scan_in``
+   * - ``scan_en`` (flow only)
+     - in
+     - 5.7 ns of ``test_clk``'s 10.0 ns
+     - 4.0 ns at the top's south pin plus 1.7 ns of the top's wire, because
+       one port drives all four partitions across the die
 
 The partition's clock pin is named ``clk`` in every mode. Its clock is named
 ``clk`` in ``func`` and ``test_clk`` in ``capture`` and ``shift``.
@@ -219,6 +239,13 @@ Each exception has its reason written next to it in the constraint file.
    * - case analysis on ``test_mode``, ``scan_en``, and the stopped clock
      - every sign-off mode
      - see Modes
+   * - ``test_mode`` held at 1 and ``clk`` at 0
+     - ``scan_en.sdc`` (top)
+     - ``scan_en`` switches between shift and capture only in test, on
+       ``test_clk``
+   * - ``set_false_path -from`` the ``test_mode`` port
+     - top, repair stage (``flow/repair.tcl``)
+     - ``test_mode`` is static in test (see Modes)
 
 No other path is excluded. Paths between the regions are timed on the
 common clock in every mode.

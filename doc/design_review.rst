@@ -98,8 +98,10 @@ names the run or script that checks each fix.
      - Partitions accept frames on their own, so one list can mix two frames, when a readout stalls near row 127
        while a new ``sof`` arrives or when the reset synchronizers release one clock apart.
      - serious
-     - One registered accept flag from the top goes to all four partitions, changes only while no stripe is bursting,
-       and is sampled by each partition at ``sof``. A readout starts only when no partition is busy.
+     - One registered accept flag from the top goes to all four partitions and is sampled by each partition at
+       ``sof``. It opens only with every partition idle and no ``sof`` in the 17 clocks before, stays open for the
+       16 clocks after a frame's first ``sof``, and then stays closed until the readout has cleared that frame. A
+       readout starts only when no partition is busy.
      - ``+test=overrun`` (random skew), ``+test=reset``
    * - 13
      - After one clock of ``obs_ready`` low, every later record is written into the single-port queue and read out

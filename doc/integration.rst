@@ -331,8 +331,10 @@ register port's budget is the largest because its master sits across the die.
 
 ``rst_n`` is asynchronous. Its bound of 5.0 ns lets a release on the falling edge of ``test_clk`` settle before the
 next rising edge, and it has no removal check. ``test_mode`` and ``scan_en`` are held by case analysis in each
-sign-off mode. The implementation flow times them against ``test_clk`` with the scan budget of 4.0 ns, so drive
-``scan_en`` like a scan input. The reasons for every exception are in the Timing constraints chapter.
+sign-off mode. ``scan_en`` is also timed as a data input against ``test_clk`` with the scan budget of 4.0 ns, setup
+and hold at the slow and fast corners, across both levels flat, so drive it like a scan input. ``test_mode`` is
+static in test, set before ``test_clk`` starts and changed only with both clocks stopped (see `Clocks and modes`_),
+so it is not timed as data. The reasons for every exception are in the Timing constraints chapter.
 
 
 Reset and first access
@@ -347,11 +349,10 @@ While the block is in reset no port accepts a transfer. Pixels are dropped, ``ob
 and a register request is not taken. A record on offer is withdrawn, so a list cut by reset ends without
 ``obs_last`` and your receiver must discard it.
 
-After release, the register port serves an access from the first clock. It is acknowledged within 2 clocks like any
-other access, except one to TABLE, which can wait for the pipeline's read (see Where requests meet in the Interface
-chapter). A request that you held through reset is served once. The registers read their reset values, and
-CONTROL.ENABLE is 0, so no frame is kept until you write it again. The ground and threshold table keeps its contents
-through reset.
+After release, the register port serves an access from the first clock, within the acknowledge times given under
+Protocol in the Interface chapter. A request that you held through reset is served once. The registers read their reset
+values, and CONTROL.ENABLE is 0, so no frame is kept until you write it again. The ground and threshold table keeps its
+contents through reset.
 
 After power-up, bring the block up in this order:
 
@@ -359,8 +360,8 @@ After power-up, bring the block up in this order:
 #. Write all 128 TABLE entries, because the table is an SRAM whose contents are unknown after power-up.
 #. Wait until STATUS reads 0x00000F01. Each partition clears its banks for 512 clocks after release and drops every
    pixel meanwhile.
-#. Write CONTROL.ENABLE to 1. The accept flag rises at the next clock without a valid pixel on any stripe, and the
-   first frame whose ``sof`` finds it high is kept.
+#. Write CONTROL.ENABLE to 1. The accept flag then opens as described under Frame accept in the Interface chapter,
+   and the first frame whose ``sof`` finds it open is kept.
 
 The full list of what each port does in and after reset is under Reset in the Interface chapter.
 

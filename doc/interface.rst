@@ -166,9 +166,9 @@ Normal framing
 
 A stripe sends a frame as 1080 lines of 480 pixels. A pixel is present in a clock where ``pxN_valid`` is high.
 The first pixel of the frame carries ``pxN_sof``, the last pixel of each line carries ``pxN_eol``, and there is no
-backpressure. Lines may follow each other with no gap, and the horizontal blank after a line is at most 4,000
-clocks. The four stripes carry the same line at the same time, and their bursts start within 16 clocks of each
-other.
+backpressure. A line is one burst, with ``pxN_valid`` high in every clock from its first pixel to its last. Lines
+may follow each other with no gap, and the horizontal blank after a line is at most 4,000 clocks. The four stripes
+carry the same line at the same time, and their bursts start within 16 clocks of each other.
 
 A disparity of 0 means no match and is not counted. Every other pixel at column x and line y of stripe N adds one
 to the bin at map column 15N + x/32 (integer division) and at the map row equal to its disparity. The bin keeps a
@@ -178,18 +178,36 @@ Frame accept
 ~~~~~~~~~~~~
 
 A frame is kept only if it is accepted at its ``sof``. The design holds one accept flag for all four stripes,
-shown as STATUS.ACCEPT. The flag is 1 when CONTROL.ENABLE is 1, all four partitions have ended their clear sweep,
-and no frame waits for readout. It changes only in a clock in which no ``pxN_valid`` is high, so it never changes
-inside a line burst and all four ``sof`` of one frame see the same value.
+shown as STATUS.ACCEPT, and a ``sof`` at the pins sees the value that the flag has in the same clock.
 
-A ``sof`` that arrives while the flag is 0 drops that stripe's frame and adds 1 to OVERRUN_COUNT. Each partition
-counts its own dropped ``sof``, so a frame that is dropped on all four stripes adds 4. After a dropped ``sof`` every
-pixel of that stripe is dropped until the next ``sof``.
+The flag opens (rises) in the clock after one in which all of the following hold:
 
-The flag stays 0 from a frame's end until the readout of that frame has cleared its last bin, and a readout
-starts only when the previous list is complete. For every frame to be kept, the vertical blank (from the frame's
-last pixel to the next ``sof``) must therefore be at least 1,024 + 7,680/LANES clocks, and 4,096 clocks more after a
-frame that ends by time-out. LANES is read from CONFIG.
+* CONTROL.ENABLE is 1,
+* all four partitions have ended their clear sweep,
+* no partition is in a frame or holds one for readout,
+* no ``sof`` arrived on any stripe in that clock or in the 16 clocks before it.
+
+While the flag is open, the first ``sof`` on any stripe starts a window. The flag stays 1 in the 16 clocks after that
+``sof``'s clock and falls in the 17th, whatever ENABLE does meanwhile. The other stripes' ``sof`` of the same frame
+arrive within the window and see 1 too, so all four ``sof`` of one frame get the same outcome. If ENABLE is 0 while
+the flag is open and no window runs, the flag falls in the next clock, unless a ``sof`` in that clock starts a
+window. Once closed, the flag stays 0 until the readout has cleared every partition's frame and the conditions above
+hold again.
+
+A ``sof`` that finds the flag at 0 drops that stripe's frame and adds 1 to OVERRUN_COUNT. Each partition counts its
+own dropped ``sof``, so a frame that is dropped on all four stripes adds 4. After a dropped ``sof`` every pixel of
+that stripe is dropped until the next ``sof``. In a frame that was taken, a ``sof`` that arrives more than 16 clocks
+after the frame's first ``sof`` is dropped in this way, and its stripe reads as zero in the frame's list.
+
+A stripe whose first pixel of a frame carries no ``sof`` does not take that frame. Its part of the map reads as zero
+and the list is marked with STATUS.FRAME_ERROR, because its partition holds no frame at the readout start. The flag
+stays closed until the readout has cleared the frame, so that partition cannot open the next frame while the others
+still hold this one.
+
+A readout starts only when the previous list is complete, and the flag is 0 from 17 clocks after a frame's first
+``sof`` until the readout of that frame has cleared its last bin. For every frame to be kept, the vertical blank
+(from the frame's last pixel to the next ``sof``) must therefore be at least 1,024 + 7,680/LANES clocks, and 4,096
+clocks more after a frame that ends by time-out. LANES is read from CONFIG.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -294,14 +312,18 @@ order. ``obs_last`` is high on the last record of the list and low on every othe
 nothing.
 
 The list is complete in the clock in which the record with ``obs_last`` is transferred or, for an empty list, in
-the clock after the last closure ends. At that clock FRAME_COUNT, RECORD_COUNT and LIST_LATENCY are updated and
-STATUS.LIST_BUSY falls.
+the clock after the last closure ends. An empty list's completion is not seen at the ports, and LIST_LATENCY gives
+that clock. FRAME_COUNT, RECORD_COUNT, LIST_LATENCY and STATUS.FRAME_ERROR take their new values, and
+STATUS.LIST_BUSY falls, two clocks after the clock in which the list is complete. A read whose request begins in the
+clock after the list is complete therefore returns the new values, and one that begins earlier returns the old
+ones.
 
 List latency
 ~~~~~~~~~~~~
 
 With ``obs_ready`` high, the list of a frame is complete within 1,024 + 7,680/LANES clocks of the frame's last
-pixel, which is the last valid pixel of the frame on any stripe at the pins. This holds for every map. A frame
+pixel, which is the last valid pixel of the frame on any stripe at the pins. For a frame that a ``sof`` ends, the
+time counts from that ``sof``. This holds for every map and whatever the stripes send after the frame's end. A frame
 that ends by time-out is complete within 4,096 clocks more. Each clock in which a record waits with ``obs_ready``
 low can delay the list.
 
@@ -314,14 +336,14 @@ Protocol
 
 The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and, for a write, ``reg_wdata``, and holds all of them
 until ``reg_ack``. The transfer completes in the clock in which ``reg_req`` and ``reg_ack`` are both high.
-``reg_ack`` is high for one clock and never in two clocks in a row. ``reg_rdata`` carries the read data while
-``reg_ack`` is high and is 0 otherwise. In the clock after an acknowledge the master may drop ``reg_req`` or present
-its next request.
+``reg_ack`` is high for one clock and never in two clocks in a row. ``reg_rdata`` carries the read data in a read's
+acknowledge clock and is 0 in every other clock, a write's acknowledge included. In the clock after an acknowledge
+the master may drop ``reg_req`` or present its next request.
 
 Every address holds one 32-bit register. An access to a register other than TABLE is acknowledged at most 2 clocks
-after the first clock of its request. An access to TABLE can wait longer, as described under `Where requests
-meet`_. Writes to read-only registers and accesses to unused addresses are acknowledged, writes are ignored and
-reads return 0.
+after the first clock of its request. A TABLE read is acknowledged at most 4 clocks after the first clock of its
+request and a TABLE write at most 2, each one clock later when it meets the pipeline's read of the table. Writes to
+read-only registers and accesses to unused addresses are acknowledged, writes are ignored and reads return 0.
 
 Register map
 ~~~~~~~~~~~~
@@ -359,7 +381,8 @@ Register map
      - LIST_LATENCY
      - RO
      - 0
-     - clocks from readout start to list complete, last completed list
+     - clocks from the first clock of STATUS.READOUT to the clock in which the list is complete, both counted,
+       last completed list
    * - 0x05
      - OVERRUN_COUNT
      - RO
@@ -387,8 +410,10 @@ Register map
      - ground and threshold of map row d, d = 0 to 127
 
 The counters are 32 bits wide. OVERRUN_COUNT and ERROR_COUNT saturate at 0xFFFFFFFF, and FRAME_COUNT wraps to 0.
-Events of several partitions in one clock are all counted. A register read that meets an update of the same
-register returns the old or the new value, and no update is lost.
+Events of several partitions in one clock are all counted. A read whose request begins 2 or more clocks after the
+clock of an overrun or error event at the pins (the ``sof`` or pixel that causes it, or the 4,096th clock without a
+pixel for a time-out) returns it in OVERRUN_COUNT or ERROR_COUNT. A read that begins earlier returns the old value.
+The registers that change when a list completes are covered under `Order and the end of a list`_.
 
 .. list-table:: CONTROL (0x00)
    :header-rows: 1
@@ -401,7 +426,7 @@ register returns the old or the new value, and no update is lost.
    * - [0]
      - ENABLE
      - 0
-     - 1 lets frames be accepted. A change takes effect at the next clock without a valid pixel on any stripe.
+     - 1 lets the accept flag open (see `Frame accept`_).
    * - [1]
      - CLEAR_COUNTS
      - 0
@@ -430,23 +455,26 @@ register returns the old or the new value, and no update is lost.
      - from readout start until the list is complete
    * - [3]
      - FRAME_ERROR
-     - the last completed list had a framing error event in any partition since the previous readout start, or a
-       partition was not holding a frame at its readout start
+     - the last completed list had a framing error event in any partition from the readout start before its own
+       (or from reset) up to its own readout start, or a partition was not holding a frame at its readout start.
+       The bit changes when a list completes.
    * - [4]
      - ACCEPT
-     - the frame accept flag
+     - the frame accept flag (see `Frame accept`_)
    * - [11:8]
      - READY_N
      - clear sweep ended, one bit per partition (bit 8 is ``u_histogram_0``)
    * - [15:12]
      - DONE_N
-     - a frame waits for readout, one bit per partition
+     - one bit per partition, set at most 8 clocks after the partition's frame ends at the pins, and cleared
+       when the readout has cleared that partition's last word
    * - other
      -
      - 0
 
-Every STATUS bit is 0 in reset. READY and READY_N rise when the clear sweep ends, a little over 512 clocks after
-release, and with ENABLE still 0 STATUS then reads 0x00000F01.
+Every STATUS bit is 0 in reset. READY and READY_N rise when the clear sweep ends, at the 514th rising edge of
+``clk`` after ``rst_n`` rises, or the 515th where a synchronizer takes three edges. With ENABLE still 0, STATUS then
+reads 0x00000F01.
 
 .. list-table:: CONFIG (0x07)
    :header-rows: 1
@@ -558,9 +586,9 @@ free, the table says so, and a test must accept every order.
    * - Case
      - Outcome
    * - Register access to TABLE while the pipeline reads the table
-     - The pipeline's read goes first and the access is acknowledged one or more clocks later. The pipeline reads
-       the table at most once per map row, so an access waits for at most one pipeline read. Both return the table
-       as it was when they read it.
+     - The pipeline's read goes first and the access waits for it, within the times under `Protocol`_. The pipeline
+       reads the table at most once per map row, so an access waits for at most one pipeline read. Both return the
+       table as it was when they read it.
    * - TABLE write during a readout
      - Each map row uses the entry that the table holds when the pipeline reads it. Rows whose entry was read before
        the write use the old value and later rows the new one, so the value changes at most once within the list.
@@ -571,18 +599,19 @@ free, the table says so, and a test must accept every order.
      - The frame is dropped on every stripe and each ``sof`` adds 1 to OVERRUN_COUNT. The frame being read out is
        not affected.
    * - A frame arrives while ENABLE is 0
-     - Dropped as above and counted in OVERRUN_COUNT. A frame that started before ENABLE was written 0 is kept and
-       read out.
+     - Dropped as above and counted in OVERRUN_COUNT. A frame whose first ``sof`` found the flag open is kept and
+       read out, even if ENABLE is written 0 within its window.
    * - ENABLE written 1 during a frame
-     - The accept flag rises at the next clock without a valid pixel. The frame in progress has passed its ``sof``
-       and is dropped, and the next frame is kept.
+     - The accept flag opens as described under `Frame accept`_. The frame in progress has passed its ``sof`` and is
+       dropped, and the next frame is kept if the flag is open at its first ``sof``.
    * - Two stripes with skewed ``sof`` (up to 16 clocks)
      - Both ``sof`` see the same accept flag, so all four stripes keep the frame or all drop it. Latency counts from
-       the last pixel on any stripe.
+       the last pixel on any stripe. A later ``sof`` is covered under `Frame accept`_.
    * - Records with equal ``disp_max``
      - The order among them is free. The order against records of other ``disp_max`` is fixed (non-decreasing).
    * - Register read of a counter in the clock it changes
-     - Returns the old or the new value (order free). The change is not lost.
+     - The clock in which the read's request begins decides between the old and the new value, as given under
+       `Register map`_ and `Order and the end of a list`_. The change is not lost.
    * - CLEAR_COUNTS and a counted event in the same clock
      - The counter reads 0 afterwards, and the event is not counted.
    * - Reset in mid-line

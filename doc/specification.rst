@@ -226,12 +226,29 @@ Top
 Frame accept and readout start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top holds one accept flip-flop, ``hist_accept``, fanned out to all four partitions. Its wanted value is
-CONTROL.ENABLE with all four ``hist_ready`` high and no ``hist_frame_done``. The flip-flop takes the wanted value only
-in a clock in which no ``pxN_valid`` is high, so it never changes inside a line burst. The four stripes' bursts
-overlap, and each partition samples the flag with its ``sof``, so the four partitions keep or drop a frame together.
-If each partition decided alone, one list could mix two frames, for example when a readout stalls near row 127 while
-a new ``sof`` arrives, or when the reset synchronizers release one clock apart.
+The top holds one accept flip-flop, ``hist_accept``, fanned out to all four partitions. Each partition samples it
+with its pixel, so a ``sof`` at the pins in a clock sees the flag's value of that clock. The flag opens in the clock
+after one in which CONTROL.ENABLE is 1, all four ``hist_ready`` are high, no ``hist_busy`` or ``hist_frame_done`` is
+high, and no ``sof`` arrived on any stripe in that clock or the 16 before it. A frame's four ``sof`` arrive within 16
+clocks, so no frame has a ``sof`` on both sides of an opening.
+
+While the flag is open, the first ``sof`` on any stripe starts a window. The flag stays 1 in the 16 clocks after that
+``sof``'s clock, so the other stripes' ``sof`` of the same frame see 1 too, and it falls in the 17th. With ENABLE low
+and no window running, the flag falls in the next clock, unless a ``sof`` in that clock starts one. Closed, it stays 0
+until the readout has cleared every partition's frame and the opening conditions hold again.
+
+All four ``sof`` of one frame therefore get the same outcome. In a frame that was taken, a ``sof`` more than 16 clocks
+after the frame's first one is dropped on its stripe with ``hist_overrun``, and that stripe reads as zero. A stripe
+whose first pixel has no ``sof`` stays IDLE and reads as zero, and the list carries FRAME_ERROR, because that partition
+holds no frame at the readout start.
+
+The flag guards against two hazards. It does not wait for a gap in the pixels, because a stripe that keeps sending
+pixels after the frame's end would then hold it open, and no readout would start within the list latency. The readout
+therefore never waits for the stripes to stop sending. If a partition could open a frame on its own, one list could mix
+two frames, for example when a partition that missed its ``sof`` opens the next frame while the others still hold the
+previous one, when a readout stalls near row 127 while a new ``sof`` arrives, or when the reset synchronizers release
+one clock apart. The flag stays closed until the readout has cleared every partition, so no partition opens a frame
+beside the others' older one.
 
 A readout starts when all of the following hold:
 
@@ -301,9 +318,11 @@ closed records waiting for the stream, and it follows four rules:
 
 #. While the queue is empty and ``obs_ready`` is high, records bypass it.
 #. Queue reads have priority whenever the output can take a record.
-#. A record is written into the queue only when the output cannot take it. While the queue is not empty and the
-   output is reading it, new closed records wait in the record file. This stalls the picks of closed records, and
-   labeling only if the file fills.
+#. A record is written into the queue only when the output cannot take it. New closed records wait in the record
+   file while the output is reading the queue, and also while the queue is empty but its last word is still on its
+   way out (a read issued or its word waiting), because a record taken then would be written behind that word and
+   the port would alternate a write and a read for every record after it. This stalls the picks of closed records,
+   and labeling only if the file fills.
 #. When the queue is full, the picks of closed records stall.
 
 The row-end captures and scans of the labeling unit never wait for ``obs_ready``. They go on, and closed records

@@ -1,5 +1,7 @@
 # Histogram partition
 
+import math
+
 import numpy as np
 
 from model.scene import FRAME_LINES, STRIPE_COLUMNS
@@ -65,9 +67,12 @@ class Partition:
         self.state = IDLE
         self.ready_window = None
         self.release_window = None
+        self.idle_window = (-math.inf, -math.inf)
+        self.skewed = False
         self.column = 0
         self.line = 0
         self.last_valid = None
+        self.last_skewed = False
         self.done_time = None
         self.frame_number = None
         self.read = False
@@ -89,6 +94,7 @@ class Partition:
             if time > high:
                 self.state = IDLE
                 self.ready_window = None
+                self.idle_window = (low, high + 1)
             elif time >= low:
                 return None
         elif self.state == DONE and self.release_window is not None:
@@ -96,10 +102,23 @@ class Partition:
             if time > high:
                 self.state = IDLE
                 self.release_window = None
+                self.idle_window = (low, high + 1)
                 self.read = False
             elif time >= low:
                 return None
         return self.state
+
+    # Earliest and latest first clock of the current or coming idle spell, None while a frame holds it
+    def idle_from(self):
+        if self.state == IDLE:
+            return self.idle_window
+        if self.state == SWEEP:
+            low, high = self.ready_window
+            return (low, high + 1)
+        if self.state == DONE and self.release_window is not None:
+            low, high = self.release_window
+            return (low, high + 1)
+        return None
 
     def error(self, time):
         self.errors += 1
@@ -116,14 +135,17 @@ class Partition:
         self.overruns_known = False
         self.segments = []
 
-    # End the frame when the stream has been idle for the time-out
+    # End the frame when the stream has been idle for the time-out before a clock
+    # The time-out fires in the 4,096th clock without a pixel at the pins, so a pixel in the next clock is dropped.
+    # Random skew can move either end of the idle spell, and the call is refused near the limit only then.
     def check_timeout(self, time):
         if self.state != IN_FRAME or self.last_valid is None:
             return
         idle = time - self.last_valid - 1
-        if abs(idle - IDLE_TIMEOUT) <= MARGIN:
-            raise ModelAmbiguity(f"partition {self.index}: {idle} idle clocks is too close to the time-out")
-        if idle > IDLE_TIMEOUT:
+        if (self.skewed or self.last_skewed) and abs(idle - IDLE_TIMEOUT) <= MARGIN:
+            raise ModelAmbiguity(f"partition {self.index}: {idle} idle clocks under random skew is too close "
+                                 f"to the time-out")
+        if idle >= IDLE_TIMEOUT:
             done = self.last_valid + IDLE_TIMEOUT
             self.error(done)
             self.end_frame(done)
@@ -136,6 +158,7 @@ class Partition:
             if self.state == IN_FRAME and self.column == 0:
                 self._count_line(image, source_line)
                 self.last_valid = start + STRIPE_COLUMNS - 1
+                self.last_skewed = self.skewed
                 self.line += 1
                 if self.line == FRAME_LINES:
                     self.end_frame(self.last_valid)
@@ -206,6 +229,7 @@ class Partition:
         # Count the pixel and move along the line
         self._count_pixel(disparity)
         self.last_valid = time
+        self.last_skewed = self.skewed
         if self.column == STRIPE_COLUMNS - 1:
             if not eol:
                 self.error(time)

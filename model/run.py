@@ -1,5 +1,6 @@
 # One scene through both levels
 
+import bisect
 import dataclasses
 import math
 
@@ -17,6 +18,12 @@ START_SLACK = 16
 LAST_REQUEST = 127 * 16 + 3
 LIST_MINIMUM = 128 * 16
 
+# The accept flag stays 1 for SOF_WINDOW clocks after the first sof that it takes, and opens only after
+# SOF_WINDOW + 1 clocks without a sof. A frame with RANDOM_SKEW may put each stripe's line up to SKEW_MAX clocks
+# late, and the lateness adds up over the lines of the frame.
+SOF_WINDOW = 16
+SKEW_MAX = 15
+
 # The bench holds rst_n low for at most RESET_HOLD clocks and sets CONTROL.ENABLE
 # again within ENABLE_DELAY clocks of the release or of a frame that it dropped.
 RESET_HOLD = 100
@@ -30,6 +37,7 @@ class FrameList:
     records: list
     frame_error: bool
     frame_end: int
+    done_time: int
     start_low: int
     start_high: int
     list_low: int
@@ -72,21 +80,16 @@ class RunModel:
         self.lists = []
         self.previous_start = (-math.inf, -math.inf)
         self.notes = []
-        self.streams = []
+        self.clear_flag(-math.inf)
 
-    # Wanted value of hist_accept as seen by a pixel at a clock
-    def accept(self, time):
-        enable = self.enable_at(time)
-        if enable is False:
-            return False
-        verdict = True if enable else None
-        for partition in self.partitions:
-            state = self.peek(partition, time)
-            if state is None or state == UNKNOWN:
-                verdict = None
-            elif state in (SWEEP, DONE):
-                return False
-        return verdict
+    # Forget the accept flag's history, as a reset does
+    def clear_flag(self, time):
+        self.closed_from = time
+        self.window = None
+        self.flag_unknown = False
+        self.sof_early = []
+        self.sof_late = []
+        self.verdicts = {}
 
     def enable_at(self, time):
         value = True
@@ -95,15 +98,86 @@ class RunModel:
                 value = setting
         return value
 
-    @staticmethod
-    def peek(partition, time):
-        if partition.state == SWEEP:
-            low, high = partition.ready_window
-            return IDLE if time > high else (SWEEP if time < low else None)
-        if partition.state == DONE and partition.release_window is not None:
-            low, high = partition.release_window
-            return IDLE if time > high else (DONE if time < low else None)
-        return partition.state
+    def next_enable_change(self, time):
+        return min((start for start, _ in self.enable if start > time), default=math.inf)
+
+    # Last sof at or before a clock, from the earliest or the latest times the bench can give
+    def last_sof(self, time, late):
+        times = self.sof_late if late else self.sof_early
+        index = bisect.bisect_right(times, time)
+        return times[index - 1] if index else None
+
+    # Whether the flag is 1 at a clock, opening from a given clock on and with no sof taken since
+    def opens_by(self, first, time, optimistic):
+        def usable(clock):
+            value = self.enable_at(clock)
+            return value is True or (optimistic and value is None)
+
+        clock = first
+        while clock < time:
+            if not usable(clock):
+                clock = self.next_enable_change(clock)
+                continue
+            recent = self.last_sof(clock, late=not optimistic)
+            if recent is not None and recent >= clock - SOF_WINDOW:
+                clock = recent + SOF_WINDOW + 1
+                continue
+
+            # Open from the next clock, until ENABLE falls
+            opened = clock + 1
+            if opened > time:
+                return False
+            drop = opened
+            while drop < time and usable(drop):
+                drop = self.next_enable_change(drop)
+            if drop >= time:
+                return True
+            clock = drop + 1
+        return False
+
+    # Value of hist_accept that a sof sees at a clock, or None where the model cannot tell
+    def flag(self, time, late=0):
+        if self.flag_unknown:
+            return None
+        low = high = self.closed_from
+        if self.window is not None:
+            first, first_late = self.window
+            if time + late - first <= SOF_WINDOW:
+                return True
+            if time - first - first_late <= SOF_WINDOW:
+                return None
+            low = max(low, first + SOF_WINDOW + 1)
+            high = max(high, first + first_late + SOF_WINDOW + 1)
+
+        # The flag opens only with every partition idle
+        for partition in self.partitions:
+            if partition.state == UNKNOWN:
+                return None
+            spell = partition.idle_from()
+            if spell is None:
+                return False
+            low = max(low, spell[0])
+            high = max(high, spell[1])
+        if not self.opens_by(low, time + late, optimistic=True):
+            return False
+        return True if self.opens_by(high, time, optimistic=False) else None
+
+    # Decide every sof of a line in time order, before the partitions take them
+    def take_sofs(self, sofs):
+        self.verdicts = {}
+        for time in sorted({time for time, _ in sofs}):
+            late = max(lateness for when, lateness in sofs if when == time)
+            verdict = self.flag(time, late)
+            if verdict is None:
+                self.flag_unknown = True
+            elif verdict and (self.window is None or time - self.window[0] > SOF_WINDOW):
+                self.window = (time, late)
+            self.verdicts[time] = verdict
+            bisect.insort(self.sof_early, time)
+            bisect.insort(self.sof_late, time + late)
+
+    def verdict(self, time):
+        return self.verdicts[time]
 
     # Start a readout once every partition has left its frame
     def schedule(self, time):
@@ -121,28 +195,16 @@ class RunModel:
         if any(partition.state == SWEEP for partition in self.partitions):
             raise ModelAmbiguity("a readout would start during a clear sweep")
         ready = max(partition.done_time for partition in pending) + WRITE_CLOCKS
-        ready = self.quiet_from(ready) + START_CLOCKS
-        start_low = ready
-        start_high = ready + START_SLACK
+        if self.window is not None:
+            ready = max(ready, self.window[0] + SOF_WINDOW + 1)
+        start_low = ready + START_CLOCKS
+        start_high = start_low + START_SLACK
         if self.lists and not self.lists[-1].lost:
             start_low = max(start_low, self.lists[-1].list_low)
             start_high = max(start_high, self.lists[-1].list_high)
         if start_low > time:
             return
         self.start_readout(start_low, start_high)
-
-    # First clock from a time on without a valid pixel on any stripe, where the accept flag can fall
-    def quiet_from(self, time):
-        for first, last in self.streams:
-            if first <= time <= last:
-                return last + 1
-        return time
-
-    def add_stream(self, first, last):
-        if self.streams and self.streams[-1][1] + 1 >= first:
-            self.streams[-1] = (self.streams[-1][0], max(self.streams[-1][1], last))
-        else:
-            self.streams.append((first, last))
 
     def start_readout(self, start_low, start_high):
         frames = {partition.frame_number for partition in self.partitions if partition.state == DONE}
@@ -162,6 +224,9 @@ class RunModel:
         self.previous_start = (start_low, start_high)
 
         # Read the bins and build the list
+        held = [partition for partition in self.partitions if partition.state == DONE]
+        frame_end = max(partition.last_valid for partition in held)
+        done_time = max(partition.done_time for partition in held)
         bins = []
         for partition in self.partitions:
             if partition.state == DONE:
@@ -177,11 +242,11 @@ class RunModel:
                 partition.read = True
                 partition.release_window = (start_low + LAST_REQUEST + 4 * partition.index + 1,
                                             start_high + self.bound + allowance)
-        frame_end = self.frame_ends[frame_number]
         estimate = estimate_list_cycles([record.closure_row for record in records], self.lanes)
-        estimate += start_low - (frame_end + WRITE_CLOCKS + START_CLOCKS)
+        estimate += start_low - (done_time + WRITE_CLOCKS + START_CLOCKS)
         self.lists.append(FrameList(frame=frame_number, records=records, frame_error=frame_error,
-                                    frame_end=frame_end, start_low=start_low, start_high=start_high,
+                                    frame_end=frame_end, done_time=done_time,
+                                    start_low=start_low, start_high=start_high,
                                     list_low=start_low + LIST_MINIMUM,
                                     list_high=start_high + self.bound + allowance,
                                     estimate=estimate, cell_map=cell_map))
@@ -202,6 +267,7 @@ class RunModel:
         self.enable.append((time, None))
         self.enable.append((time + RESET_HOLD + ENABLE_DELAY, True))
         self.previous_start = (time, time)
+        self.clear_flag(time)
 
     # Write a frame's table rows, which must not change a list still being read
     def write_tables(self, entries, first_clock):
@@ -222,7 +288,6 @@ class RunModel:
     def run(self):
         for entry in self.scene.tables:
             self.table[entry.row] = (entry.ground, entry.threshold)
-        self.frame_ends = {}
         start = FIRST_FRAME_START
         previous_end = None
         after_cut = False
@@ -231,7 +296,7 @@ class RunModel:
             self.write_tables(frame.tables, previous_end if previous_end is not None else start)
 
             # The bench may send or stop the rest of a cut frame, so the next one must be taken either way
-            if after_cut and self.accept(start - 1) is not True:
+            if after_cut and self.flag(start) is not True:
                 raise ModelAmbiguity(f"frame {number + 1} follows a mid-line reset too closely")
             end = self.run_frame(number, frame, start)
             after_cut = frame.reset is not None and frame.reset.where == scenes.RESET_MID_LINE
@@ -245,7 +310,7 @@ class RunModel:
         images = [scenes.stripe_image(frame, stripe) for stripe in range(scenes.STRIPES)]
 
         # Hold ENABLE low through a listless frame that nothing else drops
-        if frame.no_list and frame.reset is None and self.accept(start - 1) is not False:
+        if frame.no_list and frame.reset is None and self.flag(start) is not False:
             self.enable.append((start - 1, False))
             self.notes.append(f"frame {number + 1}: CONTROL.ENABLE is 0 from before its first pixel")
             enable_low = True
@@ -259,37 +324,40 @@ class RunModel:
         if frame.reset is not None and frame.reset.where == scenes.RESET_MID_LINE:
             cut = (frame.reset.line, frame.reset.value)
         last_line = events.get("stop", scenes.FRAME_LINES - 1)
+        lateness = SKEW_MAX if frame.random_skew else 0
+        for partition in self.partitions:
+            partition.skewed = frame.random_skew
         for line in range(last_line + 1):
             bursts = [scenes.line_burst(events, stripe, line, images[stripe][line])
                       for stripe in range(scenes.STRIPES)]
-            self.add_stream(line_start, line_start + max(burst.slots for burst in bursts) - 1)
-            self.schedule(line_start)
-            query = line_start - 1 if (line == 0 or frame.hblank > 0) else start - 1
-
-            def accept(_time, query=query):
-                return self.accept(query)
-
             if cut is not None and line == cut[0]:
                 reset_time = line_start + cut[1]
+                bursts = [scenes.Burst(slots=burst.slots, plain=False,
+                                       pixels=[pixel for pixel in _burst_pixels(burst, images[stripe][line])
+                                               if line_start + pixel[0] < reset_time])
+                          for stripe, burst in enumerate(bursts)]
+            self.schedule(line_start)
+
+            # Settle the flag for the line's sof before any partition sees one
+            sofs = [(line_start + pixel[0], lateness * (line + 1))
+                    for burst in bursts if not burst.plain for pixel in burst.pixels if pixel[2]]
+            self.take_sofs(sofs)
+
+            if cut is not None and line == cut[0]:
                 for stripe, burst in enumerate(bursts):
-                    pixels = _burst_pixels(burst, images[stripe][line])
-                    pixels = [pixel for pixel in pixels if line_start + pixel[0] < reset_time]
-                    partial = scenes.Burst(slots=burst.slots, pixels=pixels, plain=False)
-                    self.partitions[stripe].line_burst(line_start, partial, images[stripe], line, accept, number)
-                    if pixels:
-                        last_pixel = max(last_pixel or 0, line_start + pixels[-1][0])
-                self.frame_ends[number] = last_pixel
+                    self.partitions[stripe].line_burst(line_start, burst, images[stripe], line, self.verdict, number)
+                    if burst.pixels:
+                        last_pixel = max(last_pixel or 0, line_start + burst.pixels[-1][0])
                 self.schedule(reset_time)
                 self.reset(reset_time)
                 self.notes.append(f"frame {number + 1}: reset at line {cut[0]} column {cut[1]}")
                 return reset_time
             for stripe, burst in enumerate(bursts):
-                self.partitions[stripe].line_burst(line_start, burst, images[stripe], line, accept, number)
+                self.partitions[stripe].line_burst(line_start, burst, images[stripe], line, self.verdict, number)
                 sent = _last_offset(burst)
                 if sent is not None:
                     last_pixel = max(last_pixel or 0, line_start + sent)
             line_start += max(burst.slots for burst in bursts) + frame.hblank
-        self.frame_ends[number] = last_pixel
 
         if enable_low:
             self.enable.append((last_pixel + 1, None))

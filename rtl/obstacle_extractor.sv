@@ -250,6 +250,7 @@ module obstacle_extractor
     .rst_n          (region_rst_n[TOP]),
     .enable         (enable),
     .px_valid       ({px3_valid, px2_valid, px1_valid, px0_valid}),
+    .px_sof         ({px3_sof, px2_sof, px1_sof, px0_sof}),
     .hist_ready     (hist_ready),
     .hist_busy      (hist_busy),
     .hist_frame_done(hist_frame_done),

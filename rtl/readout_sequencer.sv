@@ -8,6 +8,7 @@ module readout_sequencer
 
   input  logic                       enable,
   input  logic [STRIPES-1:0]         px_valid,
+  input  logic [STRIPES-1:0]         px_sof,
   input  logic [STRIPES-1:0]         hist_ready,
   input  logic [STRIPES-1:0]         hist_busy,
   input  logic [STRIPES-1:0]         hist_frame_done,
@@ -36,6 +37,15 @@ module readout_sequencer
   localparam logic [POINTER_BITS-1:0] LAST_SLOT = POINTER_BITS'(DEPTH - 1);
   localparam logic [2:0] SLOTS = 3'(DEPTH);
 
+  // Clocks after a frame's first sof in which the other stripes' sof still see the flag
+  localparam int SOF_SKEW = 16;
+
+  logic              frame_sof;
+  logic       [4:0]  sof_quiet;
+  logic              accept_open;
+  logic              window;
+  logic       [4:0]  window_count;
+  logic              window_end;
   logic       [1:0]  accept_idle;
   logic              start;
   logic              issuing;
@@ -51,12 +61,56 @@ module readout_sequencer
   logic [POINTER_BITS-1:0] read_slot;
   logic       [2:0]  stored;
 
-  // Update the accept flag only between line bursts
+  // Count clocks since the last sof on any stripe
+  assign frame_sof = (px_valid & px_sof) != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sof_quiet <= 5'd0;
+    end else if (frame_sof) begin
+      sof_quiet <= 5'd0;
+    end else if (sof_quiet != 5'(SOF_SKEW)) begin
+      sof_quiet <= sof_quiet + 5'd1;
+    end
+  end
+
+  // Open the flag only with every partition idle and no frame's sof under way
+  // A frame's four sof arrive within SOF_SKEW clocks, so with none in the last
+  // SOF_SKEW + 1 clocks no frame has a sof on both sides of the opening.
+  assign accept_open = enable
+                    && (&hist_ready)
+                    && hist_busy == '0
+                    && hist_frame_done == '0
+                    && !frame_sof
+                    && sof_quiet == 5'(SOF_SKEW);
+
+  // Time the window from the first sof that the open flag takes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= 1'b0;
+      window_count <= 5'd0;
+    end else if (!hist_accept || window_end) begin
+      window <= 1'b0;
+      window_count <= 5'd0;
+    end else if (window) begin
+      window_count <= window_count + 5'd1;
+    end else if (frame_sof) begin
+      window <= 1'b1;
+      window_count <= 5'd1;
+    end
+  end
+
+  assign window_end = window && window_count == 5'(SOF_SKEW);
+
+  // Close the flag at the window's end, or at once when disabled outside a window
+  // Closed, it stays low until the readout has cleared every partition's frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hist_accept <= 1'b0;
-    end else if (px_valid == '0) begin
-      hist_accept <= enable && (&hist_ready) && (hist_frame_done == '0);
+    end else if (hist_accept) begin
+      hist_accept <= window ? !window_end : enable || frame_sof;
+    end else begin
+      hist_accept <= accept_open;
     end
   end
 

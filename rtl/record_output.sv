@@ -57,7 +57,12 @@ module record_output (
                    && 3'(slot_count) + 3'(word_valid) + 3'(read_issued) < 3'(SLOTS + 1);
   assign drained = queue_count == 9'd0 && !word_valid && !read_issued;
   assign bypass = drained && slot_count != 2'(SLOTS);
-  assign rec_ready = !queue_full && !queue_read;
+
+  // Hold the input while the queue's last word is on its way out
+  // A record taken then would go into the queue behind it, and the one port
+  // would alternate a write and a read for every record after a stall.
+  assign rec_ready = !queue_full && !queue_read
+                  && !(queue_count == 9'd0 && (read_issued || word_valid));
   assign take = rec_valid && rec_ready;
   assign queue_write = take && hold_valid && !bypass;
 

@@ -425,8 +425,8 @@ def framing(lanes):
     builder.short_lines(scenes.FRAME_LINES - 1, stripes=(0, 1, 3))
     builder.event(2, scenes.EVENT_DROP_PIXEL, scenes.FRAME_LINES - 1, scenes.STRIPE_COLUMNS - 1)
 
-    # Missing sof on three stripes, an early sof ending the fourth while the others stream on without a gap,
-    # so the accept flag cannot fall and no readout starts before the stream stops
+    # Missing sof on three stripes, and an early sof ends the fourth while the others stream on without a gap.
+    # The readout starts while they stream, and the three partitions that never took the frame read as zero.
     builder.frame(0, 0, bound + 500)
     builder.noise(0x1F83D9AB, 32, 4, 96)
     builder.rect([2], 80, 100, 130, 10, 40)

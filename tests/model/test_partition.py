@@ -133,19 +133,33 @@ class FramingTests(unittest.TestCase):
     def test_timeout_ends_frame(self):
         frame = frame_with(rects=[Rect(1, 30, 448, 479, 1079, 1079)],
                            events=[Event(0, scenes.EVENT_DROP_PIXEL, 1079, 479)])
+        outcomes = {}
+        for idle in (4095, 4096):
+            partition, _ = run_stripe(frame)
+            self.assertEqual((partition.state, partition.errors), (IN_FRAME, 0))
+            last = partition.last_valid
+
+            # Send the missing last pixel after the idle clocks
+            partition.pixel(last + 1 + idle, 30, False, True, lambda time: True, 0)
+            outcomes[idle] = (partition.state, partition.errors, partition.done_time - last,
+                              bin_of(partition.bins(), 448, 30))
+            report(f"pixel after {idle} idle clocks: state {partition.state}, errors {partition.errors}, "
+                   f"frame end {partition.done_time - last} clocks after the last pixel, "
+                   f"bin {bin_of(partition.bins(), 448, 30)}")
+        self.assertEqual(outcomes[4095], (DONE, 0, 4096, (32, 1079, 1079)))
+        self.assertEqual(outcomes[4096], (DONE, 1, 4096, (31, 1079, 1079)))
+
+        # Refuse a call near the time-out under random skew
         partition, _ = run_stripe(frame)
-        self.assertEqual((partition.state, partition.errors), (IN_FRAME, 0))
+        partition.skewed = True
         last = partition.last_valid
         partition.check_timeout(last + 1 + 4096 - MARGIN - 1)
         self.assertEqual(partition.state, IN_FRAME)
         with self.assertRaises(ModelAmbiguity):
             partition.check_timeout(last + 1 + 4096)
         partition.check_timeout(last + 1 + 4096 + MARGIN + 1)
-        report(f"state {partition.state} at {partition.done_time - last} clocks, errors {partition.errors}, "
-               f"bin {bin_of(partition.bins(), 448, 30)}")
-        self.assertEqual((partition.state, partition.errors), (DONE, 1))
-        self.assertEqual(partition.done_time - last, 4096)
-        self.assertEqual(bin_of(partition.bins(), 448, 30), (31, 1079, 1079))
+        report(f"under skew: refused within {MARGIN} clocks, state {partition.state} beyond")
+        self.assertEqual((partition.state, partition.errors, partition.done_time - last), (DONE, 1, 4096))
 
     def test_missing_sof(self):
         frame = frame_with(rects=[Rect(1, 30, 0, 479, 0, 1079)], events=[Event(0, scenes.EVENT_NO_SOF, 0, 0),

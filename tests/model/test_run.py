@@ -7,7 +7,7 @@ from model_support import report
 from model import scene as scenes
 from model.latency import latency_bound
 from model.partition import ModelAmbiguity
-from model.run import run_scene
+from model.run import FIRST_FRAME_START, START_CLOCKS, WRITE_CLOCKS, run_scene
 from model.scene import Event, Frame, Rect, Reset, Scene, TableEntry
 
 LANES = 4
@@ -78,7 +78,7 @@ class RunTests(unittest.TestCase):
         self.assertEqual(result.error_count, 4)
         self.assertGreater(first.start_low - first.frame_end, 4096)
 
-    def test_readout_waits_for_a_stream_gap(self):
+    def test_readout_starts_during_the_stream(self):
         early = frame(rects=((0b0100, 20, 0, 40, 10, 30),),
                       events=[(0, scenes.EVENT_NO_SOF, 0, 0), (1, scenes.EVENT_NO_SOF, 0, 0),
                               (3, scenes.EVENT_NO_SOF, 0, 0), (2, scenes.EVENT_EARLY_SOF, 50, 0),
@@ -86,8 +86,12 @@ class RunTests(unittest.TestCase):
         early.hblank = 0
         result = run_scene(Scene(frames=[early]), LANES)
         first = result.lists[0]
-        report(f"readout {first.start_low - first.frame_end} clocks after the last pixel of the stream")
-        self.assertGreater(first.start_low, first.frame_end)
+        stream_end = FIRST_FRAME_START + 121 * scenes.STRIPE_COLUMNS - 1
+        report(f"readout {first.start_low - first.done_time} clocks after the ending sof, "
+               f"{stream_end - first.start_low} clocks before the stream stops")
+        self.assertEqual(first.done_time, FIRST_FRAME_START + 50 * scenes.STRIPE_COLUMNS)
+        self.assertEqual(first.start_low - first.done_time, WRITE_CLOCKS + START_CLOCKS)
+        self.assertLess(first.start_low, stream_end)
         self.assertEqual(result.error_count, 1)
 
     def test_reset_mid_line(self):
