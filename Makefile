@@ -280,9 +280,9 @@ signoff: $(addprefix step-,$(signoff_steps))
 # levels, the partition through global placement with its floorplan rules,
 # and the early sign-off of each level's constraints.
 CI_OUT := $(BUILD)/ci
-.PHONY: ci ci-model ci-bench ci-checks ci-flow ci-early
+.PHONY: ci ci-model ci-bench ci-testbench ci-checks ci-flow ci-early
 
-ci: ci-model ci-bench ci-checks ci-flow ci-early
+ci: ci-model ci-bench ci-testbench ci-checks ci-flow ci-early
 
 ci-model:
 	python3 -m unittest discover -s tests/model -v
@@ -301,6 +301,10 @@ ci-checks:
 .PHONY: proofs
 proofs:
 	python3 scripts/mutant_proof.py --build $(BUILD)/checks/mutant_proof
+
+# Every run of the project's own testbench, at LANES 2 and 4, with the label watch
+ci-testbench:
+	BENCH_BUILD=$(BUILD)/bench bash tb/run_bench.sh
 
 ci-bench:
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$(PARTITION)

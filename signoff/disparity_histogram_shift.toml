@@ -8,6 +8,10 @@ include = "signoff/disparity_histogram.toml"
 name = "shift_region"
 sdc = ["constraints/disparity_histogram/shift_region.sdc"]
 
+# The window follows the fill of the top's longest chain, which fills the
+# partition's shorter chains as well.
 [power]
 mode = "shift_region"
 workload = "test=shift"
+from_ns = "shift_window_start_ns"
+to_ns = "shift_window_end_ns"

@@ -89,6 +89,7 @@ module obstacle_tb;
   localparam int TAIL_CLOCKS = 8192;
   localparam int FRAME_GAP = 64;
   localparam int SHIFT_CYCLES = 800;
+  localparam int SHIFT_FILL_CYCLES = 2100;
   localparam int CAPTURE_RESETS = 3;
   localparam int CAPTURE_READY_LATE = 64;
   localparam int MODE_CHANGE_EDGE = 100;
@@ -105,6 +106,10 @@ module obstacle_tb;
   // scan_out is judged only while the chains still shift out their reset zeros, fewer bits than any chain
   // holds, so that the check also holds on the scan-stitched netlist
   localparam int SHIFT_QUIET_CYCLES = 32;
+
+  // The longest chain in views/chains/obstacle_extractor.chains holds 1,988 flip-flops. The fill shifts 5% more
+  // random words, so that every flip-flop holds random data before the power window opens.
+  localparam int SHIFT_TOTAL_CYCLES = SHIFT_FILL_CYCLES + SHIFT_CYCLES;
 
   // clocks
   real period_ns = 8.695;
@@ -199,6 +204,8 @@ module obstacle_tb;
   int row_clocks = 60 / LANES;
   int latency_bound = 1024 + 7680 / LANES;
   int worst_list_cycles = -1;
+  int list_patience = 0;
+  int list_cycles_seen [MAX_LISTS];
 
   // case files
   logic [31:0] scene_words [SCENE_WORDS];
@@ -215,6 +222,8 @@ module obstacle_tb;
   int frame_lists_before [MAX_FRAMES];
   int frame_status [MAX_FRAMES];
   int frame_last_pixel [MAX_FRAMES];
+  int frame_end_cycle [MAX_FRAMES];
+  int frame_latency_slack [MAX_FRAMES];
   int frames_finished = 0;
   event frame_finished;
 
@@ -284,6 +293,9 @@ module obstacle_tb;
   bit line_eol [4];
   bit line_sof [4];
   int line_first_sent [4];
+  bit stripe_open [4];
+  bit stripe_closed [4];
+  int stripe_end [4];
 
   // reset control
   int reset_epoch = 0;
@@ -716,6 +728,7 @@ module obstacle_tb;
     bit transfer;
     int list;
     int mode;
+    bit sof_now;
 
     // release reset with a sof on every stripe in the first cycle
     if (cycle == release_target && !play_active) begin
@@ -742,6 +755,8 @@ module obstacle_tb;
         play_armed = 1'b0;
         play_active = 1'b1;
         play_line = 0;
+        stripe_open = '{default: 1'b0};
+        stripe_closed = '{default: 1'b0};
         build_line(0);
         line_cycle = cycle;
         next_line_cycle = cycle + line_span + play_hblank;
@@ -762,11 +777,17 @@ module obstacle_tb;
         for (int s = 0; s < 4; s++) begin
           index = offset - line_skew[s];
           if (index >= 0 && index < line_length[s] && index != line_drop[s]) begin
+            sof_now = (index == line_first_sent[s]) && line_sof[s];
             px_valid[s] <= 1'b1;
             px_disparity[s] <= line_pixels[s][index];
-            px_sof[s] <= (index == line_first_sent[s]) && line_sof[s];
+            px_sof[s] <= sof_now;
             px_eol[s] <= (index == line_length[s] - 1) && line_eol[s];
             any_pixel = 1'b1;
+
+            // the frame ends on a stripe at its last pixel or at an early sof
+            if (sof_now && play_line == 0) stripe_open[s] = 1'b1;
+            else if (sof_now && stripe_open[s]) stripe_closed[s] = 1'b1;
+            if (stripe_open[s] && !stripe_closed[s]) stripe_end[s] = cycle;
           end else begin
             px_valid[s] <= 1'b0;
             px_sof[s] <= 1'b0;
@@ -782,6 +803,7 @@ module obstacle_tb;
           rst_n <= 1'b0;
           play_active = 1'b0;
           frame_last_pixel[play_frame_index] = cycle;
+          frame_end_cycle[play_frame_index] = cycle;
           frame_status[play_frame_index] = FRAME_CUT;
           frames_finished++;
           -> frame_finished;
@@ -790,6 +812,11 @@ module obstacle_tb;
         end else if (play_line == last_line && offset == line_span - 1) begin
           play_active = 1'b0;
           frame_last_pixel[play_frame_index] = last_pixel_cycle;
+          frame_end_cycle[play_frame_index] = -1;
+          for (int s = 0; s < 4; s++)
+            if (stripe_open[s] && stripe_end[s] > frame_end_cycle[play_frame_index])
+              frame_end_cycle[play_frame_index] = stripe_end[s];
+          if (frame_end_cycle[play_frame_index] < 0) frame_end_cycle[play_frame_index] = last_pixel_cycle;
           frame_status[play_frame_index] = FRAME_SENT;
           frames_finished++;
           -> frame_finished;
@@ -1375,7 +1402,7 @@ module obstacle_tb;
       3: stall = (records + 128) * (list_ready_c[index] + row_clocks) + 4000;
       default: stall = 0;
     endcase
-    return latency_bound + 2 * IDLE_TIMEOUT + stall;
+    return latency_bound + frame_latency_slack[list_frame[index]] + 2 * IDLE_TIMEOUT + stall + list_patience;
   endfunction
 
   // collect and check every expected list
@@ -1386,6 +1413,8 @@ module obstacle_tb;
     int total;
     int timeout;
     int list_cycles;
+    int end_cycles;
+    int bound;
     bit empty;
     for (int index = 0; index < list_total; index++) begin
       f = list_frame[index];
@@ -1421,17 +1450,21 @@ module obstacle_tb;
         complete = done_cycle;
       end
 
-      // records and latency; no readout starts while a stripe still streams
+      // records, then latency; a readout needs its 2,048 requests after the frame's end
       compare_list(index, total);
       list_cycles = complete - frame_last_pixel[f];
-      if (list_cycles <= 128 * 16)
-        fail($sformatf("list %0d (frame %0d) complete %0d clocks after the last pixel, before a readout can end",
-                       index, f, list_cycles));
+      end_cycles = complete - frame_end_cycle[f];
+      list_cycles_seen[index] = list_cycles;
+      if (end_cycles <= 128 * 16)
+        fail($sformatf("list %0d (frame %0d) complete %0d clocks after the frame's end, before a readout can end",
+                       index, f, end_cycles));
+      if (test_name == "queue_stall") queue_stall_check(index);
       if ((frame_flags[f] & FLAG_CHECK_LATENCY) != 0) begin
+        bound = latency_bound + frame_latency_slack[f];
         if (list_cycles > worst_list_cycles) worst_list_cycles = list_cycles;
-        if (list_cycles > latency_bound)
+        if (list_cycles > bound)
           fail($sformatf("list %0d (frame %0d) complete %0d clocks after the last pixel, bound %0d", index, f,
-                         list_cycles, latency_bound));
+                         list_cycles, bound));
       end
       frame_count_expected++;
       done_pending = 1'b0;
@@ -1447,10 +1480,12 @@ module obstacle_tb;
       register_expect(REG_FRAME_COUNT, '1, 32'(frame_count_expected), "FRAME_COUNT after a list");
       register_expect(REG_RECORD_COUNT, '1, 32'(total), "RECORD_COUNT after a list");
       register_read(REG_LIST_LATENCY, data);
-      if (int'(data) < 128 * 16 || int'(data) > list_cycles)
-        fail($sformatf("list %0d: LIST_LATENCY %0d outside %0d..%0d", index, data, 128 * 16, list_cycles));
+      if (int'(data) < 128 * 16 || int'(data) > end_cycles)
+        fail($sformatf("list %0d: LIST_LATENCY %0d outside %0d..%0d", index, data, 128 * 16, end_cycles));
       $display("list %0d (frame %0d): %0d records, complete %0d clocks after the last pixel, LIST_LATENCY %0d",
                index, f, total, list_cycles, data);
+      if (end_cycles != list_cycles)
+        $display("list %0d (frame %0d): complete %0d clocks after the frame's end", index, f, end_cycles);
       lists_checked++;
       -> list_checked;
     end
@@ -1603,12 +1638,317 @@ module obstacle_tb;
     test_mode = 1'b0;
   endtask
 
+  // Built-in runs write their scene and lists here instead of reading tests/cases. Their maps are one-pixel
+  // cells that touch no other cell, so each cell is one record, which the bench derives without the model.
+  // The loops below run over whole maps rather than short constant ranges, because Verilator unrolls short
+  // loops and the task calls inside them would then be copied thousands of times.
+  localparam int BUILT_PATIENCE = 20000;
+  localparam int QUEUE_GAP = 16000;
+  localparam int QUEUE_READY_DELAY = 200;
+  localparam int COUNT_DELAY = 64;
+  localparam int STALL_CASES = 4;
+  int queue_stalls [STALL_CASES] = '{0, 100, 300, 1000};
+  int build_command = 0;
+  int build_word = 0;
+  int build_frames = 0;
+  int build_lists = 0;
+
+  function automatic bit built_in(input string name);
+    return name == "accept_overrun" || name == "accept_restart" || name == "accept_timeout" ||
+           name == "accept_missing_sof" || name == "accept_missing_sof_short" || name == "queue_stall";
+  endfunction
+
+  task automatic scene_put(input int op, input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    if (4 * build_command + 3 >= SCENE_WORDS) fail("built-in scene too long");
+    scene_words[4 * build_command] = 32'(op);
+    scene_words[4 * build_command + 1] = a;
+    scene_words[4 * build_command + 2] = b;
+    scene_words[4 * build_command + 3] = c;
+    build_command++;
+  endtask
+
+  task automatic scene_frame(input int flags, input int hblank, input int vblank, input int slack);
+    frame_latency_slack[build_frames] = slack;
+    build_frames++;
+    scene_put(OP_FRAME, 32'(flags), 32'(hblank), 32'(vblank));
+  endtask
+
+  task automatic scene_stop(input int line);
+    scene_put(OP_EVENT, 32'(EVENT_STOP), 32'(line), 32'h0);
+  endtask
+
+  task automatic scene_short_line(input int stripe, input int line, input int pixels);
+    scene_put(OP_EVENT, (32'(stripe) << 28) | 32'(EVENT_SHORT_LINE), 32'(line), 32'(STRIPE_COLUMNS - pixels));
+  endtask
+
+  task automatic scene_no_sof(input int stripe);
+    scene_put(OP_EVENT, (32'(stripe) << 28) | 32'(EVENT_NO_SOF), 32'h0, 32'h0);
+  endtask
+
+  // one pixel that lands in a map cell
+  task automatic scene_cell(input int column, input int disparity, input int line, input int offset);
+    scene_put(OP_POINT, 32'(column / BINS_PER_STRIPE), 32'(BIN_WIDTH * (column % BINS_PER_STRIPE) + offset),
+              (32'(line) << 16) | 32'(disparity));
+  endtask
+
+  // a cell on every fourth map row, spread over the columns and the given lines
+  task automatic scene_sparse(input int seed, input int lines);
+    int k;
+    for (int disparity = 0; disparity < MAP_ROWS; disparity++) begin
+      if (disparity % 4 != 1 + 2 * (seed % 2)) continue;
+      k = disparity / 4;
+      scene_cell((7 * k + 3 * seed + 1) % MAP_COLUMNS, disparity, (131 * k + 17 * seed) % lines,
+                 (5 * k + seed) % BIN_WIDTH);
+    end
+  endtask
+
+  // one-cell blobs on map columns 0, 2, ..., 58 of map rows 1, 3, ..., 127, 32 rows of a column per line
+  task automatic scene_singletons();
+    int column;
+    int disparity;
+    for (int place = 0; place < MAP_COLUMNS * MAP_ROWS; place++) begin
+      column = place / MAP_ROWS;
+      disparity = place % MAP_ROWS;
+      if (column % 2 == 0 && disparity % 2 == 1)
+        scene_cell(column, disparity, (disparity / 2) / BIN_WIDTH, (disparity / 2) % BIN_WIDTH);
+    end
+  endtask
+
+  // the list of a built frame from its cells on the given stripes, at the next free place in expect_words
+  task automatic expect_frame(input int frame, input logic [3:0] stripes, input bit frame_error, output int offset,
+                              output int records);
+    int count [MAP_COLUMNS][MAP_ROWS];
+    int top [MAP_COLUMNS][MAP_ROWS];
+    int bottom [MAP_COLUMNS][MAP_ROWS];
+    int seen;
+    int first;
+    int last;
+    int stripe;
+    int column;
+    int disparity;
+    int line;
+    int header;
+    int c;
+    int d;
+    logic [63:0] record;
+
+    // the frame's commands
+    seen = -1;
+    first = -1;
+    last = build_command;
+    for (int command = 0; command < build_command; command++) begin
+      if (int'(scene_words[4 * command]) == OP_FRAME) begin
+        seen++;
+        if (seen == frame) first = command + 1;
+        if (seen == frame + 1) begin
+          last = command;
+          break;
+        end
+      end
+    end
+    if (first < 0) fail($sformatf("built-in scene has no frame %0d", frame));
+
+    // map of the counted stripes
+    for (int place = 0; place < MAP_COLUMNS * MAP_ROWS; place++) begin
+      count[place / MAP_ROWS][place % MAP_ROWS] = 0;
+      top[place / MAP_ROWS][place % MAP_ROWS] = FRAME_LINES;
+      bottom[place / MAP_ROWS][place % MAP_ROWS] = 0;
+    end
+    for (int command = first; command < last; command++) begin
+      if (int'(scene_words[4 * command]) != OP_POINT) continue;
+      stripe = int'(scene_words[4 * command + 1]);
+      column = BINS_PER_STRIPE * stripe + int'(scene_words[4 * command + 2]) / BIN_WIDTH;
+      line = int'(scene_words[4 * command + 3][26:16]);
+      disparity = int'(scene_words[4 * command + 3][6:0]);
+      if (!stripes[stripe] || disparity == 0) continue;
+      count[column][disparity]++;
+      if (line < top[column][disparity]) top[column][disparity] = line;
+      if (line > bottom[column][disparity]) bottom[column][disparity] = line;
+    end
+
+    // one record per cell, which must not touch another
+    header = build_word;
+    build_word++;
+    offset = build_word;
+    records = 0;
+    for (int place = 0; place < MAP_COLUMNS * MAP_ROWS; place++) begin
+      c = place / MAP_ROWS;
+      d = place % MAP_ROWS;
+      if (count[c][d] == 0) continue;
+      for (int i = -1; i <= 1; i++)
+        for (int j = -1; j <= 1; j++)
+          if ((i != 0 || j != 0) && c + i >= 0 && c + i < MAP_COLUMNS && d + j >= 0 && d + j < MAP_ROWS &&
+              count[c + i][d + j] != 0)
+            fail($sformatf("built-in map of frame %0d: cells %0d/%0d and %0d/%0d touch", frame, c, d, c + i, d + j));
+      record = {6'(c), 6'(c), 7'(d), 7'(d), 11'(top[c][d]), 11'(bottom[c][d]), 16'(count[c][d])};
+      expect_words[build_word] = record[63:32];
+      expect_words[build_word + 1] = record[31:0];
+      build_word += 2;
+      records++;
+    end
+    expect_words[header] = {16'(frame_error), 16'(records)};
+  endtask
+
+  task automatic expect_list(input int frame, input logic [3:0] stripes, input bit frame_error);
+    int offset;
+    int records;
+    expect_frame(frame, stripes, frame_error, offset, records);
+    build_lists++;
+  endtask
+
+  task automatic build_case();
+    logic [3:0] all_stripes;
+    logic [3:0] without_stripe_2;
+    int errors;
+    int overruns;
+    all_stripes = 4'b1111;
+    without_stripe_2 = 4'b1011;
+    build_command = 0;
+    build_word = 1;
+    build_frames = 0;
+    build_lists = 0;
+    foreach (scene_words[i]) scene_words[i] = '1;
+    foreach (expect_words[i]) expect_words[i] = '1;
+    case (test_name)
+
+      // a full frame, then the next frame's sof in the clock after its last pixel and 20 more lines
+      "accept_overrun": begin
+        scene_frame(FLAG_CHECK_LATENCY, 0, 0, 0);
+        scene_sparse(1, FRAME_LINES);
+        scene_frame(FLAG_NO_LIST, 0, FRAME_GAP, 0);
+        scene_sparse(2, 20);
+        scene_stop(19);
+        expect_list(0, all_stripes, 1'b0);
+        errors = 0;
+        overruns = 4;
+      end
+
+      // four lines, ended by a sof in the next clock that 40 lines follow
+      "accept_restart": begin
+        scene_frame(FLAG_CHECK_LATENCY, 0, 0, 1);
+        scene_sparse(1, 4);
+        scene_stop(3);
+        scene_frame(FLAG_NO_LIST, 0, FRAME_GAP, 0);
+        scene_sparse(2, 40);
+        scene_stop(39);
+        expect_list(0, all_stripes, 1'b1);
+        errors = 4;
+        overruns = 0;
+      end
+
+      // two lines, a time-out, and six lines without sof from the clock after it
+      "accept_timeout": begin
+        scene_frame(FLAG_CHECK_LATENCY, 0, IDLE_TIMEOUT, IDLE_TIMEOUT);
+        scene_sparse(1, 2);
+        scene_stop(1);
+        scene_frame(FLAG_NO_LIST, 0, FRAME_GAP, 0);
+        for (int s = 0; s < 4; s++) scene_no_sof(s);
+        scene_sparse(2, 6);
+        scene_stop(5);
+        expect_list(0, all_stripes, 1'b1);
+        errors = 4;
+        overruns = 0;
+      end
+
+      // a full frame without sof on stripe 2, and a full frame from the clock after it
+      "accept_missing_sof": begin
+        scene_frame(FLAG_CHECK_LATENCY, 0, 0, 0);
+        scene_no_sof(2);
+        scene_sparse(1, FRAME_LINES);
+        scene_frame(FLAG_NO_LIST, 0, FRAME_GAP, 0);
+        scene_sparse(2, FRAME_LINES);
+        expect_list(0, without_stripe_2, 1'b1);
+        errors = 0;
+        overruns = 4;
+      end
+
+      // four lines without sof on stripe 2, 30 clocks idle, then four lines of a frame that ends by time-out
+      "accept_missing_sof_short": begin
+        scene_frame(FLAG_CHECK_LATENCY, 0, 30, 31);
+        scene_no_sof(2);
+        scene_sparse(1, 4);
+        scene_stop(3);
+        scene_frame(FLAG_NO_LIST, 30, FRAME_GAP, 0);
+        scene_sparse(2, 4);
+        scene_stop(3);
+        expect_list(0, without_stripe_2, 1'b1);
+        errors = 3;
+        overruns = 1;
+      end
+
+      // the 1,920-blob map, ended by a frame of one sof pixel, once for each obs_ready stall
+      "queue_stall": begin
+        for (int i = 0; i < STALL_CASES; i++) begin
+          scene_frame(FLAG_CHECK_LATENCY, 0, 0, 1 + queue_stalls[i]);
+          scene_put(OP_READY, 32'd2, 32'(QUEUE_READY_DELAY), 32'(queue_stalls[i]));
+          scene_singletons();
+          scene_stop(3);
+          scene_frame(FLAG_NO_LIST, 0, QUEUE_GAP, 0);
+          for (int s = 0; s < 4; s++) scene_short_line(s, 0, 1);
+          scene_stop(0);
+        end
+        for (int i = 0; i < STALL_CASES; i++) expect_list(2 * i, all_stripes, 1'b1);
+        errors = 4 * STALL_CASES;
+        overruns = 0;
+      end
+      default: fail($sformatf("no built-in run %s", test_name));
+    endcase
+    scene_put(OP_END, 32'h0, 32'h0, 32'h0);
+    expect_words[0] = 32'(build_lists);
+    expect_words[build_word] = 32'(errors);
+    expect_words[build_word + 1] = 32'(overruns);
+    list_patience = BUILT_PATIENCE;
+  endtask
+
+  // OVERRUN_COUNT and ERROR_COUNT shortly after a frame's sof, which show the stripes that dropped it
+  task automatic expect_counts_after_sof(input int f, input int overruns, input int errors);
+    logic [31:0] overruns_read;
+    logic [31:0] errors_read;
+    while (!(play_active && play_frame_index == f) && frames_finished <= f) @(negedge clk);
+    repeat (COUNT_DELAY) @(negedge clk);
+    register_read(REG_OVERRUN_COUNT, overruns_read);
+    register_read(REG_ERROR_COUNT, errors_read);
+    $display("frame %0d: OVERRUN_COUNT %0d and ERROR_COUNT %0d, %0d clocks after its first pixel", f, overruns_read,
+             errors_read, cycle - play_start_cycle);
+    if (overruns_read != 32'(overruns) || errors_read != 32'(errors))
+      fail($sformatf("frame %0d: OVERRUN_COUNT %0d and ERROR_COUNT %0d after its sof, expected %0d and %0d", f,
+                     overruns_read, errors_read, overruns, errors));
+  endtask
+
+  task automatic built_in_watch();
+    case (test_name)
+      "accept_overrun": expect_counts_after_sof(1, 4, 0);
+      "accept_restart": expect_counts_after_sof(1, 0, 4);
+      "accept_timeout": expect_counts_after_sof(1, 0, 4);
+      "accept_missing_sof": expect_counts_after_sof(1, 4, 0);
+      "accept_missing_sof_short": expect_counts_after_sof(1, 1, 3);
+      default: ;
+    endcase
+  endtask
+
+  // each clock of obs_ready low may delay the list by one clock against the run without a stall
+  task automatic queue_stall_check(input int index);
+    int limit;
+    if (index == 0) begin
+      $display("queue_stall: no stall, list complete %0d clocks after the ending sof", list_cycles_seen[0] - 1);
+      $display("FIGURE queue_list_cycles %0d", list_cycles_seen[0] - 1);
+      return;
+    end
+    limit = list_cycles_seen[0] + queue_stalls[index];
+    $display("queue_stall: obs_ready low %0d clocks, list complete %0d clocks after the ending sof, limit %0d",
+             queue_stalls[index], list_cycles_seen[index] - 1, limit - 1);
+    if (list_cycles_seen[index] > limit)
+      fail($sformatf("list %0d: obs_ready low for %0d clocks delayed the list by %0d clocks", index,
+                     queue_stalls[index], list_cycles_seen[index] - list_cycles_seen[0]));
+  endtask
+
   // scene-driven runs
   task automatic run_scene();
     logic [31:0] data;
     real budget;
     int next_start;
-    load_cases();
+    if (built_in(test_name)) build_case();
+    else load_cases();
     parse_scene();
     parse_expect();
     $display("scene %s: %0d frames, %0d lists", test_name, frame_total, list_total);
@@ -1652,6 +1992,7 @@ module obstacle_tb;
     // frames and lists
     fork
       check_lists();
+      built_in_watch();
     join_none
     next_start = cycle + FRAME_GAP;
     for (int f = 0; f < frame_total; f++) play_frame(f, next_start);
@@ -1722,9 +2063,13 @@ module obstacle_tb;
     if (obs_valid || reg_ack || scan_out != 0) fail("outputs not cleared by reset in shift");
     rst_n = 1'b1;
 
-    // one new scan_in word per shift cycle of five test_clk periods
+    // one new scan_in word per shift cycle of five test_clk periods, the fill and then the power window
     state = 32'h6D2B_79F5;
-    for (int shift = 0; shift < SHIFT_CYCLES; shift++) begin
+    for (int shift = 0; shift < SHIFT_TOTAL_CYCLES; shift++) begin
+      if (shift == SHIFT_FILL_CYCLES) begin
+        $display("shift: %0d fill cycles done, power window opens", SHIFT_FILL_CYCLES);
+        $display("FIGURE shift_window_start_ns %0d", $rtoi($realtime));
+      end
       state = xorshift(state);
       scan_in = state[19:0];
       repeat (5) begin
@@ -1735,10 +2080,12 @@ module obstacle_tb;
           fail($sformatf("scan_out %05h in shift cycle %0d after reset", scan_out, shift));
       end
     end
+    $display("FIGURE shift_window_end_ns %0d", $rtoi($realtime));
     scan_en = 1'b0;
     scan_in = '0;
     repeat (5) @(negedge test_clk);
-    $display("shift: %0d shift cycles of five test_clk periods", SHIFT_CYCLES);
+    $display("shift: %0d fill and %0d window shift cycles of five test_clk periods", SHIFT_FILL_CYCLES,
+             SHIFT_CYCLES);
   endtask
 
   // stagger runs drive test_clk by hand: inputs change 1 ns before a rising edge, outputs are sampled 1 ns
@@ -1947,7 +2294,7 @@ module obstacle_tb;
     if (test_name == "shift") begin
       fork
         begin
-          #(real'(SHIFT_CYCLES) * 100.0 + 1000.0);
+          #(real'(SHIFT_TOTAL_CYCLES) * 100.0 + 1000.0);
           fail("watchdog");
         end
       join_none

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the obstacle extractor testbench, with and without the label watch, and run every run
+# Build and run the obstacle extractor testbench
 
 set -u
 
@@ -24,6 +24,20 @@ for file in "${rtl[@]}"; do
     [ -f "$file" ] || { echo "missing design file $file"; exit 1; }
 done
 
+# a copy of the design at LANES 4, with the package edited
+wide=$build/lanes4
+mkdir -p "$wide/rtl"
+wide_rtl=()
+for file in "${rtl[@]}"; do
+    cp "$file" "$wide/rtl/"
+    wide_rtl+=("$wide/rtl/$(basename "$file")")
+done
+sed -i 's/localparam int LANES = 2;/localparam int LANES = 4;/' "${wide_rtl[@]}"
+if [ "$(grep -l 'localparam int LANES = 4;' "${wide_rtl[@]}" | wc -l)" -ne 1 ]; then
+    echo "no package with LANES = 2 in the design files"
+    exit 1
+fi
+
 # kit models are read in place
 models=("$sram_dir"/RM_IHPSG13_*.v "$cell_dir/sg13g2_stdcell.v" "$cell_dir/sg13g2_udp.v")
 for file in "${models[@]}"; do
@@ -34,12 +48,13 @@ done
 build_bench() {
     local folder=$1
     shift
+    mkdir -p "$folder"
     echo "building the bench in $folder"
     local start=$(date +%s.%N)
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
         +define+FUNCTIONAL "$@" --top-module obstacle_tb --timescale 1ns/1ps \
         --build-jobs 4 --Mdir "$folder/obj_dir" -o obstacle_tb \
-        "${rtl[@]}" tb/obstacle_tb.sv "${models[@]}" > "$folder/build.log" 2>&1
+        "${design[@]}" tb/obstacle_tb.sv "${models[@]}" > "$folder/build.log" 2>&1
     local status=$?
     local end=$(date +%s.%N)
     if [ $status -ne 0 ]; then
@@ -49,11 +64,14 @@ build_bench() {
     fi
     printf 'built in %.1f s\n' "$(echo "$end - $start" | bc)"
 }
-mkdir -p "$build/watch"
+design=("${rtl[@]}")
 build_bench "$build"
 build_bench "$build/watch" +define+LABEL_WATCH
+design=("${wide_rtl[@]}")
+build_bench "$wide"
 
-# run one bench over a list of runs, each with the clock period last
+# run one bench over a list of runs, each with the clock period last; runs named on the command line, or all
+only=("$@")
 run_all() {
     local folder=$1
     shift
@@ -63,6 +81,9 @@ run_all() {
     TIMEFORMAT='%R %U'
     for run in "$@"; do
         name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
+        if [ ${#only[@]} -gt 0 ] && ! printf '%s\n' "${only[@]}" | grep -qx "${name#test=}"; then
+            continue
+        fi
         log="$folder/${name//[=,]/_}.log"
         times=$( { time "$folder/obj_dir/obstacle_tb" $run +period_ns=8.695 > "$log" 2>&1; echo $? > "$log.status"; } 2>&1 )
         status=$(cat "$log.status")
@@ -80,7 +101,7 @@ run_all() {
             verdict=FAIL
             failures=$((failures + 1))
         fi
-        printf '%-20s %6.1f s  (cpu %6.1f s)  %s\n' "$name" "$wall" "$cpu" "$verdict"
+        printf '%-30s %6.1f s  (cpu %6.1f s)  %s\n' "$name" "$wall" "$cpu" "$verdict"
         if [ $verdict = FAIL ]; then
             grep -m 3 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log" | sed 's/^/    /'
         fi
@@ -101,11 +122,34 @@ run_all "$build" \
     "+test=registers" \
     "+test=forwarding" \
     "+test=stagger" \
-    "+test=labels"
+    "+test=labels" \
+    "+test=accept_overrun" \
+    "+test=accept_restart" \
+    "+test=accept_timeout" \
+    "+test=accept_missing_sof" \
+    "+test=accept_missing_sof_short" \
+    "+test=queue_stall"
 echo "label watch runs"
 run_all "$build/watch" \
     "+test=labels" \
     "+test=shapes" \
     "+test=backpressure"
+echo "LANES 4 runs"
+run_all "$wide" \
+    "+test=dense" \
+    "+test=shapes" \
+    "+test=backpressure" \
+    "+test=framing" \
+    "+test=reset" \
+    "+test=overrun" \
+    "+test=registers" \
+    "+test=forwarding" \
+    "+test=labels" \
+    "+test=accept_overrun" \
+    "+test=accept_restart" \
+    "+test=accept_timeout" \
+    "+test=accept_missing_sof" \
+    "+test=accept_missing_sof_short" \
+    "+test=queue_stall"
 echo "$failures failed"
 [ $failures -eq 0 ]

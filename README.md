@@ -108,13 +108,13 @@ module, Python 3.11 with numpy, GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests and case check, bench, coverage and mutants on both levels, the self-tests of the project's own sign-off scripts and of the mutant proofs, partition through global placement with the floorplan rules, and early sign-off of both levels' constraints |
+| `make ci` | the test command: model tests and case check, bench, coverage and mutants on both levels, every run of `tb/run_bench.sh`, the self-tests of the project's own sign-off scripts and of the mutant proofs, partition through global placement with the floorplan rules, and early sign-off of both levels' constraints |
 | `make gds-disparity_histogram abstract-disparity_histogram` | the partition through scan, clock tree, routing, fill and GDS, and its LEF and Liberty at slow, typical and fast, one corner per session |
 | `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, its first detailed route (`eco`: clock nets split to the fanout limit, global and detailed routing), then the repair stage (`repair`): two rounds of diodes, buffers on the nets near their slew and capacitance limits on the extracted wires, and setup and hold repair, each followed by a global route of the changed nets and a detailed route of the whole level on the kept global routes, then up to three diode rounds routed the same way; then fill and GDS, after the partition |
 | `make -j6 signoff` | builds both levels to GDS, then runs `signoff run` on both levels and on their shift-power variants and the project's own checks side by side: scan shift through every chain, the four-state reset check, flat timing across the levels in every mode at both corners, the physical figures, the IR budget across the levels and the floorplan rules; each step's verdict and log are left in `build/signoff/steps/` |
 | `make place` | synthesis, floorplan, power grid, pins and global placement of both levels |
 | `make proofs` | SBY proofs that the top's mutants 0, 2 and 15 change no output, with the miter and properties in `tests/cases/formal/` |
-| `tb/run_bench.sh` | builds the bench with Verilator and runs all twelve runs, then three of them again with the label watch, which asserts the labeling unit's label rules on its internal states |
+| `tb/run_bench.sh` | builds the bench with Verilator and runs the twelve sign-off runs and six runs of frame accept, readout start and the record queue, then three runs again with the label watch, which asserts the labeling unit's label rules on its internal states, and fifteen runs on a copy of the design at `LANES` = 4; names given as arguments run alone |
 | `make handoff` | after the build, writes both levels' hand-off views into `build/handoff/`: database, GDS, LEF, Liberty at slow, typical and fast, netlists with and without supply pins, SPEF at each extraction corner, SDC of each mode, chain definitions, and a manifest with sizes, checksums and the commit |
 | `make ir-maps` | after `make signoff`, draws the static IR maps of both workloads into `doc/images/` from the sign-off's voltage files and the shift solve |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the model |
