@@ -1942,6 +1942,31 @@ module obstacle_tb;
                      queue_stalls[index], list_cycles_seen[index] - list_cycles_seen[0]));
   endtask
 
+  // a later scene of the same run replaces the watchdog of the one before
+  int scene_number = 0;
+
+  task automatic watchdog(input real budget, input int number);
+    #(budget * period_ns);
+    if (number == scene_number) fail("watchdog");
+  endtask
+
+  // play a built-in scene after the run's own, from a power-up reset
+  task automatic run_follow_up(input string name);
+    $display("scene %s follows, cycle %0d", name, cycle);
+    test_name = name;
+    frame_total = 0;
+    pre_table_end = 0;
+    frames_finished = 0;
+    list_total = 0;
+    lists_collected = 0;
+    lists_checked = 0;
+    done_pending = 1'b0;
+    offer_seen = 1'b0;
+    ready_list = -1;
+    worst_list_cycles = -1;
+    run_scene();
+  endtask
+
   // scene-driven runs
   task automatic run_scene();
     logic [31:0] data;
@@ -1958,11 +1983,9 @@ module obstacle_tb;
     for (int f = 0; f < frame_total; f++)
       budget += real'(FRAME_LINES) * real'(2 * STRIPE_COLUMNS + 64 + frame_hblank[f]) +
                 real'(frame_vblank[f]) + 200000.0;
+    scene_number++;
     fork
-      begin
-        #(budget * period_ns);
-        fail("watchdog");
-      end
+      watchdog(budget, scene_number);
     join_none
 
     // power-up reset and table set-up
@@ -2307,6 +2330,14 @@ module obstacle_tb;
         end
       join_none
       run_stagger();
+    end else if (test_name == "overrun") begin
+      run_scene();
+      run_follow_up("accept_restart");
+      run_follow_up("accept_timeout");
+      run_follow_up("accept_missing_sof_short");
+    end else if (test_name == "backpressure") begin
+      run_scene();
+      run_follow_up("queue_stall");
     end else begin
       run_scene();
     end
