@@ -518,3 +518,36 @@ says otherwise. A dash means the stage did not produce the figure.
      - none after the first round's route (39 min); none after the last round's route (36 min) and antenna round 1's (37 min); 33 and 25 antenna nets left before rounds 2 and 3
      - \-
      - ``top_repair_routes.rst``
+   * - bench: frame accept, readout start and record queue
+     - cac742d, 1c5c3f9
+     - top
+     - RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``frame_accept_bench.rst``
+   * - partition with the scan_en budget of 5.7 ns
+     - b7fb7ac
+     - partition
+     - sign-off (30 checks pass, ``record`` until ``--record``)
+     - +1.093
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - cell area 39,989
+     - ``top_mended_build.rst``
+   * - top of the mended RTL
+     - 1c5c3f9, flow of b7fb7ac
+     - top
+     - sign-off
+     - -0.011 (sign-off); -0.129 (flow constraints, final report)
+     - -0.011
+     - see record
+     - 0
+     - 0 markers after every route; 0 antenna nets
+     - see record
+     - ``top_mended_build.rst``

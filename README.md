@@ -10,73 +10,69 @@ control, status, counters and the ground and threshold table.
 
 ![Routed top level](doc/images/obstacle_extractor_routed.png)
 
-The picture shows the routed top of the release run at commit 2c8d90e (`scripts/layout_picture.py` on its final
-DEF): the four signed-off partitions two by two (their abstract views), and the band across the middle with the
-top's logic and the two SRAMs turned upright, side by side, at its west end.
+The picture shows the routed top of the layout of 1c5c3f9 from the sign-off run at bcbb8c3 (`scripts/layout_picture.py` on its
+final DEF): the four partitions two by two (their abstract views, drawn as their power grids), and the band across
+the middle with the top's logic and the two SRAMs turned upright, side by side, at its west end.
 
 ## Status
 
-Release 1.0 is commit 2c8d90e (`doc/release.rst`). Its figures come from the release run: a clean checkout of
-2c8d90e with an empty `build/`, both levels built to GDS by make, then `make -j6 signoff` and `make handoff` on the
-same build (`runs/release_build.rst`, fourth release run). Commits up to d6431a1 changed documents, run records, the
-pending list, `runs/signoff.csv` and one fault of the top's sign-off configuration, none of the flow's inputs.
+Release 1.0 is commit 2c8d90e (`doc/release.rst`), signed off at the partition and open at the top on its mutant bar
+alone (`runs/release_build.rst`). Main has since changed the RTL and the flow, so the release figures no longer
+describe it.
 
-Since ea45191 the top's clock-tree stage is new: each enable clock gate is cloned for every group of its registers
-within 250 um (161 gates become 507), and the registers behind no enable gate are delayed to the gated ones' mean.
-Since 660b359 the gates are also held at least 20 um apart, since the tree builder had piled up to 12 of them within
-15 um (`runs/top_gate_clones.rst`). Since a49976e the repair on routed wires is a stage of its own (`repair`, after
-the first detailed route in `eco`), whose rounds route the whole level in detail again from no wires
-(`runs/top_repair_routes.rst`). `make` at this commit builds the top with that tree and that stage, which are **not
-signed off**; every sign-off figure below is still the release run's at 2c8d90e. On the build of 660b359 the first
-detailed route took 31 minutes to no marker, without the shorts at the pile of gates that had stopped every route of
-the build of 745c7fd. The repair stage then ran (run C): each of its routes from no wires ended with no marker in
-36 to 39 minutes, but after the first round's route the last round read -1.149 ns (TNS -60.037 ns) on the extracted
-wires, since those routes move the wires of nets that the round did not touch, and each route left new nets over the
-antenna rule (95, 58, 33, then 25). The run was stopped in its third diode round; no final stage, sign-off or
-flat timing of it has run. Next: the eco stage writes its global router's segments, and the repair stage reads them
-and routes the changed nets globally with the whole level's usage in view (`runs/top_repair_routes.rst`).
+Since 1c5c3f9 the frame accept flag and the record queue are mended (`runs/frame_accept_bench.rst`): a readout no
+longer waits for the stripes to stop sending pixels, a stripe that missed its `sof` can no longer open the next frame
+beside the others' older one, and a stall of `obs_ready` costs at most its own length. Since b7fb7ac `scan_en` is
+timed as data (flat timing's `scan_en` run, 4.0 ns at the port, 5.7 ns at the partition pin), and the shift run that
+gives shift power fills every chain before its measured window. Since 660b359 the top's clock tree clones each enable
+gate near its registers and holds the gates apart, and since a49976e the repair on routed wires is a stage of its own.
 
-The partition `disparity_histogram` is **signed off**: `SIGNOFF PASS` in `make signoff`, and `SIGNOFF PASS` with
-`--release` (32 checks, every fault caught, figures within 2% of `runs/signoff.csv`).
+Both levels were laid out anew from an empty build folder on these changes and signed off by `make -j6 signoff` at
+bcbb8c3 (`runs/top_mended_build.rst`). Every figure in the table comes from that run unless the row says otherwise.
 
-The top `obstacle_extractor` is **not signed off**. It misses one bar: its bench catches 23 of the 30 mutants of the
-full draw, against 26. Everything else passes: in `make signoff` 30 checks pass, among them `drc`, `lvs`, `antenna`,
-`routing`, `electrical`, `clocks`, `gatesim`, `power` (68.69 mW) and `ir`, and its timing is met in every mode at
-every corner (setup +0.140 ns in `func` at the slow corner, hold +0.056 ns at the fast corner). `signoff run --record`
-on that build wrote the top's figures into `runs/signoff.csv`, and with `--release` on that build it fails on
-`mutants` alone (32 checks pass, every fault caught, figures within 2% of the record). Every project check passes:
-scan shift through all 20 chains, the four-state reset check, flat timing across the levels in all six runs (setup
-+0.008 ns in `func` at the slow corner, hold +0.040 ns at the fast corner), the physical figures, the shift IR by
-slot, the IR budget across the levels and the floorplan rules.
+The partition `disparity_histogram` passes every check of `make signoff` but `record` (30 checks), whose figures
+moved with the new layout (setup +1.093 ns against +0.829 ns); `signoff run --record` on that build wrote them into
+`runs/signoff.csv`, so it is **not signed off** until `make signoff` runs again.
 
-Open: the top's mutant bar, and the register clock spread at the top, 1.050 ns at the slow corner in the signed-off
-build (`runs/clock_skew.rst`); the new clock tree that reduces it has no repaired and signed-off build yet: its
-repair stage needs routes that keep the wires of the nets it does not change (`runs/top_repair_routes.rst`). Of the seven survivors of the top's draw, three (0, 2 and 15) change no output, which
-`make proofs` proves with SBY (`scripts/mutant_proof.py`, `runs/mutant_proofs.rst`) and sign-off's own prover leaves
-undecided, so that item's reason in `signoff/pending` starts with `tool:`; the bench catches 23 of the other 27.
-`signoff/pending` lists each miss with its figure.
+The top `obstacle_extractor` is **not signed off**. `make signoff` misses four items, each listed in
+`signoff/pending` with its figure:
+
+- `slack`: setup in `func` at the slow corner -0.011 ns on one endpoint (`read0_slot[2]` into engine 0's update
+  combine); every other mode and corner is met, hold +0.032 ns at the fast corner.
+- `clocks`: clock pin slew at the typical corner 205 ps against 150 ps on 4 of 7,966 pins.
+- `mutants`: the new RTL has a new draw, 22 of 30 caught (bar 26) and 12 of 20 in control logic (bar 14).
+- flat timing of `scan_en` at the slow corner: -0.126 ns at two partitions' clock-gate test enables, where a chain of
+  weak buffers inside each partition takes 2.7 ns.
+
+FLAT_PLACEHOLDER
+
+Open: the four misses above, which need an ECO on the routed top (the setup path and the clock slew) and a partition
+built with a tighter `scan_en` budget; the mutant survivors; and the register clock spread at the top
+(`runs/clock_skew.rst`), not measured on this build.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns) | met at 8.695 ns at both levels, every mode, slow, typical and fast corners, 5% OCV | `make -j6 signoff`, release run at 2c8d90e |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 32 checks, also with `--release` | same, and `signoff run --release` on its build |
-| partition setup / hold, every mode | met | +0.829 / +0.035 ns | `make -j6 signoff`, release run |
-| top sign-off | `SIGNOFF PASS` | not signed off: 30 checks pass, `mutants` missed | same, and `signoff run --record` and `--release` on its build |
-| top setup / hold, every mode | met | setup +0.140 ns in `func`, +0.656 ns in `capture` and `shift` (slow corner); hold +0.056 ns (fast corner) | `make -j6 signoff`, release run |
-| flat timing across the levels, 3 modes x 2 corners | met | 6 of 6 pass: setup +0.008 ns (`func`, slow), hold +0.040 ns (fast) | `scripts/flat_timing.tcl`, same run |
-| port skew at the port registers | at most 0.5 ns | 0.411 ns (slow corner) | sign-off's `clocks`, same run |
-| 128-label merge table, closure in 8 clocks per row | as the requirements | 128 labels; 30-root closures end 2 to 3 scan clocks after their capture; at most 49 labels in use (bound 94) | `tb/run_bench.sh` label watch, `+test=labels` |
-| list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,879 clocks on the workload, 3,964 on the worst map | sign-off's bench figures, release run |
-| bench runs on RTL | all pass | 12 of 12 pass at the top, 10 of 10 at the partition | sign-off's `bench`, release run |
-| mutants caught, top | 85% of 30, 70% of 20 control | 23 of 30 (**missed**, reasons in `signoff/pending`), 14 of 20; survivors 0, 2 and 15 proved equivalent by `make proofs` | sign-off's `mutants`, release run and at 745c7fd; `scripts/mutant_proof.py` at 1ddc2a1 |
-| mutants caught, partition | 85% of 30, 70% of 20 control | 27 of 30, 19 of 20 | same |
-| cells, partition | 12,500 (estimate) | 1,008 after synthesis | release run's synthesis |
-| cells, top own | 17,000 (estimate) | 50,152 after synthesis at `LANES` = 2 (size check bound 51,000) | same |
-| partition starting utilization | 56% of the core less macros and halos | 57.8% (79.9% with macros) | `scripts/physical_report.tcl`, release run |
-| top channels | at most 40 um | 29.44 um between the partition columns, 20.00 um at the die edges | `scripts/integration_positions.py`, release run |
-| hold buffers | under 10% of cell area | partition 1.74% (43 cells); top 1.91% (1,270 cells) | `scripts/physical_report.tcl`, release run |
-| scan | 20 chains, 4 per region, within 5% | all 20 chains (9,254 flip-flops) shift through the final netlists under the stagger | `scripts/scan_shift.py`, release run |
-| static IR drop | 2% at 1.25 times each workload | functional 1.124% (VSS, both levels summed), shift 1.567% (VSS, worst slot); maps in `doc/images/ir_*.png` | `scripts/ir_budget.py`, `scripts/ir_maps.py`, release run |
+| clock | 115 MHz (8.695 ns) | met at both levels in every mode at the slow, typical and fast corners with 5% OCV, except one top path in `func` at the slow corner (-0.011 ns) | `make -j6 signoff` at bcbb8c3 |
+| partition sign-off | `SIGNOFF PASS` | not signed off: 30 checks pass, `record` failed until `--record` wrote the new figures | same, and `signoff run --record --only slack,bench` on its build |
+| partition setup / hold, every mode | met | +1.093 / +0.043 ns | same |
+| top sign-off | `SIGNOFF PASS` | not signed off: `slack`, `clocks` and `mutants` missed (see Status); `drc`, `lvs`, `routing`, `antenna`, `electrical`, `gatesim`, `power` and `ir` among those that pass | same |
+| top setup / hold, every mode | met | setup **-0.011 ns** in `func` at the slow corner (1 endpoint); hold +0.032 ns (fast corner) | same |
+| flat timing across the levels, 4 modes x 2 corners | met | FLAT_ROW | `scripts/flat_timing.tcl`, same run |
+| clock pin slew | at most 150 ps at the typical corner | **205 ps** on 4 of 7,966 pins at the top; partition passes | sign-off's `clocks`, same run |
+| 128-label merge table, closure in 8 clocks per row | as the requirements | 128 labels; closures of up to 30 roots end 3 scan clocks after their capture; at most 39 labels in use (bound 94) | `tb/run_bench.sh` label watch at e73ef94 |
+| list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,877 clocks on the workload; 3,874 to 3,875 after a frame that lines follow with no gap; 7,970 after a time-out (bound 8,960) | sign-off's bench figures, same run; `tb/run_bench.sh` at e73ef94 |
+| list latency (`LANES` = 4) | 1,024 + 7,680/4 = 2,944 clocks | 2,082 to 2,083 in the accept cases, 2,799 for 1,920 records | `tb/run_bench.sh` at e73ef94 |
+| obs_ready stall cost | at most one clock per stall clock | 100, 300 and 1,000-clock stalls cost 99, 299 and 999 clocks (`LANES` = 2) and 86, 286 and 986 (`LANES` = 4) | `tb/run_bench.sh` at e73ef94 |
+| bench runs on RTL | all pass | every run of `tb/run_bench.sh` (12 sign-off runs and 6 accept and queue runs at `LANES` = 2, 3 label-watch runs, 15 runs at `LANES` = 4) | `tb/run_bench.sh` at e73ef94 |
+| mutants caught, top | 85% of 30, 70% of 20 control | **22 of 30** (2 proved equivalent, 2 set aside), **12 of 20**, reasons in `signoff/pending` | sign-off's `mutants`, same run |
+| mutants caught, partition | 85% of 30, 70% of 20 control | passes | same |
+| cells, partition | 12,500 (estimate) | 1,008 after synthesis | same run's synthesis |
+| cells, top own | 17,000 (estimate) | 49,426 after synthesis at `LANES` = 2 | same |
+| partition starting utilization | 56% of the core less macros and halos | 57.9% (79.8% with macros) | `scripts/physical_report.tcl`, same run |
+| hold buffers | under 10% of cell area | partition 1.47% (36 cells); top TOP_HOLD | `scripts/physical_report.tcl`, same run |
+| scan | 20 chains, 4 per region, within 5% | all 20 chains shift through the final netlists under the stagger | `scripts/scan_shift.py`, same run |
+| static IR drop | 2% at 1.25 times each workload | IR_ROW | `scripts/ir_budget.py`, `scripts/shift_ir.tcl`, same run |
+| power | as measured | 71.55 mW functional; 143.91 mW in the top's shift slot with every chain filled | sign-off's `power`, `scripts/shift_ir.tcl`, same run |
 
 `runs/README.rst` lists every run.
 
@@ -88,7 +84,7 @@ undecided, so that item's reason in `signoff/pending` starts with `tool:`; the b
 | `tb/` | the self-checking top-level testbench and `run_bench.sh` |
 | `model/` | the bit-exact Python reference model |
 | `tests/` | model unit tests, and `tests/cases/` with the bench's scenes and expected lists and their generator |
-| `constraints/` | SDC per level: `func`, `capture`, `shift` for sign-off and `flow` for the implementation |
+| `constraints/` | SDC per level: `func`, `capture`, `shift` for sign-off, `flow` for the implementation, and the top's `scan_en` for flat timing of the scan enable |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage |
 | `signoff/` | sign-off configuration of each level, the specification's locked limits and the pending list |
 | `designs/` | design description of each level for sign-off |
@@ -110,8 +106,8 @@ module, Python 3.11 with numpy, GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, 
 |---|---|
 | `make ci` | the test command: model tests and case check, bench, coverage and mutants on both levels, every run of `tb/run_bench.sh`, the self-tests of the project's own sign-off scripts and of the mutant proofs, partition through global placement with the floorplan rules, and early sign-off of both levels' constraints |
 | `make gds-disparity_histogram abstract-disparity_histogram` | the partition through scan, clock tree, routing, fill and GDS, and its LEF and Liberty at slow, typical and fast, one corner per session |
-| `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, its first detailed route (`eco`: clock nets split to the fanout limit, global and detailed routing), then the repair stage (`repair`): two rounds of diodes, buffers on the nets near their slew and capacitance limits on the extracted wires, and setup and hold repair, each followed by a global route of the changed nets and a detailed route of the whole level on the kept global routes, then up to three diode rounds routed the same way; then fill and GDS, after the partition |
-| `make -j6 signoff` | builds both levels to GDS, then runs `signoff run` on both levels and on their shift-power variants and the project's own checks side by side: scan shift through every chain, the four-state reset check, flat timing across the levels in every mode at both corners, the physical figures, the IR budget across the levels and the floorplan rules; each step's verdict and log are left in `build/signoff/steps/` |
+| `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, its first detailed route (`eco`: clock nets split to the fanout limit, global and detailed routing), then the repair stage (`repair`): two rounds of diodes, buffers on the nets near their slew and capacitance limits on the extracted wires, and setup and hold repair, each followed by a global route of the changed nets and a detailed route of the whole level on the kept global routes, then up to three diode rounds, each routing only the nets it changed (a route from no wires if markers remain); then fill and GDS, after the partition |
+| `make -j6 signoff` | builds both levels to GDS, then runs `signoff run` on both levels and on their shift-power variants and the project's own checks side by side: scan shift through every chain, the four-state reset check, flat timing across the levels in every mode at both corners and of `scan_en` as data (`FLAT_MODE=scan_en`), the physical figures, the IR budget across the levels and the floorplan rules; each step's verdict and log are left in `build/signoff/steps/` |
 | `make place` | synthesis, floorplan, power grid, pins and global placement of both levels |
 | `make proofs` | SBY proofs that the top's mutants 0, 2 and 15 change no output, with the miter and properties in `tests/cases/formal/` |
 | `tb/run_bench.sh` | builds the bench with Verilator and runs the twelve sign-off runs and six runs of frame accept, readout start and the record queue, then three runs again with the label watch, which asserts the labeling unit's label rules on its internal states, and fifteen runs on a copy of the design at `LANES` = 4; names given as arguments run alone |
