@@ -578,8 +578,8 @@ repository's root, with ``THREADS`` set to the number of threads each OpenROAD s
    * - ``make signoff``
      - Builds both levels to GDS, with the partition's LEF and Liberty, then runs the sign-off of both levels and of
        their shift-power variants, the scan shift simulation through every chain, the four-state reset check, flat
-       timing across the levels in every mode at both corners, the physical figures, the shift IR by slot, the IR
-       budget across the levels and the floorplan rules. Each step leaves its verdict and log in
+       timing across the levels in every mode and of ``scan_en`` at both corners, the physical figures, the shift IR
+       by slot, the IR budget across the levels and the floorplan rules. Each step leaves its verdict and log in
        ``build/signoff/steps/``.
    * - ``make handoff``
      - Writes the hand-off views of both levels (see below).

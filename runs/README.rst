@@ -544,10 +544,10 @@ says otherwise. A dash means the stage did not produce the figure.
      - 1c5c3f9, flow of b7fb7ac
      - top
      - sign-off
-     - -0.011 (sign-off); -0.129 (flow constraints, final report)
+     - -0.011 (sign-off, ``func``); -0.129 (flat timing and the final report, kit's Liberty)
      - -0.011
-     - see record
+     - +0.032 (fast)
      - 0
      - 0 markers after every route; 0 antenna nets
-     - see record
+     - 49,426 cells after synthesis
      - ``top_mended_build.rst``

@@ -99,5 +99,7 @@ The reference model follows the new rule (``tests/model/test_frame_accept.py`` h
 ``tests/cases/gen_cases.py --check`` finds every committed case file unchanged. Only the timing of ``framing``'s
 second frame moved: its readout now starts 8 clocks after stripe 2's early ``sof`` instead of after the stream stops.
 
-Not run: the sign-off bench, coverage and mutants on this RTL are in the sign-off run of the same commit's layout
-(``runs/README.rst``).
+Sign-off's bench, coverage and gatesim passed on this RTL in ``make signoff`` at bcbb8c3; its mutants caught 22 of 30
+and 12 of 20 in control logic (``runs/top_mended_build.rst``). From e73ef94 the sign-off runs ``overrun`` and
+``backpressure`` also play ``accept_restart``, ``accept_timeout``, ``accept_missing_sof_short`` and ``queue_stall``,
+which caught none of the survivors (a mutant run of that bench gave the same 22 and 12).

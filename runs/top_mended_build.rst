@@ -3,7 +3,7 @@ Layout of the mended RTL
 
 Both levels were built by make from an empty build folder on the RTL and constraints of 1c5c3f9 and the flow of
 b7fb7ac (the partition at ``THREADS=4``, the top at ``THREADS=12``, with the bench and model work running beside
-them), and then signed off by ``make -j6 signoff`` in a checkout of bcbb8c3 on the same build. The changes against
+them), and then judged by ``make -j6 signoff`` in a checkout of bcbb8c3 on the same build. The changes against
 the last layout (build of 660b359) are the accept flag and the record queue in the RTL, the partition's ``scan_en``
 pin budget of 5.7 ns, ``scan_en`` timed in the repair stage, and diode rounds that route only the nets that they
 change.
@@ -103,4 +103,44 @@ Sign-off
            fail all: 73.333 % (at least 85), 22 of 30 caught (2 others proved equivalent, 2 set aside)
            fail control: 60 % (at least 70), 12 of 20 caught
 
-SIGNOFF_PLACEHOLDER
+``drc`` (3,819 s), ``lvs``, ``routing``, ``antenna``, ``electrical``, ``gatesim``, ``power`` (71.55 mW) and ``ir``
+pass. ``levels`` fails because the partition's run failed on ``record`` alone (its setup slack moved from +0.829 to
++1.093 ns), and ``record`` on ``excepted_endpoints`` (31,930 against 31,874). ``signoff run --record --only`` wrote
+both levels' moved figures into ``runs/signoff.csv`` afterwards.
+
+The project's steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - scan shift, both levels
+     - pass, 20 chains
+   * - reset check, RTL and netlists
+     - pass
+   * - flat timing ``func`` slow
+     - FAIL, -0.129 ns on the path of ``slack`` (1 endpoint)
+   * - flat timing ``scan_en`` slow
+     - FAIL, -0.126 and -0.115 ns from ``scan_en`` to the SCE pins of clock gate ``_1285_`` in partitions 1 and 0
+   * - flat timing, the other six runs
+     - pass; ``capture`` and ``shift`` slow +0.047 ns, hold +0.014 ns at the fast corner, ``scan_en`` hold +0.300 ns
+   * - physical figures
+     - pass; top hold buffers 0.73% (479 cells), register skew 0.687 ns slow and 0.251 ns fast
+   * - shift IR by slot
+     - pass; worst VDD 1.091% in the top's slot, at 143.91 mW in that slot with every chain filled
+   * - IR budget
+     - pass; functional 1.378% (VDD), shift 1.531% (VDD)
+   * - floorplan rules
+     - pass, 7 of 7 at each level
+
+In the ``scan_en`` run at the slow corner the enable reaches partition 1's pin 1.09 ns after the top's port, within the
+1.7 ns that the partition's budget leaves the top, and then takes 2.7 ns inside the partition through
+``input23`` (``sg13g2_buf_1``, 0.671 ns), ``place1036`` and ``place1031`` (``sg13g2_buf_2``, 0.712 and 0.608 ns) and
+``place1026`` (``sg13g2_buf_1``, 0.710 ns) to the gate's SCE, whose clock arrives 1.3 ns before the partition's own
+mean. The partition's budget counts from that mean, so its own repair saw the path met. With every chain filled, the
+top's shift slot draws 143.91 mW against 97.43 mW in the release build's run, and its worst drop reads 1.091% (VDD)
+against 1.429% (VSS) there; why the drop fell while the power rose was not looked into.
+
+Not run: an ECO for the ``func`` path and the four clock pins over the slew limit, ``make handoff``, and a ``--release``
+run.

@@ -27,7 +27,7 @@ timed as data (flat timing's `scan_en` run, 4.0 ns at the port, 5.7 ns at the pa
 gives shift power fills every chain before its measured window. Since 660b359 the top's clock tree clones each enable
 gate near its registers and holds the gates apart, and since a49976e the repair on routed wires is a stage of its own.
 
-Both levels were laid out anew from an empty build folder on these changes and signed off by `make -j6 signoff` at
+Both levels were laid out anew from an empty build folder on these changes and judged by `make -j6 signoff` at
 bcbb8c3 (`runs/top_mended_build.rst`). Every figure in the table comes from that run unless the row says otherwise.
 
 The partition `disparity_histogram` passes every check of `make signoff` but `record` (30 checks), whose figures
@@ -44,11 +44,17 @@ The top `obstacle_extractor` is **not signed off**. `make signoff` misses four i
 - flat timing of `scan_en` at the slow corner: -0.126 ns at two partitions' clock-gate test enables, where a chain of
   weak buffers inside each partition takes 2.7 ns.
 
-FLAT_PLACEHOLDER
+Every other step of `make signoff` passes: scan shift through all 20 chains, the four-state reset check, flat timing
+in `capture` and `shift` at both corners and in `func` at the fast corner, the physical figures (top register skew
+0.687 ns at the slow corner and 0.251 ns at the fast, against 1.050 and 0.434 ns in the release build), the shift IR
+by slot, the IR budget across the levels and the floorplan rules. Flat timing in `func` at the slow corner fails on the
+same path as `slack` (-0.129 ns on the kit's Liberty). The top's `drc`, `lvs`, `routing`, `antenna`, `electrical`,
+`gatesim`, `power` and `ir` pass; `levels` fails only because the partition's run failed on `record`, and `record`
+on one figure (`excepted_endpoints` 31,930 against the 31,874 written by `--record --only`).
 
-Open: the four misses above, which need an ECO on the routed top (the setup path and the clock slew) and a partition
-built with a tighter `scan_en` budget; the mutant survivors; and the register clock spread at the top
-(`runs/clock_skew.rst`), not measured on this build.
+Open: the four misses above, which need an ECO on the routed top (the setup path and the clock slew, not yet run) and
+a partition built with a tighter `scan_en` budget, and the mutant survivors. The partition and the top must then be
+judged by `make signoff` again.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,7 +63,7 @@ built with a tighter `scan_en` budget; the mutant survivors; and the register cl
 | partition setup / hold, every mode | met | +1.093 / +0.043 ns | same |
 | top sign-off | `SIGNOFF PASS` | not signed off: `slack`, `clocks` and `mutants` missed (see Status); `drc`, `lvs`, `routing`, `antenna`, `electrical`, `gatesim`, `power` and `ir` among those that pass | same |
 | top setup / hold, every mode | met | setup **-0.011 ns** in `func` at the slow corner (1 endpoint); hold +0.032 ns (fast corner) | same |
-| flat timing across the levels, 4 modes x 2 corners | met | FLAT_ROW | `scripts/flat_timing.tcl`, same run |
+| flat timing across the levels, 4 modes x 2 corners | met | 6 of 8: setup **-0.129 ns** in `func` (slow, same path as `slack`) and **-0.126 ns** from `scan_en` (slow, 2 endpoints inside partitions 0 and 1); hold +0.014 ns (fast), `scan_en` hold +0.300 ns (fast) | `scripts/flat_timing.tcl`, same run |
 | clock pin slew | at most 150 ps at the typical corner | **205 ps** on 4 of 7,966 pins at the top; partition passes | sign-off's `clocks`, same run |
 | 128-label merge table, closure in 8 clocks per row | as the requirements | 128 labels; closures of up to 30 roots end 3 scan clocks after their capture; at most 39 labels in use (bound 94) | `tb/run_bench.sh` label watch at e73ef94 |
 | list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,877 clocks on the workload; 3,874 to 3,875 after a frame that lines follow with no gap; 7,970 after a time-out (bound 8,960) | sign-off's bench figures, same run; `tb/run_bench.sh` at e73ef94 |
@@ -69,9 +75,9 @@ built with a tighter `scan_en` budget; the mutant survivors; and the register cl
 | cells, partition | 12,500 (estimate) | 1,008 after synthesis | same run's synthesis |
 | cells, top own | 17,000 (estimate) | 49,426 after synthesis at `LANES` = 2 | same |
 | partition starting utilization | 56% of the core less macros and halos | 57.9% (79.8% with macros) | `scripts/physical_report.tcl`, same run |
-| hold buffers | under 10% of cell area | partition 1.47% (36 cells); top TOP_HOLD | `scripts/physical_report.tcl`, same run |
+| hold buffers | under 10% of cell area | partition 1.47% (36 cells); top 0.73% (479 cells) | `scripts/physical_report.tcl`, same run |
 | scan | 20 chains, 4 per region, within 5% | all 20 chains shift through the final netlists under the stagger | `scripts/scan_shift.py`, same run |
-| static IR drop | 2% at 1.25 times each workload | IR_ROW | `scripts/ir_budget.py`, `scripts/shift_ir.tcl`, same run |
+| static IR drop | 2% at 1.25 times each workload | functional 1.378% (VDD, both levels summed), shift 1.531% (VDD, top slot 4 at 1.091% plus five partition slots) | `scripts/ir_budget.py`, `scripts/shift_ir.tcl`, same run |
 | power | as measured | 71.55 mW functional; 143.91 mW in the top's shift slot with every chain filled | sign-off's `power`, `scripts/shift_ir.tcl`, same run |
 
 `runs/README.rst` lists every run.
