@@ -103,3 +103,7 @@ Sign-off's bench, coverage and gatesim passed on this RTL in ``make signoff`` at
 and 12 of 20 in control logic (``runs/top_mended_build.rst``). From e73ef94 the sign-off runs ``overrun`` and
 ``backpressure`` also play ``accept_restart``, ``accept_timeout``, ``accept_missing_sof_short`` and ``queue_stall``,
 which caught none of the survivors (a mutant run of that bench gave the same 22 and 12).
+
+The bench with the built-in scenes takes about 11 minutes to build with Verilator at four jobs (680 to 690 s in CI at
+e73ef94, against 17 s before), so ``tb/run_bench.sh`` with its three builds takes about 40 minutes; why the build grew
+this much was not looked into.
