@@ -112,9 +112,10 @@ $(TOP)_scan_inputs := $(BUILD)/$(PARTITION)/chains.txt
 $(TOP)_route_from := $(BUILD)/$(TOP)/groute.odb
 $(TOP)_route_script := flow/droute.tcl
 
-# The top finishes from its repair stage.
+# The top finishes from its timing ECO, which edits the repair stage's routed
+# database in place.
 $(PARTITION)_final_from := route
-$(TOP)_final_from := repair
+$(TOP)_final_from := timing_eco
 
 $(BUILD)/$(TOP)/eco.key: $(BUILD)/$(TOP)/groute.odb FORCE
 	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/eco.tcl flow/route_procs.tcl flow/eco_procs.tcl \
@@ -124,10 +125,15 @@ $(BUILD)/$(TOP)/repair.key: $(BUILD)/$(TOP)/eco.odb FORCE
 	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/repair.tcl flow/route_procs.tcl flow/eco_procs.tcl \
 	  flow/extract.tcl constraints/$(TOP)/flow.sdc $(BUILD)/$(TOP)/eco.odb)
 
+$(BUILD)/$(TOP)/timing_eco.key: $(BUILD)/$(TOP)/repair.odb FORCE
+	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/timing_eco.tcl flow/repair.tcl flow/route_procs.tcl \
+	  flow/eco_procs.tcl flow/extract.tcl constraints/$(TOP)/flow.sdc $(BUILD)/$(TOP)/repair.odb)
+
 groute-$(TOP): $(BUILD)/$(TOP)/groute.odb
 eco-$(TOP): $(BUILD)/$(TOP)/eco.odb
 repair-$(TOP): $(BUILD)/$(TOP)/repair.odb
-.PHONY: groute-$(TOP) eco-$(TOP) repair-$(TOP)
+timing_eco-$(TOP): $(BUILD)/$(TOP)/timing_eco.odb
+.PHONY: groute-$(TOP) eco-$(TOP) repair-$(TOP) timing_eco-$(TOP)
 
 $(BUILD)/$(TOP)/groute.key: $(BUILD)/$(TOP)/cts.odb FORCE
 	$(call stage_key,flow/setup.tcl flow/$(TOP).tcl flow/groute.tcl constraints/$(TOP)/flow.sdc $(BUILD)/$(TOP)/cts.odb)

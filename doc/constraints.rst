@@ -97,8 +97,13 @@ placement, the clock tree and timing repair see functional, capture and shift
 paths at once. Both clocks are defined there. Placement, the clock tree and
 repair time ``scan_en`` against ``test_clk`` with the same budget at the top's
 port (5.7 ns at the partition's pin, see Port budgets) and repair its paths.
-The repair stage keeps a false path from the ``test_mode`` port, because
-``test_mode`` is static. Note that ``check_setup`` on a flow file lists
+The repair stage and the timing ECO keep a false path from the ``test_mode``
+port, because ``test_mode`` is static. The partition's view counts the setup
+of its ``scan_en`` pin from its clock pin, while the clock gates inside take
+their clock earlier, so flat timing read about 0.2 ns less slack than the
+top's timing at the pin. The timing ECO therefore drives each partition's
+``scan_en`` pin through a repeater chain of its own, and flat timing's
+``scan_en`` run judges the result. Note that ``check_setup`` on a flow file lists
 every register under two clocks. This is expected, because both clocks reach
 every register through the clock muxes.
 
@@ -244,7 +249,8 @@ Each exception has its reason written next to it in the constraint file.
      - ``scan_en`` switches between shift and capture only in test, on
        ``test_clk``
    * - ``set_false_path -from`` the ``test_mode`` port
-     - top, repair stage (``flow/repair.tcl``)
+     - top, repair stage (``flow/repair.tcl``) and timing ECO
+       (``flow/timing_eco.tcl``)
      - ``test_mode`` is static in test (see Modes)
 
 No other path is excluded. Paths between the regions are timed on the
