@@ -1950,8 +1950,8 @@ module obstacle_tb;
     if (number == scene_number) fail("watchdog");
   endtask
 
-  // play a built-in scene after the run's own, from a power-up reset
-  task automatic run_follow_up(input string name);
+  // set up a scene that follows the run's own, played from a power-up reset
+  task automatic start_follow_up(input string name);
     $display("scene %s follows, cycle %0d", name, cycle);
     test_name = name;
     frame_total = 0;
@@ -1964,7 +1964,6 @@ module obstacle_tb;
     offer_seen = 1'b0;
     ready_list = -1;
     worst_list_cycles = -1;
-    run_scene();
   endtask
 
   // scene-driven runs
@@ -2306,6 +2305,7 @@ module obstacle_tb;
   endtask
 
   initial begin : main
+    string scenes [$];
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("BENCH FAIL: no +test given");
       $finish;
@@ -2330,16 +2330,20 @@ module obstacle_tb;
         end
       join_none
       run_stagger();
-    end else if (test_name == "overrun") begin
-      run_scene();
-      run_follow_up("accept_restart");
-      run_follow_up("accept_timeout");
-      run_follow_up("accept_missing_sof_short");
-    end else if (test_name == "backpressure") begin
-      run_scene();
-      run_follow_up("queue_stall");
     end else begin
-      run_scene();
+
+      // Play the run's own scene and the scenes that follow it through one call of run_scene. Verilator copies a
+      // task into every place that calls it, and seven calls made the bench take 11 minutes to compile.
+      scenes = '{test_name};
+      case (test_name)
+        "overrun": scenes = '{test_name, "accept_restart", "accept_timeout", "accept_missing_sof_short"};
+        "backpressure": scenes = '{test_name, "queue_stall"};
+        default: ;
+      endcase
+      foreach (scenes[k]) begin
+        if (k > 0) start_follow_up(scenes[k]);
+        run_scene();
+      end
     end
     if (!failed) $display("BENCH PASS");
     $finish;
