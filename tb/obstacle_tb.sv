@@ -2338,6 +2338,7 @@ module obstacle_tb;
       case (test_name)
         "overrun": scenes = '{test_name, "accept_restart", "accept_timeout", "accept_missing_sof_short"};
         "backpressure": scenes = '{test_name, "queue_stall"};
+        "labels": scenes = '{test_name, "slot_folds"};
         default: ;
       endcase
       foreach (scenes[k]) begin

@@ -632,6 +632,42 @@ def labels(lanes):
     return builder.scene
 
 
+# Clocks of obs_ready low in the slot_folds case, from the first record on
+SLOT_FOLD_READY_LOW = 400
+
+# Left column of the U shape and singletons on row 1 in each frame of slot_folds. Which slot a new blob takes
+# depends on the clock of each allocation, and these pairs give the joining blob slot 35.
+SLOT_FOLD_FRAMES = [(4, 11), (6, 13)]
+
+
+# A blob joins the streak on column 0 in the first beat of row r + 1, and a U shape two beats later closes on
+# itself. After a reset the streak takes label 0 and slot 0. The singletons on row 1 close and keep their slots while
+# obs_ready is low, and the streaks right of the U and the U's arms are live, so the joining blob takes the last free
+# slot. Its fold into slot 0 then waits for obs_ready while the U's union moves fold targets.
+def last_slot_cells(singletons, shape, row=6):
+    cells = [(0, r) for r in range(1, row + 3)]
+    cells += [(column, 1) for column in range(8, 8 + 2 * singletons, 2)]
+    cells += [(column, r) for column in range(shape + 4, 60, 2) for r in range(3, row + 3)]
+    cells += [(column, r) for column in (shape, shape + 2) for r in (row - 1, row)]
+    cells += [(2, row), (1, row + 1)]
+    cells += [(column, row + 1) for column in range(shape, shape + 3)]
+    return cells
+
+
+# Each frame follows a reset in line 0 of a dropped frame, so that its streak starts in slot 0
+def slot_folds(lanes):
+    builder = SceneBuilder()
+    vblank = latency_bound(lanes) + 500
+    for shape, singletons in SLOT_FOLD_FRAMES:
+        builder.frame(0, 0, vblank + TIMEOUT_EXTRA + SLOT_FOLD_READY_LOW)
+        builder.ready(scenes.READY_AFTER_FIRST, 0, SLOT_FOLD_READY_LOW)
+        builder.stop(pack_cells(builder, last_slot_cells(singletons, shape)) + 2)
+        builder.frame(NO_LIST, 0, 2000)
+        builder.reset(scenes.RESET_MID_LINE, 0, 10)
+        builder.stop(0)
+    return builder.scene
+
+
 def shift(lanes):
     return Scene()
 
@@ -647,6 +683,7 @@ CASE_BUILDERS = {
     "registers": registers,
     "forwarding": forwarding,
     "labels": labels,
+    "slot_folds": slot_folds,
     "shift": shift,
 }
 
@@ -661,6 +698,7 @@ DRAWN_LISTS = {
     "backpressure": [1920, 1270, None],
     "forwarding": [27],
     "labels": [None, 60, None],
+    "slot_folds": [39, 40],
     "framing": [None, 2],
     "registers": [11, 21, 71, 71],
     "shift": [],
