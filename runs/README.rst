@@ -551,3 +551,14 @@ says otherwise. A dash means the stage did not produce the figure.
      - 0 markers after every route; 0 antenna nets
      - 49,426 cells after synthesis
      - ``top_mended_build.rst``
+   * - bench case ``slot_folds`` and the bench's build time, top mutants only
+     - 6158a68 (RTL of 1c5c3f9)
+     - top
+     - sign-off ``mutants`` (22 of 30, 13 of 20 control)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``top_mutant_survivors.rst``

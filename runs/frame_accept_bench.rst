@@ -106,4 +106,5 @@ which caught none of the survivors (a mutant run of that bench gave the same 22 
 
 The bench with the built-in scenes takes about 11 minutes to build with Verilator at four jobs (680 to 690 s in CI at
 e73ef94, against 17 s before), so ``tb/run_bench.sh`` with its three builds takes about 40 minutes; why the build grew
-this much was not looked into.
+this much was not looked into. The cause was seven calls of ``run_scene``, and with one call the build takes
+41 s (``runs/top_mutant_survivors.rst``).

@@ -40,7 +40,8 @@ The top `obstacle_extractor` is **not signed off**. `make signoff` misses four i
 - `slack`: setup in `func` at the slow corner -0.011 ns on one endpoint (`read0_slot[2]` into engine 0's update
   combine); every other mode and corner is met, hold +0.032 ns at the fast corner.
 - `clocks`: clock pin slew at the typical corner 205 ps against 150 ps on 4 of 7,966 pins.
-- `mutants`: the new RTL has a new draw, 22 of 30 caught (bar 26) and 12 of 20 in control logic (bar 14).
+- `mutants`: the new RTL has a new draw, 22 of 30 caught (bar 26) and 13 of 20 in control logic (bar 14) since the
+  bench case `slot_folds` (`runs/top_mutant_survivors.rst`). The other survivors change no port on this RTL.
 - flat timing of `scan_en` at the slow corner: -0.126 ns at two partitions' clock-gate test enables, where a chain of
   weak buffers inside each partition takes 2.7 ns.
 
@@ -70,7 +71,7 @@ judged by `make signoff` again.
 | list latency (`LANES` = 4) | 1,024 + 7,680/4 = 2,944 clocks | 2,082 to 2,083 in the accept cases, 2,799 for 1,920 records | `tb/run_bench.sh` at e73ef94 |
 | obs_ready stall cost | at most one clock per stall clock | 100, 300 and 1,000-clock stalls cost 99, 299 and 999 clocks (`LANES` = 2) and 86, 286 and 986 (`LANES` = 4) | `tb/run_bench.sh` at e73ef94 |
 | bench runs on RTL | all pass | every run of `tb/run_bench.sh` (12 sign-off runs and 6 accept and queue runs at `LANES` = 2, 3 label-watch runs, 15 runs at `LANES` = 4) | `tb/run_bench.sh` at e73ef94 |
-| mutants caught, top | 85% of 30, 70% of 20 control | **22 of 30** (2 proved equivalent, 2 set aside), **12 of 20**, reasons in `signoff/pending` | sign-off's `mutants`, same run |
+| mutants caught, top | 85% of 30, 70% of 20 control | **22 of 30** (2 proved equivalent, 2 set aside), **13 of 20**, reasons in `signoff/pending` | `signoff run --only mutants` at 6158a68 |
 | mutants caught, partition | 85% of 30, 70% of 20 control | passes | same |
 | cells, partition | 12,500 (estimate) | 1,008 after synthesis | same run's synthesis |
 | cells, top own | 17,000 (estimate) | 49,426 after synthesis at `LANES` = 2 | same |
