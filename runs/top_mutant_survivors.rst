@@ -94,7 +94,8 @@ Survivors without a port sequence
      - bit 5 of the record queue's address at 0
      - the queue never holds more than one record, so a read always finds the word written just before at the same
        address. The probe saw a largest ``queue_count`` of 1 in ``backpressure`` with ``queue_stall`` and in
-       ``labels`` with its 3,000-clock stall. See the note below.
+       ``labels`` with its 3,000-clock stall, and ``make proofs`` now proves it for every input of
+       ``record_output`` (``queue_one_word``, ``abc pdr``). See the note below.
 
 Note that the last finding contradicts the specification. Its section Record queue says that ``obs_ready`` can stay
 low for about 510 clocks at ``LANES`` 2 before closure stalls. With the three output slots full, the first record
@@ -130,7 +131,8 @@ Sign-off
      - 12
      - 13
 
-Neither bar is met. Of the 15 survivors, 0, 2 and 15 are proved by ``make proofs``, 100 and 107 were argued
+Neither bar is met. Of the 15 survivors, 0, 2, 15 and 27 are proved by ``make proofs``, 100 and 107 were argued
 before, and 1, 30, 32 and 33 change only label or slot numbers. The six above change no port, so no test of the
-bench can catch them on this RTL. No proof was written for them. ``tb/run_bench.sh`` at 6158a68 passed every run
+bench can catch them on this RTL. Only 27 has a proof. ``python3 scripts/mutant_proof.py --self-test`` passed its
+four proofs, and each bad input failed, in 2 minutes 29 seconds. ``tb/run_bench.sh`` at 6158a68 passed every run
 (0 failed).

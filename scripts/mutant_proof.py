@@ -16,7 +16,8 @@ LABELER = ["obstacle_pkg.sv", "blob_labeler.sv", "label_closure.sv", "label_geom
 
 # Each proof names the mutant of the top's draw (signoff run, mutants.csv) and how it is built.
 # A miter proof compares the module with a copy that carries the mutant; a property proof shows that
-# the term the mutant removes never changes the signal that reads it.
+# the term the mutant removes never changes the signal that reads it, or that the state in which the mutant
+# would show is never reached.
 PROOFS = [
     {
         "name": "read_fold_reset",
@@ -46,6 +47,15 @@ PROOFS = [
         "properties": "labeling_idle_props.sv",
         "define": "ENGINE_BUSY",
         "top": "blob_labeler",
+        "engine": "abc pdr",
+    },
+    {
+        "name": "queue_one_word",
+        "mutant": "27: rtl/sram_1p_256x64.sv:12, u_record_output.u_queue.addr[5] stuck at 0 at the macro's A_ADDR",
+        "kind": "property",
+        "rtl": ["record_output.sv", "sram_1p_256x64.sv"],
+        "properties": ["queue_macro_stub.sv", "record_queue_props.sv"],
+        "top": "record_output",
         "engine": "abc pdr",
     },
 ]
@@ -97,8 +107,11 @@ def run_proof(proof, build, bad):
         files = [RTL / "obstacle_pkg.sv", RTL / f"{proof['module']}.sv", copy, CASES / proof["miter"]]
         defines = ""
     else:
-        files = [RTL / name for name in LABELER] + [CASES / proof["properties"]]
-        defines = f"-D{proof['define']} " + ("-DBAD_INPUT " if bad else "")
+        properties = proof["properties"]
+        if isinstance(properties, str):
+            properties = [properties]
+        files = [RTL / name for name in proof.get("rtl", LABELER)] + [CASES / name for name in properties]
+        defines = (f"-D{proof['define']} " if "define" in proof else "") + ("-DBAD_INPUT " if bad else "")
     for path in files:
         if not path.is_file():
             fail(f"missing input {path}")
