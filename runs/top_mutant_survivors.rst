@@ -4,7 +4,7 @@ Survivors of the top's mutant draw after the frame accept mending
 The RTL of 1c5c3f9 gave the top's sign-off a new draw of mutants, and its benches caught 22 of 30 (bar 26) and
 12 of 20 in control logic (bar 14). Seven survivors had no argument yet: 27, 94, 95, 101, 102, 104 and 109. Each was
 traced from the RTL to the ports. One needed a better test, which is the new bench case ``slot_folds``. The other six
-change no port under any input that the interface allows, for the reasons in the table below.
+change nothing that the interface defines at the ports, for the reasons in the table below.
 
 The traces used a bench build with two probe modules bound into ``blob_labeler`` and ``record_output`` (not kept in
 the repository). They counted the clocks with ``union1_valid`` high, the largest ``queue_count``, the labels in use,
@@ -46,8 +46,8 @@ No run did that, because the labeling unit takes the lowest free slot and slot 3
 reset, singletons on row 1 that keep their slots while ``obs_ready`` is low, 25 or 26 streaks and a U shape, and a
 blob that joins the streak in the row after. The joining blob then takes one of the last slots, and its fold waits
 for ``obs_ready`` while the U's union passes. Which slot it takes depends on the clock of each reservation, so the
-probe was used to choose the counts: of the column of the U (4 or 6) and 11 to 15 singletons, the pairs (4, 11) and
-(6, 13) give the joining blob slot 35. Each frame follows a reset in line 0 of a dropped frame. The ``labels`` run
+probe was used to choose the counts. Of the pairs tried (the U at column 4 with 9 to 15 singletons, and at column 6
+with 12 to 14), (4, 11) and (6, 13) give the joining blob slot 35. Each frame follows a reset in line 0 of a dropped frame. The ``labels`` run
 plays the case after its own scene, which adds about 1.5 s to the run.
 
 On the sign-off mutant bench of e73ef94 with ``+test=slot_folds`` the real design passes and mutant 102 fails::
