@@ -47,7 +47,10 @@ reset, singletons on row 1 that keep their slots while ``obs_ready`` is low, 25 
 blob that joins the streak in the row after. The joining blob then takes one of the last slots, and its fold waits
 for ``obs_ready`` while the U's union passes. Which slot it takes depends on the clock of each reservation, so the
 probe was used to choose the counts. Of the pairs tried (the U at column 4 with 9 to 15 singletons, and at column 6
-with 12 to 14), (4, 11) and (6, 13) give the joining blob slot 35. Each frame follows a reset in line 0 of a dropped frame. The ``labels`` run
+with 12 to 14), (4, 11) and (6, 13) give the joining blob slot 35, in the scene's order. The slot also depends on the
+reset before the frame: (4, 11) after a reset in line 0, as the second frame, gave slot 34. A change of the
+allocator's timing can therefore move the joining blob off slot 35, and the probe is the quickest way to set the
+counts again. Each frame follows a reset in line 0 of a dropped frame. The ``labels`` run
 plays the case after its own scene, which adds about 1.5 s to the run.
 
 On the sign-off mutant bench of e73ef94 with ``+test=slot_folds`` the real design passes and mutant 102 fails::
