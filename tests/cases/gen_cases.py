@@ -644,24 +644,24 @@ SLOT_FOLD_FRAMES = [(4, 11), (6, 13)]
 # itself. After a reset the streak takes label 0 and slot 0. The singletons on row 1 close and keep their slots while
 # obs_ready is low, and the streaks right of the U and the U's arms are live, so the joining blob takes the last free
 # slot. Its fold into slot 0 then waits for obs_ready while the U's union moves fold targets.
-def last_slot_cells(singletons, shape, row=6):
+def last_slot_cells(singletons, shape_column, row=6):
     cells = [(0, r) for r in range(1, row + 3)]
     cells += [(column, 1) for column in range(8, 8 + 2 * singletons, 2)]
-    cells += [(column, r) for column in range(shape + 4, 60, 2) for r in range(3, row + 3)]
-    cells += [(column, r) for column in (shape, shape + 2) for r in (row - 1, row)]
+    cells += [(column, r) for column in range(shape_column + 4, 60, 2) for r in range(3, row + 3)]
+    cells += [(column, r) for column in (shape_column, shape_column + 2) for r in (row - 1, row)]
     cells += [(2, row), (1, row + 1)]
-    cells += [(column, row + 1) for column in range(shape, shape + 3)]
+    cells += [(column, row + 1) for column in range(shape_column, shape_column + 3)]
     return cells
 
 
-# Each frame follows a reset in line 0 of a dropped frame, so that its streak starts in slot 0
+# A reset in line 0 of a dropped frame follows each frame, so that the next streak also starts in slot 0
 def slot_folds(lanes):
     builder = SceneBuilder()
     vblank = latency_bound(lanes) + 500
-    for shape, singletons in SLOT_FOLD_FRAMES:
+    for shape_column, singletons in SLOT_FOLD_FRAMES:
         builder.frame(0, 0, vblank + TIMEOUT_EXTRA + SLOT_FOLD_READY_LOW)
         builder.ready(scenes.READY_AFTER_FIRST, 0, SLOT_FOLD_READY_LOW)
-        builder.stop(pack_cells(builder, last_slot_cells(singletons, shape)) + 2)
+        builder.stop(pack_cells(builder, last_slot_cells(singletons, shape_column)) + 2)
         builder.frame(NO_LIST, 0, 2000)
         builder.reset(scenes.RESET_MID_LINE, 0, 10)
         builder.stop(0)
