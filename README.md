@@ -70,7 +70,7 @@ judged by `make signoff` again.
 | list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,877 clocks on the workload; 3,874 to 3,875 after a frame that lines follow with no gap; 7,970 after a time-out (bound 8,960) | sign-off's bench figures, same run; `tb/run_bench.sh` at e73ef94 |
 | list latency (`LANES` = 4) | 1,024 + 7,680/4 = 2,944 clocks | 2,082 to 2,083 in the accept cases, 2,799 for 1,920 records | `tb/run_bench.sh` at e73ef94 |
 | obs_ready stall cost | at most one clock per stall clock | 100, 300 and 1,000-clock stalls cost 99, 299 and 999 clocks (`LANES` = 2) and 86, 286 and 986 (`LANES` = 4) | `tb/run_bench.sh` at e73ef94 |
-| bench runs on RTL | all pass | every run of `tb/run_bench.sh` (12 sign-off runs and 6 accept and queue runs at `LANES` = 2, 3 label-watch runs, 15 runs at `LANES` = 4) | `tb/run_bench.sh` at e73ef94 |
+| bench runs on RTL | all pass | every run of `tb/run_bench.sh` (12 sign-off runs and 6 accept and queue runs at `LANES` = 2, 3 label-watch runs, 15 runs at `LANES` = 4) | `tb/run_bench.sh` at e73ef94 and 6158a68 |
 | mutants caught, top | 85% of 30, 70% of 20 control | **22 of 30** (2 proved equivalent, 2 set aside), **13 of 20**, reasons in `signoff/pending` | `signoff run --only mutants` at 6158a68 |
 | mutants caught, partition | 85% of 30, 70% of 20 control | passes | same |
 | cells, partition | 12,500 (estimate) | 1,008 after synthesis | same run's synthesis |
