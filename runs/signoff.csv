@@ -1,6 +1,7 @@
 name,figure,value
 disparity_histogram,bench_lanes,2
 disparity_histogram,bench_list_cycles,3877
+disparity_histogram,bench_queue_list_cycles,3961
 disparity_histogram,bench_shift_window_end_ns,145100
 disparity_histogram,bench_shift_window_start_ns,105100
 disparity_histogram,cell_area_um2,40366.8
