@@ -277,6 +277,47 @@ check_placement -verbose
 unroute_changed_nets $places_before $pins_before
 route_level timing_eco
 
+# Repair again on the new wires
+# The full route moves nets that the repair did not touch: the first run of
+# this stage repaired setup to +0.155 ns, and its route left -0.279 ns on
+# read0_slot[5] into engine 0's update combine and -0.031 ns on the reset's
+# recovery bound. A second round in the same session repairs on the new
+# wires and routes only the nets that it changes, on the router's own wires
+# of this session, which the router takes back as the diode rounds show.
+set places_before [cell_places]
+set pins_before [net_pins]
+set masters_before [cell_masters]
+estimate_parasitics -placement
+extract_corners timing_eco_routed
+puts "After the route:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -format end -digits 3
+set eco_last_setup_margin 0.10
+buffer_extracted_violators $extracted_slew_margin $extracted_cap_margin $extracted_buffer
+set_dont_use $eco_weak_buffers
+if {[catch {repair_timing -setup -setup_margin $eco_last_setup_margin -skip_buffer_removal -verbose} message]} {
+  puts "Setup repair stopped: $message"
+}
+unset_dont_use $eco_weak_buffers
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+  puts "Hold repair stopped: $message"
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set locked [lock_unchanged $masters_before]
+detailed_placement -max_displacement $repair_displacement
+unlock $locked
+check_placement -verbose
+unroute_changed_nets $places_before $pins_before
+
+# Route the changed nets, or the level if the router stops
+if {[catch {route_changed_nets timing_eco_last} message]} {
+  puts "Route of the changed nets stopped: $message"
+  route_level timing_eco_last_full
+}
+
 # Put diodes on the new routes
 set antenna_round 0
 while {$antenna_round < $eco_antenna_rounds} {
