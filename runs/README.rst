@@ -562,3 +562,25 @@ says otherwise. A dash means the stage did not produce the figure.
      - \-
      - \-
      - ``top_mutant_survivors.rst``
+   * - top timing ECO on the routed database
+     - 7f3f677 (layout of 1c5c3f9), judged at 4ab6c7e
+     - top
+     - sign-off (27 checks pass; ``slack`` and ``mutants`` open, ``clocks`` passes)
+     - -0.128 (sign-off, ``func``); -0.279 (flat timing and the final report, kit's Liberty)
+     - -0.128
+     - +0.061 (fast)
+     - 0
+     - 0 markers after the route and each diode round; 0 antenna nets
+     - clock slew 107 ps at typical
+     - ``top_timing_eco.rst``
+   * - partition sign-off with the bench's queue figure recorded
+     - 8b2240b
+     - partition
+     - sign-off (``SIGNOFF PASS``, 32 checks)
+     - +1.093
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - cell area 39,989
+     - ``top_timing_eco.rst``

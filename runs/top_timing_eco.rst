@@ -1,0 +1,148 @@
+Timing ECO on the routed top
+============================
+
+The layout of 1c5c3f9 (``top_mended_build.rst``) missed sign-off's ``slack`` by 0.011 ns on one path, its
+``clocks`` on four register clock pins, and flat timing of ``scan_en`` inside two partitions. The timing ECO stage
+(``flow/timing_eco.tcl``, ``make timing_eco-obstacle_extractor``) mends them on the repair stage's routed database,
+and the final stage now starts from it. The partition and the stages before it are unchanged, so the stage ran on the
+same build as ``top_mended_build.rst``.
+
+Causes
+------
+
+Clock slew. All four pins sit on one leaf net, ``clknet_1_1__leaf__40593__clone_2``. Its buffer (``sg13g2_buf_8``)
+drives three registers within 100 um and ``u_records/record[470]`` 216 um away, on 0.22 pF of wire. The far pin read
+283 ps of slew at the slow corner and 205 ps at the typical corner, and the near ones about 233 ps slow.
+
+``scan_en`` into the partitions. On the partition's timing view the top met the ``scan_en`` pin of partition 1 by
++0.070 ns, where flat timing read -0.126 ns at a clock gate's test enable inside. The view counts the pin's setup
+from the partition's clock pin, while that gate takes its clock about 0.2 ns earlier. The top reached the pin through
+the port's input buffer and six more buffers in 1.13 ns.
+
+.. code-block:: text
+
+   u_histogram_1/scan_en (disparity_histogram)    9.344    9.274    0.070 (MET)
+   u_histogram_0/scan_en (disparity_histogram)    9.160    9.085    0.075 (MET)
+
+Setup. The repair stage's last round repaired to 0.15 ns on the kit's views, and its full route then left
+``read0_slot[2]`` into engine 0's update combine at -0.129 ns (-0.011 ns at sign-off).
+
+The stage
+---------
+
+The stage opens ``repair.odb`` and extracts its wires. Clock nets with a register pin over 0.18 ns of slew get a copy
+of their leaf buffer, fed from the same net and placed at the centre of the loads that lie over 150 um from the
+buffer. Each partition's ``scan_en`` pin gets a chain of ``sg13g2_buf_16`` repeaters from the port's input buffer, one
+per 600 um along the way. The nets near their slew and capacitance limits are buffered, setup is repaired to 0.2 ns
+and hold to 0.05 ns, and the level is routed again in detail on the kept global routes, followed by its diode rounds.
+
+.. code-block:: text
+
+   Clock net clknet_1_0__leaf__40574__clone_3: 3 of its loads moved to clock_split_eco_0
+   Clock net clknet_1_1__leaf__40593__clone_2: 1 of its loads moved to clock_split_eco_1
+   Scan enable of u_histogram_0: 3 repeaters over 1300 um
+   Scan enable of u_histogram_1: 4 repeaters over 1801 um
+   Scan enable of u_histogram_2: 1 repeaters over 176 um
+   Scan enable of u_histogram_3: 2 repeaters over 677 um
+
+Routing only the changed nets failed twice, as ``top_eco_incremental.rst`` found on an earlier build. With the other
+wires read back from the database, the router stopped on ``DRT-1010`` at the partitions' pins and the east edge's
+ports. With every net on a macro pin or a port (1,188) unrouted as well, it reached 604,509 violations within its
+first pass and was stopped. The stage therefore routes the level from no wires on the kept global routes, as the
+repair stage does.
+
+Results
+-------
+
+The stage of 7f3f677 ran in 4,711 s at ``THREADS=12``, with a CI run and sign-off work beside it. Its route ended with
+no marker (37,668 violations after the first pass, 0 after the ninth), and its diode rounds took the antenna nets
+from 32 to 5 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow constraints, kit's Liberty)
+     - repair stage
+     - after the ECO's repairs
+     - final stage
+   * - setup, ``func`` paths, slow corner
+     - -0.129 ns
+     - +0.205 ns
+     - **-0.279 ns** (``read0_slot[5]`` into ``first[30]``)
+   * - reset recovery bound (5.0 ns)
+     - met
+     - met
+     - **-0.031 ns** on 11 endpoints
+   * - hold, fast corner
+     - +0.014 ns
+     - +0.050 ns
+     - +0.042 ns
+
+The full route undid the setup repair. On the worst path a ``sg13g2_nor2_1`` now drives 0.130 pF at 1.66 ns of slew
+and a ``sg13g2_buf_1`` 0.151 pF, wires that the repaired placement estimate did not have.
+
+.. code-block:: text
+
+     7    0.130    1.664    1.378    7.517 ^ _48002_/Y (sg13g2_nor2_1)
+     5    0.151    0.780    0.832   10.544 v place25331/X (sg13g2_buf_1)
+                                    -0.279   slack (VIOLATED)
+
+``make -j6 signoff`` at 4ab6c7e judged that layout (the bench of 4ab6c7e, with ``slot_folds``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout of 1c5c3f9 (bcbb8c3)
+     - after the ECO (4ab6c7e)
+   * - sign-off setup, ``func`` slow
+     - -0.011 ns, 1 endpoint
+     - **-0.128 ns**, 1 endpoint
+   * - sign-off recovery, ``capture`` and ``shift`` slow
+     - met
+     - **-0.004 ns**, 5 endpoints
+   * - sign-off hold, fast
+     - +0.032 ns
+     - +0.061 ns
+   * - clock pin slew, typical
+     - 205 ps, 4 pins over 150
+     - 107 ps, ``clocks`` passes
+   * - flat ``func`` slow
+     - -0.129 ns
+     - **-0.279 ns**, 2 endpoints
+   * - flat ``capture`` and ``shift`` slow
+     - +0.047 ns
+     - **-0.031 ns**, 22 endpoints
+   * - flat ``scan_en`` slow
+     - -0.126 ns, 2 endpoints
+     - **-0.113 ns**, 24 endpoints
+   * - flat hold, fast
+     - +0.014 ns
+     - +0.024 ns
+   * - hold buffers, register skew slow
+     - 0.73%, 0.687 ns
+     - 0.75%, 0.693 ns
+   * - IR budget, functional and shift (VDD)
+     - 1.378%, 1.531%
+     - 1.392%, 1.611%
+
+The clock split mended the slew. The ``scan_en`` chains gained 0.02 ns at partition 0's pin: the port's input buffer
+now drives six loads (0.137 pF against 0.041), which also slowed the top's own clock-gate enables, and most of the
+path lies inside the partition (2.7 ns through ``sg13g2_buf_1`` and ``sg13g2_buf_2`` cells from its pin), which only
+a new partition can mend. The setup and recovery misses come from the full route.
+
+Partition
+---------
+
+The partition is unchanged. In the ``make signoff`` run at 4ab6c7e it failed ``record`` alone, on the bench's new
+figure ``bench_queue_list_cycles`` (3,961 clocks), which no earlier run had written. ``signoff run --record --only
+bench`` wrote it, and a full ``signoff run`` at 8b2240b then passed: ``SIGNOFF PASS``, 32 checks, setup +1.093 ns and
+hold +0.043 ns. The top's ``levels`` read the failed report of the ``make signoff`` run. ``signoff run --record --only
+bench,exceptions`` on the top wrote the same bench figure and ``excepted_endpoints`` (31,942 against 31,874).
+
+Next step
+---------
+
+Since 1aca39d the stage ends with a second round in the same session: it extracts the new wires, repairs setup to 0.1 ns and
+hold, and routes only the nets that it changes, on the router's own wires of that session, which the diode rounds
+already route incrementally. If that route stops, the level is routed again in full.
