@@ -19,12 +19,13 @@ disparity_histogram,timed_endpoints,4009
 disparity_histogram,wire_length_um,449000
 obstacle_extractor,bench_lanes,2
 obstacle_extractor,bench_list_cycles,3877
+obstacle_extractor,bench_queue_list_cycles,3961
 obstacle_extractor,bench_shift_window_end_ns,145100
 obstacle_extractor,bench_shift_window_start_ns,105100
 obstacle_extractor,cell_area_um2,1.08571e+06
 obstacle_extractor,core_area_um2,5.48223e+06
 obstacle_extractor,die_area_um2,5.51286e+06
-obstacle_extractor,excepted_endpoints,31874
+obstacle_extractor,excepted_endpoints,31942
 obstacle_extractor,exceptions,11
 obstacle_extractor,hold_slack_ns,0.032022
 obstacle_extractor,list_latency_excess,-987
