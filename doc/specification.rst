@@ -845,10 +845,14 @@ waiting for their second row end. The proofs and the worst maps are in :doc:`lab
 Record queue
 ~~~~~~~~~~~~
 
-The queue is the 256x64 single-port table of the requirements. With ``obs_ready`` high it is bypassed. At the
-densest rate of 30 records per two map rows it holds the records of about 17 map rows, so ``obs_ready`` can stay low
-for about 270 clocks at LANES 4, and 510 at LANES 2, before closure stalls. A frame has at most 1,920 records, so no
-queue depth avoids a stall for every map. A scene with a few objects sends far fewer records than the queue holds.
+The queue is the 256x64 single-port table of the requirements. With ``obs_ready`` high it is bypassed. Filled, it
+would hold the records of about 17 map rows at the densest rate of 30 records per two map rows, so that
+``obs_ready`` could stay low for about 270 clocks at LANES 4, and 510 at LANES 2, before closure stalls. The RTL does
+not reach that depth. With the three output slots full, the first record written into the queue is read at once into
+the output's word register, which the output counts as room, and rule 3 then holds every new record in the record
+file until that word has moved on. The queue therefore holds one word at most (``make proofs``, ``queue_one_word``),
+and closure stalls after about six records of ``obs_ready`` low. Each clock of ``obs_ready`` low still costs at most
+one clock of list latency. This is an open fault of the RTL.
 
 Other margins
 ~~~~~~~~~~~~~
