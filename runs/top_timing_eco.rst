@@ -140,9 +140,48 @@ bench`` wrote it, and a full ``signoff run`` at 8b2240b then passed: ``SIGNOFF P
 hold +0.043 ns. The top's ``levels`` read the failed report of the ``make signoff`` run. ``signoff run --record --only
 bench,exceptions`` on the top wrote the same bench figure and ``excepted_endpoints`` (31,942 against 31,874).
 
+Second round
+------------
+
+Since 1aca39d the stage ends with a second round in the same session: it extracts the new wires, buffers the nets
+near their limits, repairs setup to 0.1 ns and hold, and routes only the nets that it changes, on the router's own
+wires of that session. The stage of 1aca39d ran from the same ``repair.odb`` at ``THREADS=8``, in about 2 h 07 min
+with the sign-off run and CI beside it, in a folder of its own. The full route gave the same figures as before
+(-0.267 ns). The second round buffered 21 nets, resized 17 cells, added 2 buffers and 5 hold buffers, and its route
+of 111 changed nets needed no ``DRT-1010`` workaround: 1,278 violations after the first pass, 0 after the fifth. Two
+diode rounds took the antenna nets from 28 to 6 to 0. Its final stage and flat timing on the flow's extraction read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stage of 7f3f677
+     - stage of 1aca39d
+   * - final report, setup (kit's Liberty)
+     - -0.279 ns
+     - +0.112 ns
+   * - final report, hold, fast
+     - +0.042 ns
+     - +0.048 ns
+   * - flat ``func`` slow
+     - -0.279 ns
+     - +0.112 ns
+   * - flat ``capture`` slow (recovery from ``rst_n``)
+     - -0.031 ns
+     - +0.278 ns
+   * - flat ``scan_en`` slow
+     - -0.113 ns, 24 endpoints
+     - -0.076 ns, 1 endpoint (inside partition 0)
+   * - flat hold, fast (``func``)
+     - +0.024 ns
+     - +0.024 ns
+
+That layout has not been judged by ``make signoff``. Its database was put in the build folder under the key of
+1aca39d's stage, so that the next ``make signoff`` starts from its final stage.
+
 Next step
 ---------
 
-Since 1aca39d the stage ends with a second round in the same session: it extracts the new wires, repairs setup to 0.1 ns and
-hold, and routes only the nets that it changes, on the router's own wires of that session, which the diode rounds
-already route incrementally. If that route stops, the level is routed again in full.
+``make -j6 signoff`` on the layout of 1aca39d's stage. The ``scan_en`` miss inside the partitions needs the
+partition's own enable tree mended (its pin budget counts from its mean clock arrival, while its clock gates take the
+clock earlier), which means a new partition and a new top.

@@ -59,7 +59,7 @@ fast), the shift IR by slot, the IR budget across the levels and the floorplan r
 `routing`, `antenna`, `electrical`, `gatesim`, `power` and `ir` pass.
 
 Open: the misses above. Since 1aca39d the timing ECO ends with a second repair round in the same session, whose route
-takes only the nets that it changes; that stage has not yet run to the end, so the layout it gives is not judged.
+takes only the nets that it changes. Its layout reads +0.112 ns of setup in the final report and in flat timing of `func` at the slow corner, +0.278 ns in `capture`, and -0.076 ns on one `scan_en` endpoint inside partition 0 (`runs/top_timing_eco.rst`), but `make signoff` has not yet judged it.
 `scan_en` needs the partition's own enable tree mended, which means a new partition and a new top. The record queue
 holds at most one word under the present hold-back rule, so the specification's margin of about 510 clocks of
 `obs_ready` low before closure stalls does not hold (`runs/top_mutant_survivors.rst`); the RTL or the specification
