@@ -584,3 +584,14 @@ says otherwise. A dash means the stage did not produce the figure.
      - 0
      - cell area 39,989
      - ``top_timing_eco.rst``
+   * - sign-off of the timing ECO's second round
+     - 1aca39d (layout of 1c5c3f9), judged at 87b0ae5
+     - top
+     - sign-off (29 checks pass; ``mutants`` open; ``slack`` and ``record`` failed on the pending row and two moved figures, since written)
+     - +0.287 (sign-off); +0.112 (flat timing, ``func``); -0.076 (flat ``scan_en``, 1 endpoint)
+     - 0.000
+     - +0.071 (fast)
+     - 0
+     - 0 markers; 0 antenna nets; ``drc`` and ``lvs`` pass
+     - clock slew 108 ps at typical
+     - ``top_timing_eco.rst``

@@ -25,14 +25,14 @@ obstacle_extractor,bench_shift_window_start_ns,105100
 obstacle_extractor,cell_area_um2,1.08571e+06
 obstacle_extractor,core_area_um2,5.48223e+06
 obstacle_extractor,die_area_um2,5.51286e+06
-obstacle_extractor,excepted_endpoints,31942
+obstacle_extractor,excepted_endpoints,31936
 obstacle_extractor,exceptions,11
-obstacle_extractor,hold_slack_ns,0.032022
+obstacle_extractor,hold_slack_ns,0.070942
 obstacle_extractor,list_latency_excess,-987
 obstacle_extractor,max_delays_ns,5
 obstacle_extractor,period_ns,8.695
 obstacle_extractor,power_mw,71.5527
-obstacle_extractor,setup_slack_ns,-0.011452
+obstacle_extractor,setup_slack_ns,0.287476
 obstacle_extractor,synth_cells,49426
 obstacle_extractor,timed_endpoints,73355
 obstacle_extractor,wire_length_um,5.20573e+06

@@ -176,12 +176,66 @@ diode rounds took the antenna nets from 28 to 6 to 0. Its final stage and flat t
      - +0.024 ns
      - +0.024 ns
 
-That layout has not been judged by ``make signoff``. Its database was put in the build folder under the key of
-1aca39d's stage, so that the next ``make signoff`` starts from its final stage.
+Its database was put in the build folder under the key of 1aca39d's stage, so that ``make signoff`` started from
+its final stage.
 
-Next step
----------
+Sign-off of the second round
+----------------------------
 
-``make -j6 signoff`` on the layout of 1aca39d's stage. The ``scan_en`` miss inside the partitions needs the
-partition's own enable tree mended (its pin budget counts from its mean clock arrival, while its clock gates take the
-clock earlier), which means a new partition and a new top.
+``make -j6 THREADS=8 signoff`` at 87b0ae5 reran the final stage (extraction, 4 minutes) and the GDS and judged that
+layout. The partition passed (``SIGNOFF PASS``, 32 checks). The top passed 29 checks and failed ``slack`` only
+because nothing failed under its pending row any more, and ``record`` on two moved figures, which ``signoff run
+--record --only slack,exceptions`` then wrote (setup +0.287 ns, ``excepted_endpoints`` 31,936). ``mutants`` stays
+open (22 of 30, 13 of 20 control).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stage of 7f3f677, at 4ab6c7e
+     - stage of 1aca39d, at 87b0ae5
+   * - sign-off setup, every mode, slow
+     - -0.128 ns (``func``), -0.004 ns (recovery)
+     - +0.287 ns
+   * - sign-off hold, fast
+     - +0.061 ns
+     - +0.071 ns
+   * - flat ``func`` / ``capture`` / ``shift`` slow
+     - -0.279 / -0.031 / -0.031 ns
+     - +0.112 / +0.278 / +0.278 ns
+   * - flat ``scan_en`` slow
+     - -0.113 ns, 24 endpoints
+     - -0.076 ns, 1 endpoint
+   * - clock slew, typical
+     - 107 ps
+     - 108 ps
+   * - register skew, slow / fast
+     - 0.693 / 0.253 ns
+     - 0.688 / 0.259 ns
+   * - hold buffers
+     - 0.75% (496 cells)
+     - 0.76% (501 cells)
+   * - power, functional / top shift slot
+     - 71.56 / 144.03 mW
+     - 71.56 / 144.07 mW
+   * - IR budget, functional / shift (VDD)
+     - 1.392% / 1.611%
+     - 1.388% / 1.611%
+
+``drc`` (3,738 s), ``lvs`` (1,390 s), ``routing``, ``antenna``, ``electrical``, ``gatesim``, ``clocks``, ``power``
+and ``ir`` pass, as do scan shift through all 20 chains, the reset checks, the physical figures and the floorplan
+rules. The one miss left in flat timing is the clock-gate test enable ``_1285_/SCE`` in partition 0, 2.7 ns of
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` cells from the pin:
+
+::
+
+     6    0.137    0.092    0.310    8.503 ^ input85/X (sg13g2_buf_16)
+     2    0.161    0.080    0.229    9.067 ^ scan_enable_u_histogram_0_2/X (sg13g2_buf_16)
+     4    0.112    0.710    0.676    9.743 ^ u_histogram_0/input23/X (sg13g2_buf_1)
+     7    0.110    0.697    0.710   11.772 ^ u_histogram_0/place1026/X (sg13g2_buf_1)
+                                    -0.076   slack (VIOLATED)
+
+The top counts the 4.0 ns budget from its own mean clock arrival (3.79 ns at the slow corner), about 0.6 ns after
+the partition's mean register arrival in the top, and its port buffer and repeater chain take 1.28 ns to the
+partition pin, so ``scan_en`` reaches the pin 5.9 ns after the partition's mean arrival. The partition's flow budget
+was 5.7 ns, so its repair left that chain.

@@ -10,9 +10,10 @@ control, status, counters and the ground and threshold table.
 
 ![Routed top level](doc/images/obstacle_extractor_routed.png)
 
-The picture shows the routed top of the layout of 1c5c3f9 after the timing ECO of 7f3f677, from the sign-off run at 4ab6c7e (`scripts/layout_picture.py` on its
-final DEF): the four partitions two by two (their abstract views, drawn as their power grids), and the band across
-the middle with the top's logic and the two SRAMs turned upright, side by side, at its west end.
+The picture shows the routed top of the layout of 1c5c3f9 after the timing ECO of 1aca39d, from the sign-off run at
+87b0ae5 (`scripts/layout_picture.py` on its final DEF): the four partitions two by two (their abstract views, drawn as
+their power grids), and the band across the middle with the top's logic and the two SRAMs turned upright, side by
+side, at its west end.
 
 ## Status
 
@@ -28,66 +29,56 @@ gives shift power fills every chain before its measured window. Since 660b359 th
 gate near its registers and holds the gates apart, and since a49976e the repair on routed wires is a stage of its own.
 
 Both levels were laid out anew from an empty build folder on these changes (`runs/top_mended_build.rst`). The top
-then went through the timing ECO stage of 7f3f677 on its routed database (`runs/top_timing_eco.rst`), and both levels
-were judged by `make -j6 signoff` at 4ab6c7e on that result. Every figure in the table comes from that run unless the
-row says otherwise.
+then went through the timing ECO stage of 1aca39d on its routed database, which repairs again after its full route
+and routes only the nets that it changes (`runs/top_timing_eco.rst`), and both levels were judged by
+`make -j6 THREADS=8 signoff` at 87b0ae5 on that result. Every figure in the table comes from that run unless the row
+says otherwise.
 
-The partition `disparity_histogram` passes every check (`SIGNOFF PASS`, 32 checks) in `signoff run` at 8b2240b, after
-`signoff run --record --only bench` wrote the bench's new figure `bench_queue_list_cycles`; in the `make signoff` run
-it failed only `record` on that figure.
+The partition `disparity_histogram` passes every check (`SIGNOFF PASS`, 32 checks).
 
-The top `obstacle_extractor` is **not signed off**. `make signoff` misses these items, each listed in
-`signoff/pending` with its figure:
+The top `obstacle_extractor` is **not signed off**. It passes 29 checks, among them `slack` (+0.287 ns of setup and
++0.071 ns of hold in every mode), `clocks`, `drc`, `lvs`, `routing`, `antenna`, `electrical`, `gatesim`, `power` and
+`ir`. `record` failed only on two moved figures (setup slack and `excepted_endpoints`), which
+`signoff run --record --only slack,exceptions` then wrote. These items are missed, each listed in `signoff/pending`
+with its figure:
 
-- `slack`: setup in `func` at the slow corner -0.128 ns on one endpoint (`read0_slot[5]` into engine 0's update
-  combine), and the recovery from `rst_n` in `capture` and `shift` -0.004 ns on 5 endpoints. The ECO repaired setup
-  to +0.205 ns, and its full route of the level undid that. Hold is met, +0.061 ns at the fast corner.
 - `mutants`: 22 of 30 caught (bar 26) and 13 of 20 in control logic (bar 14) since the bench case `slot_folds`
   (`runs/top_mutant_survivors.rst`). The other survivors change no port on this RTL.
-- flat timing: `func` at the slow corner -0.279 ns on the kit's Liberty (the `slack` path), `capture` and `shift` at
-  the slow corner -0.031 ns on 22 recovery endpoints from `rst_n`, and `scan_en` at the slow corner -0.113 ns on 24
-  endpoints, the worst at a clock-gate test enable inside partition 0, where a chain of weak buffers takes 2.7 ns from
-  the pin.
-- `levels` and `record` failed only on the partition's `record` and on two figures (`bench_queue_list_cycles` not
-  yet listed and `excepted_endpoints` 31,942 against 31,874), which `signoff run --record --only bench,exceptions`
-  then wrote.
+- flat timing: `scan_en` at the slow corner misses by 0.076 ns on one endpoint, the test enable of a clock gate inside
+  partition 0, where a chain of weak buffers takes 2.7 ns from the pin. The partition's flow budget for `scan_en`
+  (5.7 ns) was 0.2 ns short of what the top delivers. Every other mode passes at both corners.
 
-The ECO mended the clock slew: `clocks` passes, 107 ps at most at the typical corner against 205 ps before. Every
-other step of `make signoff` passes: scan shift through all 20 chains, the four-state reset check, flat timing in
-every mode at the fast corner, the physical figures (top register skew 0.693 ns at the slow corner and 0.253 ns at the
-fast), the shift IR by slot, the IR budget across the levels and the floorplan rules. The top's `drc`, `lvs`,
-`routing`, `antenna`, `electrical`, `gatesim`, `power` and `ir` pass.
+Every other step of `make signoff` passes: scan shift through all 20 chains, the four-state reset check, flat timing
+in `func`, `capture` and `shift` at both corners, the physical figures (top register skew 0.688 ns at the slow corner
+and 0.259 ns at the fast), the shift IR by slot, the IR budget across the levels and the floorplan rules.
 
-Open: the misses above. Since 1aca39d the timing ECO ends with a second repair round in the same session, whose route
-takes only the nets that it changes. Its layout reads +0.112 ns of setup in the final report and in flat timing of `func` at the slow corner, +0.278 ns in `capture`, and -0.076 ns on one `scan_en` endpoint inside partition 0 (`runs/top_timing_eco.rst`), but `make signoff` has not yet judged it.
-`scan_en` needs the partition's own enable tree mended, which means a new partition and a new top. The record queue
-holds at most one word under the present hold-back rule, so the specification's margin of about 510 clocks of
-`obs_ready` low before closure stalls does not hold (`runs/top_mutant_survivors.rst`); the RTL or the specification
-must change.
+Open: the misses above, and the record queue, which holds at most one word under the present hold-back rule, so the
+specification's margin of about 510 clocks of `obs_ready` low before closure stalls does not hold
+(`runs/top_mutant_survivors.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 115 MHz (8.695 ns) | met at both levels in every mode at the slow, typical and fast corners with 5% OCV, except at the top: one path in `func` (-0.128 ns) and 5 recovery endpoints from `rst_n` in `capture` and `shift` (-0.004 ns) at the slow corner | `make -j6 signoff` at 4ab6c7e |
-| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 32 checks | `signoff run` at 8b2240b, after `--record --only bench`; in the `make signoff` run `record` failed on the new figure alone |
-| partition setup / hold, every mode | met | +1.093 / +0.043 ns | `make -j6 signoff` at 4ab6c7e |
-| top sign-off | `SIGNOFF PASS` | not signed off: `slack` and `mutants` missed, `levels` and `record` failed on the partition's `record` and two new figures (see Status); `clocks`, `drc`, `lvs`, `routing`, `antenna`, `electrical`, `gatesim`, `power` and `ir` among the 27 that pass | same |
-| top setup / hold, every mode | met | setup **-0.128 ns** in `func` at the slow corner (1 endpoint), recovery **-0.004 ns** in `capture` and `shift` (5 endpoints); hold +0.061 ns (fast corner) | same |
-| flat timing across the levels, 4 modes x 2 corners | met | 4 of 8: setup **-0.279 ns** in `func` (slow, the `slack` path on the kit's Liberty), **-0.031 ns** in `capture` and `shift` (slow, 22 recovery endpoints) and **-0.113 ns** from `scan_en` (slow, 24 endpoints, worst inside partition 0); hold +0.024 ns (fast) | `scripts/flat_timing.tcl`, same run |
-| clock pin slew | at most 150 ps at the typical corner | 107 ps at the top, 68 ps in the partition | sign-off's `clocks`, same run |
+| clock | 115 MHz (8.695 ns) | met at both levels in every mode at the slow, typical and fast corners with 5% OCV | `make -j6 THREADS=8 signoff` at 87b0ae5 |
+| partition sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, 32 checks | same |
+| partition setup / hold, every mode | met | +1.093 / +0.043 ns | same |
+| top sign-off | `SIGNOFF PASS` | not signed off: `mutants` missed; `record` failed on two moved figures, since written (see Status); `slack`, `clocks`, `drc`, `lvs`, `routing`, `antenna`, `electrical`, `gatesim`, `power` and `ir` among the 29 that pass | same |
+| top setup / hold, every mode | met | +0.287 / +0.071 ns | same |
+| flat timing across the levels, 4 modes x 2 corners | met | 7 of 8: `func` +0.112 ns, `capture` and `shift` +0.278 ns (slow), hold +0.024 ns (fast); **-0.076 ns** from `scan_en` (slow, 1 endpoint inside partition 0) | `scripts/flat_timing.tcl`, same run |
+| clock pin slew | at most 150 ps at the typical corner | 108 ps at the top, 68 ps in the partition | sign-off's `clocks`, same run |
 | 128-label merge table, closure in 8 clocks per row | as the requirements | 128 labels; closures of up to 30 roots end 3 scan clocks after their capture; at most 39 labels in use (bound 94) | `tb/run_bench.sh` label watch at e73ef94 |
 | list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,877 clocks on the workload; 3,874 to 3,875 after a frame that lines follow with no gap; 7,970 after a time-out (bound 8,960) | sign-off's bench figures, same run; `tb/run_bench.sh` at e73ef94 |
 | list latency (`LANES` = 4) | 1,024 + 7,680/4 = 2,944 clocks | 2,082 to 2,083 in the accept cases, 2,799 for 1,920 records | `tb/run_bench.sh` at e73ef94 |
 | obs_ready stall cost | at most one clock per stall clock | 100, 300 and 1,000-clock stalls cost 99, 299 and 999 clocks (`LANES` = 2) and 86, 286 and 986 (`LANES` = 4) | `tb/run_bench.sh` at e73ef94 |
 | bench runs on RTL | all pass | every run of `tb/run_bench.sh` (12 sign-off runs and 6 accept and queue runs at `LANES` = 2, 3 label-watch runs, 15 runs at `LANES` = 4) | `tb/run_bench.sh` at e73ef94 and 6158a68 |
-| mutants caught, top | 85% of 30, 70% of 20 control | **22 of 30** (2 proved equivalent, 2 set aside), **13 of 20**, reasons in `signoff/pending` | sign-off's `mutants`, same run, and `signoff run --only mutants` at 6158a68 |
+| mutants caught, top | 85% of 30, 70% of 20 control | **22 of 30** (2 proved equivalent, 2 set aside), **13 of 20**, reasons in `signoff/pending` | sign-off's `mutants`, same run |
 | mutants caught, partition | 85% of 30, 70% of 20 control | passes | same |
 | cells, partition | 12,500 (estimate) | 1,008 after synthesis | same run's synthesis |
 | cells, top own | 17,000 (estimate) | 49,426 after synthesis at `LANES` = 2 | same |
 | partition starting utilization | 56% of the core less macros and halos | 57.9% (79.8% with macros) | `scripts/physical_report.tcl`, same run |
-| hold buffers | under 10% of cell area | partition 1.47% (36 cells); top 0.75% (496 cells) | `scripts/physical_report.tcl`, same run |
+| hold buffers | under 10% of cell area | partition 1.47% (36 cells); top 0.76% (501 cells) | `scripts/physical_report.tcl`, same run |
 | scan | 20 chains, 4 per region, within 5% | all 20 chains shift through the final netlists under the stagger | `scripts/scan_shift.py`, same run |
-| static IR drop | 2% at 1.25 times each workload | functional 1.392% (VDD, both levels summed), shift 1.611% (VDD, top slot 4 at 1.155% plus five partition slots) | `scripts/ir_budget.py`, `scripts/shift_ir.tcl`, same run |
-| power | as measured | 71.56 mW functional; 144.03 mW in the top's shift slot with every chain filled | sign-off's `power`, `scripts/shift_ir.tcl`, same run |
+| static IR drop | 2% at 1.25 times each workload | functional 1.388% (VDD, both levels summed), shift 1.611% (VDD, top slot 4 at 1.155% plus five partition slots) | `scripts/ir_budget.py`, `scripts/shift_ir.tcl`, same run |
+| power | as measured | 71.56 mW functional; 144.07 mW in the top's shift slot with every chain filled | sign-off's `power`, `scripts/shift_ir.tcl`, same run |
 
 `runs/README.rst` lists every run.
 
