@@ -58,11 +58,12 @@ module record_output (
   assign drained = queue_count == 9'd0 && !word_valid && !read_issued;
   assign bypass = drained && slot_count != 2'(SLOTS);
 
-  // Hold the input while the queue's last word is on its way out
+  // Hold the input while the queue's last word is on its way to a free slot
   // A record taken then would go into the queue behind it, and the one port
-  // would alternate a write and a read for every record after a stall.
+  // would alternate a write and a read for every record after a stall. With
+  // every slot full that word waits, so the queue goes on taking records.
   assign rec_ready = !queue_full && !queue_read
-                  && !(queue_count == 9'd0 && (read_issued || word_valid));
+                  && !(queue_count == 9'd0 && (read_issued || word_valid) && slot_count != 2'(SLOTS));
   assign take = rec_valid && rec_ready;
   assign queue_write = take && hold_valid && !bypass;
 
