@@ -473,8 +473,9 @@ The registers that change when a list completes are covered under `Order and the
      - 0
 
 Every STATUS bit is 0 in reset. READY and READY_N rise when the clear sweep ends, at the 514th rising edge of
-``clk`` after ``rst_n`` rises, or the 515th where a synchronizer takes three edges. With ENABLE still 0, STATUS then
-reads 0x00000F01.
+``clk`` after ``rst_n`` rises, or the 515th where a synchronizer takes three edges. In ``test_mode``, where each
+region takes its reset straight from ``rst_n``, they rise at the 512th rising edge of ``test_clk``. With ENABLE
+still 0, STATUS then reads 0x00000F01.
 
 .. list-table:: CONFIG (0x07)
    :header-rows: 1
