@@ -319,10 +319,11 @@ closed records waiting for the stream, and it follows four rules:
 #. While the queue is empty and ``obs_ready`` is high, records bypass it.
 #. Queue reads have priority whenever the output can take a record.
 #. A record is written into the queue only when the output cannot take it. New closed records wait in the record
-   file while the output is reading the queue, and also while the queue is empty but its last word is still on its
-   way out (a read issued or its word waiting), because a record taken then would be written behind that word and
-   the port would alternate a write and a read for every record after it. This stalls the picks of closed records,
-   and labeling only if the file fills.
+   file while the output is reading the queue, and also while the queue is empty and its last word is still on its
+   way to a free output slot (a read issued or its word waiting), because a record taken then would be written
+   behind that word and the port would alternate a write and a read for every record after it. This stalls the
+   picks of closed records, and labeling only if the file fills. While every output slot is full, that word waits
+   and the queue goes on taking records.
 #. When the queue is full, the picks of closed records stall.
 
 The row-end captures and scans of the labeling unit never wait for ``obs_ready``. They go on, and closed records
@@ -845,14 +846,10 @@ waiting for their second row end. The proofs and the worst maps are in :doc:`lab
 Record queue
 ~~~~~~~~~~~~
 
-The queue is the 256x64 single-port table of the requirements. With ``obs_ready`` high it is bypassed. Filled, it
-would hold the records of about 17 map rows at the densest rate of 30 records per two map rows, so that
-``obs_ready`` could stay low for about 270 clocks at LANES 4, and 510 at LANES 2, before closure stalls. The RTL does
-not reach that depth. With the three output slots full, the first record written into the queue is read at once into
-the output's word register, which the output counts as room, and rule 3 then holds every new record in the record
-file until that word has moved on. The queue therefore holds one word at most (``make proofs``, ``queue_one_word``),
-and closure stalls after about six records of ``obs_ready`` low. Each clock of ``obs_ready`` low still costs at most
-one clock of list latency. This is an open fault of the RTL.
+The queue is the 256x64 single-port table of the requirements. With ``obs_ready`` high it is bypassed. It holds the
+records of about 17 map rows at the densest rate of 30 records per two map rows, so ``obs_ready`` can stay low for
+about 270 clocks at LANES 4, and 510 at LANES 2, before closure stalls. Until then closure, labeling and the readout
+go on while the records wait in the queue. Each clock of ``obs_ready`` low costs at most one clock of list latency.
 
 Other margins
 ~~~~~~~~~~~~~

@@ -49,15 +49,6 @@ PROOFS = [
         "top": "blob_labeler",
         "engine": "abc pdr",
     },
-    {
-        "name": "queue_one_word",
-        "mutant": "27: rtl/sram_1p_256x64.sv:12, u_record_output.u_queue.addr[5] stuck at 0 at the macro's A_ADDR",
-        "kind": "property",
-        "rtl": ["record_output.sv", "sram_1p_256x64.sv"],
-        "properties": ["queue_macro_stub.sv", "record_queue_props.sv"],
-        "top": "record_output",
-        "engine": "abc pdr",
-    },
 ]
 
 
