@@ -917,6 +917,9 @@ module obstacle_tb;
                      cycle < first_offer_cycle + list_ready_b[list] + list_ready_c[list]);
         3: ready = !(offer_seen &&
                      (cycle - first_offer_cycle) % (list_ready_c[list] + row_clocks) < list_ready_c[list]);
+        4: ready = !(frames_finished > list_frame[list] &&
+                     cycle >= frame_last_pixel[list_frame[list]] + 1 + list_ready_b[list] &&
+                     cycle < frame_last_pixel[list_frame[list]] + 1 + list_ready_b[list] + list_ready_c[list]);
         default: ready = 1'b1;
       endcase
 
@@ -1398,7 +1401,7 @@ module obstacle_tb;
     low = list_ready_b[index];
     case (list_ready_mode[index])
       1: stall = (low >= 256) ? 1 << 28 : 4 * (records * 256 / (256 - low) + 1) + 4000;
-      2: stall = list_ready_c[index] + 1000;
+      2, 4: stall = list_ready_c[index] + 1000;
       3: stall = (records + 128) * (list_ready_c[index] + row_clocks) + 4000;
       default: stall = 0;
     endcase
@@ -1459,6 +1462,7 @@ module obstacle_tb;
         fail($sformatf("list %0d (frame %0d) complete %0d clocks after the frame's end, before a readout can end",
                        index, f, end_cycles));
       if (test_name == "queue_stall") queue_stall_check(index);
+      if (test_name == "queue_depth") queue_depth_check(index);
       if ((frame_flags[f] & FLAG_CHECK_LATENCY) != 0) begin
         bound = latency_bound + frame_latency_slack[f];
         if (list_cycles > worst_list_cycles) worst_list_cycles = list_cycles;
@@ -1648,6 +1652,16 @@ module obstacle_tb;
   localparam int COUNT_DELAY = 64;
   localparam int STALL_CASES = 4;
   int queue_stalls [STALL_CASES] = '{0, 100, 300, 1000};
+
+  // The second list of queue_depth has obs_ready low for 400 clocks at LANES 2 and 200 at LANES 4. The filled queue
+  // holds the records of about 17 map rows at 30 records per two rows, which covers about 510 and 270 clocks.
+  localparam int QUEUE_DEPTH_CASES = 2;
+  localparam int QUEUE_DEPTH_STALL = 800 / LANES;
+
+  // allow for the STATUS polls, which take about three clocks each and fall on other clocks in each list
+  localparam int QUEUE_DEPTH_SLACK = 8;
+  localparam int QUEUE_POLL_WAIT = 16;
+  int readout_fall [QUEUE_DEPTH_CASES];
   int build_command = 0;
   int build_word = 0;
   int build_frames = 0;
@@ -1655,7 +1669,8 @@ module obstacle_tb;
 
   function automatic bit built_in(input string name);
     return name == "accept_overrun" || name == "accept_restart" || name == "accept_timeout" ||
-           name == "accept_missing_sof" || name == "accept_missing_sof_short" || name == "queue_stall";
+           name == "accept_missing_sof" || name == "accept_missing_sof_short" || name == "queue_stall" ||
+           name == "queue_depth";
   endfunction
 
   task automatic scene_put(input int op, input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
@@ -1801,6 +1816,8 @@ module obstacle_tb;
     logic [3:0] without_stripe_2;
     int errors;
     int overruns;
+    int cases;
+    int stall;
     all_stripes = 4'b1111;
     without_stripe_2 = 4'b1011;
     build_command = 0;
@@ -1876,19 +1893,24 @@ module obstacle_tb;
         overruns = 1;
       end
 
-      // the 1,920-blob map, ended by a frame of one sof pixel, once for each obs_ready stall
-      "queue_stall": begin
-        for (int i = 0; i < STALL_CASES; i++) begin
-          scene_frame(FLAG_CHECK_LATENCY, 0, 0, 1 + queue_stalls[i]);
-          scene_put(OP_READY, 32'd2, 32'(QUEUE_READY_DELAY), 32'(queue_stalls[i]));
+      // The 1,920-blob map, ended by a frame of one sof pixel, once for each obs_ready stall. queue_stall places its
+      // stalls after the first record, and queue_depth waits for the first list's readout end to place its own.
+      "queue_stall", "queue_depth": begin
+        cases = (test_name == "queue_stall") ? STALL_CASES : QUEUE_DEPTH_CASES;
+        for (int i = 0; i < cases; i++) begin
+          stall = (test_name == "queue_stall") ? queue_stalls[i] : i * QUEUE_DEPTH_STALL;
+          scene_frame(FLAG_CHECK_LATENCY, 0, 0, 1 + stall);
+          if (test_name == "queue_stall") scene_put(OP_READY, 32'd2, 32'(QUEUE_READY_DELAY), 32'(stall));
+          else scene_put(OP_READY, 32'd4, 32'h0, 32'(stall));
           scene_singletons();
           scene_stop(3);
           scene_frame(FLAG_NO_LIST, 0, QUEUE_GAP, 0);
           for (int s = 0; s < 4; s++) scene_short_line(s, 0, 1);
           scene_stop(0);
         end
-        for (int i = 0; i < STALL_CASES; i++) expect_list(2 * i, all_stripes, 1'b1);
-        errors = 4 * STALL_CASES;
+        for (int i = 0; i < cases; i++) expect_list(2 * i, all_stripes, 1'b1);
+        foreach (readout_fall[i]) readout_fall[i] = -1;
+        errors = 4 * cases;
         overruns = 0;
       end
       default: fail($sformatf("no built-in run %s", test_name));
@@ -1922,6 +1944,7 @@ module obstacle_tb;
       "accept_timeout": expect_counts_after_sof(1, 0, 4);
       "accept_missing_sof": expect_counts_after_sof(1, 4, 0);
       "accept_missing_sof_short": expect_counts_after_sof(1, 1, 3);
+      "queue_depth": queue_depth_watch();
       default: ;
     endcase
   endtask
@@ -1940,6 +1963,71 @@ module obstacle_tb;
     if (list_cycles_seen[index] > limit)
       fail($sformatf("list %0d: obs_ready low for %0d clocks delayed the list by %0d clocks", index,
                      queue_stalls[index], list_cycles_seen[index] - list_cycles_seen[0]));
+  endtask
+
+  // Poll STATUS.READOUT through each list, clocks counted from the ending sof. The first list's readout end places
+  // the stall of every later list, which starts half its length before that clock.
+  task automatic queue_depth_watch();
+    logic [31:0] data;
+    int f;
+    int start;
+    for (int index = 0; index < list_total; index++) begin
+      f = list_frame[index];
+      while (frames_finished <= f) @(frame_finished);
+      start = frame_last_pixel[f] + 1;
+
+      // wait for the readout to start, then for its end
+      data = '0;
+      while (!data[STATUS_READOUT]) begin
+        register_read(REG_STATUS, data);
+        if (cycle > start + READOUT_TIMEOUT) fail($sformatf("list %0d: STATUS.READOUT never set", index));
+      end
+      while (data[STATUS_READOUT]) begin
+        register_read(REG_STATUS, data);
+        if (cycle > start + READOUT_TIMEOUT)
+          fail($sformatf("list %0d: STATUS.READOUT still set %0d clocks after the ending sof", index, cycle - start));
+      end
+      readout_fall[index] = register_present_cycle - start;
+      $display("queue_depth: list %0d, STATUS.READOUT first reads 0 at clock %0d", index, readout_fall[index]);
+
+      // place the later stalls
+      if (index == 0) begin
+        for (int later = 1; later < list_total; later++) begin
+          list_ready_b[later] = readout_fall[0] - list_ready_c[later] / 2;
+          $display("queue_depth: list %0d will have obs_ready low from clock %0d to %0d", later, list_ready_b[later],
+                   list_ready_b[later] + list_ready_c[later] - 1);
+        end
+      end
+    end
+  endtask
+
+  // While the queue takes the records of the stall, the readout ends as it does without one, and each clock of
+  // obs_ready low costs at most one clock of list latency
+  task automatic queue_depth_check(input int index);
+    int stall_end;
+    int limit;
+    for (int k = 0; k < QUEUE_POLL_WAIT && readout_fall[index] < 0; k++) @(negedge clk);
+    if (readout_fall[index] < 0) fail($sformatf("list %0d complete before STATUS.READOUT was seen to fall", index));
+    if (index == 0) begin
+      $display("queue_depth: no stall, READOUT falls by clock %0d, list complete at clock %0d", readout_fall[0],
+               list_cycles_seen[0] - 1);
+      return;
+    end
+    stall_end = list_ready_b[index] + list_ready_c[index];
+    limit = list_cycles_seen[0] + list_ready_c[index];
+    $display("queue_depth: obs_ready low from clock %0d to %0d, READOUT falls by clock %0d (%0d without the stall)",
+             list_ready_b[index], stall_end - 1, readout_fall[index], readout_fall[0]);
+    $display("queue_depth: list complete at clock %0d (%0d without the stall), limit %0d", list_cycles_seen[index] - 1,
+             list_cycles_seen[0] - 1, limit - 1);
+    if (readout_fall[index] >= stall_end)
+      fail($sformatf("list %0d: STATUS.READOUT fell by clock %0d, after obs_ready low ended at clock %0d", index,
+                     readout_fall[index], stall_end - 1));
+    if (readout_fall[index] > readout_fall[0] + QUEUE_DEPTH_SLACK)
+      fail($sformatf("list %0d: obs_ready low delayed the end of the readout by %0d clocks, more than %0d", index,
+                     readout_fall[index] - readout_fall[0], QUEUE_DEPTH_SLACK));
+    if (list_cycles_seen[index] > limit)
+      fail($sformatf("list %0d: obs_ready low for %0d clocks delayed the list by %0d clocks", index,
+                     list_ready_c[index], list_cycles_seen[index] - list_cycles_seen[0]));
   endtask
 
   // a later scene of the same run replaces the watchdog of the one before
@@ -2337,7 +2425,7 @@ module obstacle_tb;
       scenes = '{test_name};
       case (test_name)
         "overrun": scenes = '{test_name, "accept_restart", "accept_timeout", "accept_missing_sof_short"};
-        "backpressure": scenes = '{test_name, "queue_stall"};
+        "backpressure": scenes = '{test_name, "queue_stall", "queue_depth"};
         "labels": scenes = '{test_name, "slot_folds"};
         default: ;
       endcase

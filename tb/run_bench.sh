@@ -128,7 +128,8 @@ run_all "$build" \
     "+test=accept_timeout" \
     "+test=accept_missing_sof" \
     "+test=accept_missing_sof_short" \
-    "+test=queue_stall"
+    "+test=queue_stall" \
+    "+test=queue_depth"
 echo "label watch runs"
 run_all "$build/watch" \
     "+test=labels" \
@@ -150,6 +151,7 @@ run_all "$wide" \
     "+test=accept_timeout" \
     "+test=accept_missing_sof" \
     "+test=accept_missing_sof_short" \
-    "+test=queue_stall"
+    "+test=queue_stall" \
+    "+test=queue_depth"
 echo "$failures failed"
 [ $failures -eq 0 ]
