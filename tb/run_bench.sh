@@ -72,6 +72,7 @@ build_bench "$wide"
 
 # run one bench over a list of runs, each with the clock period last; runs named on the command line, or all
 only=("$@")
+matched=()
 run_all() {
     local folder=$1
     shift
@@ -84,6 +85,7 @@ run_all() {
         if [ ${#only[@]} -gt 0 ] && ! printf '%s\n' "${only[@]}" | grep -qx "${name#test=}"; then
             continue
         fi
+        matched+=("${name#test=}")
         log="$folder/${name//[=,]/_}.log"
         times=$( { time "$folder/obj_dir/obstacle_tb" $run +period_ns=8.695 > "$log" 2>&1; echo $? > "$log.status"; } 2>&1 )
         status=$(cat "$log.status")
@@ -153,5 +155,13 @@ run_all "$wide" \
     "+test=accept_missing_sof_short" \
     "+test=queue_stall" \
     "+test=queue_depth"
+
+# fail on a named run that matched none
+for wanted in "${only[@]}"; do
+    if ! printf '%s\n' "${matched[@]}" | grep -qx "$wanted"; then
+        echo "no run named $wanted"
+        failures=$((failures + 1))
+    fi
+done
 echo "$failures failed"
 [ $failures -eq 0 ]
