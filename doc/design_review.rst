@@ -109,7 +109,7 @@ names the run or script that checks each fix.
      - serious
      - Queue reads have priority whenever the output can take a record, a record is written into the queue only when
        the output cannot take it, and closed records wait in the live record file meanwhile.
-     - ``+test=backpressure``
+     - ``+test=backpressure``, ``+test=queue_stall``, ``+test=queue_depth``
    * - 14
      - A closed blob still waiting to drain is captured again at the next row end, which sends a duplicate record or,
        after its label is reused, closes a live blob early.
