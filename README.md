@@ -28,6 +28,11 @@ timed as data (flat timing's `scan_en` run, 4.0 ns at the port, 5.7 ns at the pa
 gives shift power fills every chain before its measured window. Since 660b359 the top's clock tree clones each enable
 gate near its registers and holds the gates apart, and since a49976e the repair on routed wires is a stage of its own.
 
+Since 5b5b160 the record output holds its input behind the queue's last word only while an output slot is free for
+that word, so the queue takes records for the whole of an `obs_ready` stall and closure, labeling and the readout go
+on meanwhile (bench run `queue_depth`). Since d0c9c03 the partition's flow budget for `scan_en` is 7.0 ns at its pin
+instead of 5.7 ns. Neither change is laid out yet: the layout in the table below is of the RTL of 1c5c3f9.
+
 Both levels were laid out anew from an empty build folder on these changes (`runs/top_mended_build.rst`). The top
 then went through the timing ECO stage of 1aca39d on its routed database, which repairs again after its full route
 and routes only the nets that it changes (`runs/top_timing_eco.rst`), and both levels were judged by
@@ -52,9 +57,8 @@ Every other step of `make signoff` passes: scan shift through all 20 chains, the
 in `func`, `capture` and `shift` at both corners, the physical figures (top register skew 0.688 ns at the slow corner
 and 0.259 ns at the fast), the shift IR by slot, the IR budget across the levels and the floorplan rules.
 
-Open: the misses above, and the record queue, which holds at most one word under the present hold-back rule, so the
-specification's margin of about 510 clocks of `obs_ready` low before closure stalls does not hold
-(`runs/top_mutant_survivors.rst`).
+Open: the misses above, and a new layout of both levels with the changes of 5b5b160 and d0c9c03, then `make
+signoff` on it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,8 +72,8 @@ specification's margin of about 510 clocks of `obs_ready` low before closure sta
 | 128-label merge table, closure in 8 clocks per row | as the requirements | 128 labels; closures of up to 30 roots end 3 scan clocks after their capture; at most 39 labels in use (bound 94) | `tb/run_bench.sh` label watch at e73ef94 |
 | list latency (`LANES` = 2) | 1,024 + 7,680/2 = 4,864 clocks | 3,877 clocks on the workload; 3,874 to 3,875 after a frame that lines follow with no gap; 7,970 after a time-out (bound 8,960) | sign-off's bench figures, same run; `tb/run_bench.sh` at e73ef94 |
 | list latency (`LANES` = 4) | 1,024 + 7,680/4 = 2,944 clocks | 2,082 to 2,083 in the accept cases, 2,799 for 1,920 records | `tb/run_bench.sh` at e73ef94 |
-| obs_ready stall cost | at most one clock per stall clock | 100, 300 and 1,000-clock stalls cost 99, 299 and 999 clocks (`LANES` = 2) and 86, 286 and 986 (`LANES` = 4) | `tb/run_bench.sh` at e73ef94 |
-| bench runs on RTL | all pass | every run of `tb/run_bench.sh` (12 sign-off runs and 6 accept and queue runs at `LANES` = 2, 3 label-watch runs, 15 runs at `LANES` = 4) | `tb/run_bench.sh` at e73ef94 and 6158a68 |
+| obs_ready stall cost | at most one clock per stall clock | 100, 300 and 1,000-clock stalls cost 38, 145 and 721 clocks (`LANES` = 2) and 61, 196 and 872 (`LANES` = 4); a stall of 400 clocks (200 at `LANES` = 4) over the end of the readout leaves the readout's end where it is without the stall, within 3 clocks | `tb/run_bench.sh` at 5b5b160; `queue_depth` at af30973 |
+| bench runs on RTL | all pass | every run of `tb/run_bench.sh` (12 sign-off runs and 7 accept and queue runs at `LANES` = 2, 3 label-watch runs, 16 runs at `LANES` = 4) | `tb/run_bench.sh` at af30973 |
 | mutants caught, top | 85% of 30, 70% of 20 control | **22 of 30** (2 proved equivalent, 2 set aside), **13 of 20**, reasons in `signoff/pending` | sign-off's `mutants`, same run |
 | mutants caught, partition | 85% of 30, 70% of 20 control | passes | same |
 | cells, partition | 12,500 (estimate) | 1,008 after synthesis | same run's synthesis |
