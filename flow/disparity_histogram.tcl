@@ -96,7 +96,7 @@ set port_diodes 1
 set diode_displacement {20 8}
 set antenna_iterations 3
 set antenna_margin 10
-set antenna_rounds 2
+set antenna_rounds 4
 
 # finish
 # Each mode of the sign-off constraints is reported with its clock and its
