@@ -48,7 +48,8 @@ The top `obstacle_extractor` is **not signed off**. It passes 29 checks, among t
 with its figure:
 
 - `mutants`: 22 of 30 caught (bar 26) and 13 of 20 in control logic (bar 14) since the bench case `slot_folds`
-  (`runs/top_mutant_survivors.rst`). The other survivors change no port on this RTL.
+  (`runs/top_mutant_survivors.rst`). The other survivors change no port on this RTL. On the RTL of 5b5b160,
+  `signoff run --only mutants` at 770de40 catches 23 of 30 and 14 of 20, which meets the control bar.
 - flat timing: `scan_en` at the slow corner misses by 0.076 ns on one endpoint, the test enable of a clock gate inside
   partition 0, where a chain of weak buffers takes 2.7 ns from the pin. The partition's flow budget for `scan_en`
   (5.7 ns) was 0.2 ns short of what the top delivers. Every other mode passes at both corners.
