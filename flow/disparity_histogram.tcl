@@ -90,15 +90,13 @@ set layer_adjustments {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0}
 # top's wires to it, and moves at most diode_displacement (x, y in um) to
 # find room. Long nets inside the partition are repaired on the global
 # routes, and what the detailed routes still break gets at most
-# antenna_rounds more rounds of diodes and detailed routing. At a ratio margin
-# of 10% a scan enable net of eight gates stayed at a ratio of 364 against
-# 200 through four rounds, one diode a round, so the margin is 30%.
+# antenna_rounds more rounds of diodes and detailed routing.
 set diode_cell sg13g2_antennanp
 set port_diodes 1
 set diode_displacement {20 8}
 set antenna_iterations 3
-set antenna_margin 30
-set antenna_rounds 4
+set antenna_margin 10
+set antenna_rounds 2
 
 # finish
 # Each mode of the sign-off constraints is reported with its clock and its

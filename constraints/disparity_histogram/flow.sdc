@@ -28,8 +28,8 @@ set_false_path -hold -from [get_ports rst_n]
 # test_mode and scan_en stay free here, so that placement and repair see shift and capture paths as well as
 # functional ones. test_mode reaches this pin with the scan inputs, so it takes their budget of 4.7 ns.
 # The top counts scan_en's 4.0 ns from its own mean clock arrival, about 0.6 ns after this partition's mean
-# arrival there, and its port buffer and repeater chain take about 1.3 ns to this pin, so scan_en reaches the pin
-# 5.9 ns after this partition's mean arrival. The budget of 7.0 ns leaves 1.1 ns for a new top layout.
+# arrival there, and its port wire, port buffer and repeater chain take about 1.3 ns to this pin, so scan_en
+# reaches the pin 5.9 ns after this partition's mean arrival. The budget of 6.3 ns leaves 0.4 ns for a new top.
 set_input_delay {*}$test_edge -min 0.0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$test_edge -max 4.7 [get_ports test_mode]
-set_input_delay {*}$test_edge -max 7.0 [get_ports scan_en]
+set_input_delay {*}$test_edge -max 6.3 [get_ports scan_en]
