@@ -96,7 +96,7 @@ The flow constraints leave ``test_mode`` and ``scan_en`` free, so that
 placement, the clock tree and timing repair see functional, capture and shift
 paths at once. Both clocks are defined there. Placement, the clock tree and
 repair time ``scan_en`` against ``test_clk`` with the same budget at the top's
-port (6.3 ns at the partition's pin, see Port budgets) and repair its paths.
+port (5.7 ns at the partition's pin, see Port budgets) and repair its paths.
 The repair stage and the timing ECO keep a false path from the ``test_mode``
 port, because ``test_mode`` is static. The partition's view counts the setup
 of its ``scan_en`` pin from its clock pin, while the clock gates inside take
@@ -203,12 +203,9 @@ clock to output, wire and setup time.
      - as ``scan_in``
    * - ``scan_en`` (flow only)
      - in
-     - 6.3 ns of ``test_clk``'s 10.0 ns
-     - 4.0 ns at the top's south pin, counted from the top's mean clock
-       arrival, which comes about 0.6 ns after the partition's, plus about
-       1.3 ns for the top's port wire, port buffer and repeater chain,
-       because one port drives all four partitions across the die, and
-       0.4 ns of margin
+     - 5.7 ns of ``test_clk``'s 10.0 ns
+     - 4.0 ns at the top's south pin plus 1.7 ns of the top's wire, because
+       one port drives all four partitions across the die
 
 The partition's clock pin is named ``clk`` in every mode. Its clock is named
 ``clk`` in ``func`` and ``test_clk`` in ``capture`` and ``shift``.

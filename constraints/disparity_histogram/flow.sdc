@@ -26,10 +26,9 @@ set_false_path -hold -from [get_ports rst_n]
 
 # Test controls
 # test_mode and scan_en stay free here, so that placement and repair see shift and capture paths as well as
-# functional ones. test_mode reaches this pin with the scan inputs, so it takes their budget of 4.7 ns.
-# The top counts scan_en's 4.0 ns from its own mean clock arrival, about 0.6 ns after this partition's mean
-# arrival there, and its port wire, port buffer and repeater chain take about 1.3 ns to this pin, so scan_en
-# reaches the pin 5.9 ns after this partition's mean arrival. The budget of 6.3 ns leaves 0.4 ns for a new top.
+# functional ones. test_mode reaches this pin with the scan inputs, so it takes their budget of 4.7 ns. scan_en
+# runs from one port on the top's south edge to all four partitions across the die, so it takes 1.7 ns of the
+# top's wire where the scan inputs take 0.7, and its budget here is 5.7 ns of the test clock's 10.0.
 set_input_delay {*}$test_edge -min 0.0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$test_edge -max 4.7 [get_ports test_mode]
-set_input_delay {*}$test_edge -max 6.3 [get_ports scan_en]
+set_input_delay {*}$test_edge -max 5.7 [get_ports scan_en]
