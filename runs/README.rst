@@ -595,3 +595,14 @@ says otherwise. A dash means the stage did not produce the figure.
      - 0 markers; 0 antenna nets; ``drc`` and ``lvs`` pass
      - clock slew 108 ps at typical
      - ``top_timing_eco.rst``
+   * - partition ``scan_en`` budget of 7.0 and 6.3 ns
+     - d0c9c03, f048add, 26b4f12, 861f4b9
+     - partition
+     - sign-off (7.0 ns: ``antenna`` 3 nets; 6.3 ns: ``electrical`` 1 pin, 87.45 fF of 64)
+     - +0.803 and +0.897 (sign-off)
+     - 0.000
+     - +0.077 and +0.076 (fast)
+     - 0
+     - 3, 1 and 0 antenna nets after the last round
+     - cell area 40,476 and 40,708
+     - ``partition_scan_en.rst``

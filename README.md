@@ -30,8 +30,9 @@ gate near its registers and holds the gates apart, and since a49976e the repair 
 
 Since 5b5b160 the record output holds its input behind the queue's last word only while an output slot is free for
 that word, so the queue takes records for the whole of an `obs_ready` stall and closure, labeling and the readout go
-on meanwhile (bench run `queue_depth`). Since d0c9c03 the partition's flow budget for `scan_en` is 7.0 ns at its pin
-instead of 5.7 ns. Neither change is laid out yet: the layout in the table below is of the RTL of 1c5c3f9.
+on meanwhile (bench run `queue_depth`). That change is not laid out yet: the layout in the table below is of the RTL
+of 1c5c3f9. Partitions built with a larger `scan_en` budget at the pin failed their antenna or electrical checks, so
+the partition stays the signed-off one (`runs/partition_scan_en.rst`).
 
 Both levels were laid out anew from an empty build folder on these changes (`runs/top_mended_build.rst`). The top
 then went through the timing ECO stage of 1aca39d on its routed database, which repairs again after its full route
@@ -58,8 +59,7 @@ Every other step of `make signoff` passes: scan shift through all 20 chains, the
 in `func`, `capture` and `shift` at both corners, the physical figures (top register skew 0.688 ns at the slow corner
 and 0.259 ns at the fast), the shift IR by slot, the IR budget across the levels and the floorplan rules.
 
-Open: the misses above, and a new layout of both levels with the changes of 5b5b160 and d0c9c03, then `make
-signoff` on it.
+Open: the misses above, and a new layout of the top with the change of 5b5b160, then `make signoff` on it.
 
 | target | specification | measured | run |
 |---|---|---|---|
