@@ -332,7 +332,9 @@ register port's budget is the largest because its master sits across the die.
 ``rst_n`` is asynchronous. Its bound of 5.0 ns lets a release on the falling edge of ``test_clk`` settle before the
 next rising edge, and it has no removal check. ``test_mode`` and ``scan_en`` are held by case analysis in each
 sign-off mode. ``scan_en`` is also timed as a data input against ``test_clk`` with the scan budget of 4.0 ns, setup
-and hold at the slow and fast corners, across both levels flat, so drive it like a scan input. ``test_mode`` is
+and hold at the slow and fast corners, across both levels flat, so drive it like a scan input. On the layout of
+the timing ECO of 1aca39d (``make signoff`` at 87b0ae5), one clock gate's test enable in partition 0 misses that
+budget by 0.076 ns at the slow corner, so allow ``scan_en`` 0.1 ns more than a scan input. ``test_mode`` is
 static in test, set before ``test_clk`` starts and changed only with both clocks stopped (see `Clocks and modes`_),
 so it is not timed as data. The reasons for every exception are in the Timing constraints chapter.
 
