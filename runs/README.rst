@@ -606,3 +606,14 @@ says otherwise. A dash means the stage did not produce the figure.
      - 3, 1 and 0 antenna nets after the last round
      - cell area 40,476 and 40,708
      - ``partition_scan_en.rst``
+   * - top of the record queue mend, on the signed-off partition
+     - 1085682 (RTL of 5b5b160)
+     - top
+     - detailed route of the eco stage (0 markers); stopped at the start of the repair stage
+     - -1.318 (global route, merge table path in the labeler)
+     - -14.426
+     - -0.015
+     - 0
+     - 0 markers after the eco stage's route
+     - wire length 5.58 m
+     - ``top_timing_eco.rst``

@@ -239,3 +239,12 @@ The top counts the 4.0 ns budget from its own mean clock arrival (3.79 ns at the
 the partition's mean register arrival in the top, and its port buffer and repeater chain take 1.28 ns to the
 partition pin, so ``scan_en`` reaches the pin 5.9 ns after the partition's mean arrival. The partition's flow budget
 was 5.7 ns, so its repair left that chain.
+
+New top layout
+--------------
+
+The top is laid out again for the record queue mend of 5b5b160, on the signed-off partition
+(``PARTITION_FROZEN=1``, ``THREADS=8``). Global routing read -1.318 ns of setup (TNS -14.426 ns, hold -0.015 ns) on
+a merge table path of the labeler, against -0.656 ns in the build of 1c5c3f9, and the eco stage's detailed route
+took 75 minutes to 0 markers. The run was stopped at the start of the repair stage. The repair stage, the timing ECO,
+the final stage and ``make signoff`` on this layout have not run.
