@@ -245,6 +245,6 @@ New top layout
 
 The top is laid out again for the record queue mend of 5b5b160, on the signed-off partition
 (``PARTITION_FROZEN=1``, ``THREADS=8``). Global routing read -1.318 ns of setup (TNS -14.426 ns, hold -0.015 ns) on
-a merge table path of the labeler, against -0.656 ns in the build of 1c5c3f9, and the eco stage's detailed route
-took 75 minutes to 0 markers. The run was stopped at the start of the repair stage. The repair stage, the timing ECO,
+a merge table path of the labeler, against -0.656 ns in the build of 1c5c3f9. The eco stage took 75 minutes, 64 of them
+in its detailed route, which ended at 0 markers. The run was stopped at the start of the repair stage. The repair stage, the timing ECO,
 the final stage and ``make signoff`` on this layout have not run.
