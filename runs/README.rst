@@ -609,11 +609,22 @@ says otherwise. A dash means the stage did not produce the figure.
    * - top of the record queue mend, on the signed-off partition
      - 1085682 (RTL of 5b5b160)
      - top
-     - detailed route of the eco stage (0 markers); stopped at the start of the repair stage
+     - detailed route of the eco stage (0 markers)
      - -1.318 (global route, merge table path in the labeler)
      - -14.426
      - -0.015
      - 0
      - 0 markers after the eco stage's route
      - wire length 5.58 m
+     - ``top_timing_eco.rst``
+   * - repair stage of the same layout, ``THREADS=12``
+     - 7c7b3a1 (flow of 1085682)
+     - top
+     - end of the repair stage; stopped at the start of the timing ECO stage
+     - -2.743 extracted on the first round's route, repaired to +0.143 before the last full route
+     - -115.237 (before that repair)
+     - +0.050 (after the repair)
+     - 0
+     - 114 markers and 28 antenna nets after the last full route
+     - \-
      - ``top_timing_eco.rst``

@@ -246,5 +246,41 @@ New top layout
 The top is laid out again for the record queue mend of 5b5b160, on the signed-off partition
 (``PARTITION_FROZEN=1``, ``THREADS=8``). Global routing read -1.318 ns of setup (TNS -14.426 ns, hold -0.015 ns) on
 a merge table path of the labeler, against -0.656 ns in the build of 1c5c3f9. The eco stage took 75 minutes, 64 of them
-in its detailed route, which ended at 0 markers. The run was stopped at the start of the repair stage. The repair stage, the timing ECO,
-the final stage and ``make signoff`` on this layout have not run.
+in its detailed route, which ended at 0 markers.
+
+The repair stage then ran on that ``eco.odb`` at 7c7b3a1 (flow content unchanged since 1085682) at ``THREADS=12``,
+from 13:37 to 19:34 UTC (21,429 s), alone on the machine apart from the partition's ``signoff run`` and a
+``signoff run --only mutants`` in its first 45 minutes and a CI run later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow constraints, kit's Liberty, extracted wires)
+     - build of 1c5c3f9
+     - this layout
+   * - first round: extracted, then repaired
+     - -0.376 ns (TNS -2.121 ns), then +0.061 ns
+     - -1.031 ns, hold -0.117 ns, then +0.011 ns, hold +0.050 ns
+   * - first round's changes and full route
+     - 917 changed nets, 49 min (``THREADS=8``)
+     - 294 and then 35 buffers on nets over the margins, 25 hold buffers, 1,197 changed nets; 57 min
+   * - last round, on the first round's route: extracted, then repaired
+     - -0.419 ns (TNS -1.612 ns)
+     - **-2.743 ns** (TNS -115.237 ns, hold -0.047 ns), then +0.143 ns, hold +0.050 ns
+   * - last round's changes and full route
+     - 247 changed nets, 50 min
+     - 216 buffers on 143 nets, 14 hold buffers, 591 changed nets; 52 min
+   * - antenna nets after each route, then diode rounds
+     - 67, 43, then 2 and 0, each diode round's changed nets routed to 0 markers in about 5 minutes
+     - 91, 79, then 39, 24 and 28: each diode round's route of its changed nets (79, 39, 24 nets) ended with
+       markers (61, 84, 113), so each fell back to a full route of the level (57, 54 and 55 minutes of detailed routing)
+
+The detailed routes of the diode rounds' changed nets took 11, 7 and 8 minutes. Their markers were not read. The last round's full route undid most of the first round's repair, as on the build of 660b359 (run C of
+``top_repair_routes.rst``, -1.149 ns), and more: the first round changed 1,197 nets, against 917 on the build of
+1c5c3f9. The stage's last full route, after the third diode round, ended with 114 markers and 28 antenna nets; the
+timing ECO stage routes the level again from no wires and has diode rounds of its own.
+
+The timing ECO stage, the final stage and ``make signoff`` have not run on this layout: together they take about
+3 h 20 min (``make -j6 THREADS=12 -o step-signoff-disparity_histogram signoff`` once the partition's sign-off run
+has passed in the same build folder). The partition's ``signoff run`` at 7c7b3a1, on its unchanged GDS, gave
+``SIGNOFF PASS`` (32 checks, setup +1.093 ns, hold +0.043 ns).

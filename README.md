@@ -30,8 +30,10 @@ gate near its registers and holds the gates apart, and since a49976e the repair 
 
 Since 5b5b160 the record output holds its input behind the queue's last word only while an output slot is free for
 that word, so the queue takes records for the whole of an `obs_ready` stall and closure, labeling and the readout go
-on meanwhile (bench run `queue_depth`). That change is not laid out yet: the layout in the table below is of the RTL
-of 1c5c3f9. Partitions built with a larger `scan_en` budget at the pin failed their antenna or electrical checks, so
+on meanwhile (bench run `queue_depth`). That change is not laid out to the end yet: the layout in the table below is of
+the RTL of 1c5c3f9. The top's new layout for it, on the signed-off partition, has reached the end of the repair stage, whose last
+full route ended with 114 markers and 28 antenna nets, which the timing ECO stage routes again from no wires
+(`runs/top_timing_eco.rst`, section New top layout); the timing ECO, the final stage and `make signoff` on it remain. Partitions built with a larger `scan_en` budget at the pin failed their antenna or electrical checks, so
 the partition stays the signed-off one (`runs/partition_scan_en.rst`).
 
 Both levels were laid out anew from an empty build folder on these changes (`runs/top_mended_build.rst`). The top
@@ -50,7 +52,8 @@ with its figure:
 
 - `mutants`: 22 of 30 caught (bar 26) and 13 of 20 in control logic (bar 14) since the bench case `slot_folds`
   (`runs/top_mutant_survivors.rst`). The other survivors change no port on this RTL. On the RTL of 5b5b160,
-  `signoff run --only mutants` at 770de40 catches 23 of 30 and 14 of 20, which meets the control bar.
+  `signoff run --only mutants` at 770de40 catches 23 of 30 and 14 of 20, which meets the control bar, and again at
+  7c7b3a1 with `signoff` 1.6d, whose prover still leaves survivors 0, 2 and 15 undecided.
 - flat timing: `scan_en` at the slow corner misses by 0.076 ns on one endpoint, the test enable of a clock gate inside
   partition 0, where a chain of weak buffers takes 2.7 ns from the pin. The partition's flow budget for `scan_en`
   (5.7 ns) was 0.2 ns short of what the top delivers. Every other mode passes at both corners.
@@ -59,7 +62,8 @@ Every other step of `make signoff` passes: scan shift through all 20 chains, the
 in `func`, `capture` and `shift` at both corners, the physical figures (top register skew 0.688 ns at the slow corner
 and 0.259 ns at the fast), the shift IR by slot, the IR budget across the levels and the floorplan rules.
 
-Open: the misses above, and a new layout of the top with the change of 5b5b160, then `make signoff` on it.
+Open: the misses above, and the new layout of the top with the change of 5b5b160 (timing ECO, final stage), then
+`make signoff` on it.
 
 | target | specification | measured | run |
 |---|---|---|---|
