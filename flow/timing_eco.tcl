@@ -40,6 +40,103 @@ keep_port_nets
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Nets routed around the memories
+# The repair stage's diode rounds route their changed nets globally around
+# the wires of every other net. Some of those routes ran west over the
+# memories on Metal5, down the column west of them and back east:
+# extracted_net_17933797 has its pins within x 311 to 409 um and guides from
+# x 43 um. Each route of the level on those guides ended with the same shorts
+# on Metal5 over the memories (61, 84, then 114 markers, 59 of the 114
+# against the supply grid's via stacks to the memories' pins), and this stage
+# read -3.604 ns of setup on such wires. The detours start where the channel
+# east of the memories has no vertical track left. So before each route of
+# the level, the nets whose guides reach more than detour_margin um beyond
+# their pins, and every net with a guide in that channel (channel_width um
+# wide), lose their wires, and the global route routes them again together.
+# Metal5 over the memories is derated by memory_metal5_adjustment for those
+# via stacks.
+set detour_margin 50
+set channel_width 75
+set memory_metal5_adjustment 0.3
+set memory_box {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK" || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {$memory_box eq ""} {
+    set memory_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $memory_box x0 y0 x1 y1
+    set memory_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+if {$memory_box eq ""} {
+  error "timing_eco: no memory macro found for the detour check"
+}
+lassign $memory_box memory_x0 memory_y0 memory_x1 memory_y1
+set_global_routing_region_adjustment [list [expr {double($memory_x0) / $dbu}] [expr {double($memory_y0) / $dbu}] \
+  [expr {double($memory_x1) / $dbu}] [expr {double($memory_y1) / $dbu}]] \
+  -layer Metal5 -adjustment $memory_metal5_adjustment
+
+proc take_detoured_nets {} {
+  global detour_margin channel_width dbu memory_x1 memory_y0 memory_y1
+  set margin [expr {$detour_margin * $dbu}]
+  set channel_x1 [expr {$memory_x1 + $channel_width * $dbu}]
+  set detoured 0
+  set channel 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+      }
+    }
+    if {![llength $boxes]} {
+      continue
+    }
+    set px0 [[lindex $boxes 0] xMin]
+    set py0 [[lindex $boxes 0] yMin]
+    set px1 [[lindex $boxes 0] xMax]
+    set py1 [[lindex $boxes 0] yMax]
+    foreach box $boxes {
+      set px0 [expr {min($px0, [$box xMin])}]
+      set py0 [expr {min($py0, [$box yMin])}]
+      set px1 [expr {max($px1, [$box xMax])}]
+      set py1 [expr {max($py1, [$box yMax])}]
+    }
+    set take ""
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {max($px0 - [$box xMin], [$box xMax] - $px1, $py0 - [$box yMin], [$box yMax] - $py1) > $margin} {
+        set take detoured
+        break
+      }
+      if {[$box xMax] > $memory_x1 && [$box xMin] < $channel_x1 && [$box yMax] > $memory_y0 && [$box yMin] < $memory_y1} {
+        set take channel
+      }
+    }
+    if {$take ne ""} {
+      odb::dbWire_destroy [$net getWire]
+      incr $take
+    }
+  }
+  puts "Took the wires of $detoured nets that detour and $channel more in the channel east of the memories"
+  return [expr {$detoured + $channel}]
+}
+rename route_level route_level_on_kept_guides
+proc route_level {prefix} {
+  take_detoured_nets
+  route_level_on_kept_guides $prefix
+}
+
 # Constraints of this stage
 # The same exceptions as the repair stage, with the same reasons: test_mode
 # is static in test, and rst_n keeps a margin for the partitions' reset trees.
