@@ -50,11 +50,13 @@ set dbu [$block getDbUnitsPerMicron]
 # against the supply grid's via stacks to the memories' pins), and this stage
 # read -3.604 ns of setup on such wires. The detours start where the channel
 # east of the memories has no vertical track left. So before each route of
-# the level, the nets whose guides reach more than detour_margin um beyond
-# their pins, and every net with a guide in that channel (channel_width um
-# wide), lose their wires, and the global route routes them again together.
-# Metal5 over the memories is derated by memory_metal5_adjustment for those
-# via stacks.
+# the level, the nets whose guides cross the memories on Metal5 and reach
+# more than detour_margin um beyond their pins, and every net with a guide in
+# that channel (channel_width um wide), lose their wires, and the global
+# route routes them again together. Metal5 over the memories is derated by
+# memory_metal5_adjustment for those via stacks. Taking every net that
+# detours anywhere (780 nets) with the channel left the global route with an
+# overflow of 754 across the band.
 set detour_margin 50
 set channel_width 75
 set memory_metal5_adjustment 0.3
@@ -81,7 +83,7 @@ set_global_routing_region_adjustment [list [expr {double($memory_x0) / $dbu}] [e
   -layer Metal5 -adjustment $memory_metal5_adjustment
 
 proc take_detoured_nets {} {
-  global detour_margin channel_width dbu memory_x1 memory_y0 memory_y1
+  global detour_margin channel_width dbu memory_x0 memory_x1 memory_y0 memory_y1
   set margin [expr {$detour_margin * $dbu}]
   set channel_x1 [expr {$memory_x1 + $channel_width * $dbu}]
   set detoured 0
@@ -112,23 +114,32 @@ proc take_detoured_nets {} {
       set px1 [expr {max($px1, [$box xMax])}]
       set py1 [expr {max($py1, [$box yMax])}]
     }
+    set far 0
+    set over 0
     set take ""
     foreach guide [$net getGuides] {
       set box [$guide getBox]
       if {max($px0 - [$box xMin], [$box xMax] - $px1, $py0 - [$box yMin], [$box yMax] - $py1) > $margin} {
-        set take detoured
-        break
+        set far 1
       }
-      if {[$box xMax] > $memory_x1 && [$box xMin] < $channel_x1 && [$box yMax] > $memory_y0 && [$box yMin] < $memory_y1} {
-        set take channel
+      if {[$box yMax] > $memory_y0 && [$box yMin] < $memory_y1} {
+        if {[[$guide getLayer] getName] eq "Metal5" && [$box xMax] > $memory_x0 && [$box xMin] < $memory_x1} {
+          set over 1
+        }
+        if {[$box xMax] > $memory_x1 && [$box xMin] < $channel_x1} {
+          set take channel
+        }
       }
+    }
+    if {$far && $over} {
+      set take detoured
     }
     if {$take ne ""} {
       odb::dbWire_destroy [$net getWire]
       incr $take
     }
   }
-  puts "Took the wires of $detoured nets that detour and $channel more in the channel east of the memories"
+  puts "Took the wires of $detoured nets that detour over the memories and $channel more in the channel east of them"
   return [expr {$detoured + $channel}]
 }
 rename route_level route_level_on_kept_guides
@@ -174,7 +185,12 @@ report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_co
 # 205 ps at typical, over the 150 ps limit. Loads farther than
 # clock_split_reach from their driver move to a copy of the driver, fed from
 # the same net and placed at their centre, so their clock arrives as their
-# neighbours' does.
+# neighbours' does. Where every load is that far, the copy takes them all and
+# the driver, left driving nothing, is removed with its net: kept, it was a
+# net of one pin that the global router skips and the detailed router stops
+# on (DRT-0222, on two leaf buffers of this layout). Moving the driver
+# instead left it off the site grid, since the legalization below holds
+# every cell whose master is unchanged.
 set clock_split_slew 0.18
 set clock_split_reach 150.0
 set clock_splits 0
@@ -203,10 +219,12 @@ foreach name [dict keys $split_nets] {
   set driver_x [[$driver getBBox] xCenter]
   set driver_y [[$driver getBBox] yCenter]
   set far {}
+  set loads 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
+    incr loads
     set box [$iterm getBBox]
     set reach [expr {double(abs([$box xCenter] - $driver_x) + abs([$box yCenter] - $driver_y)) / $dbu}]
     if {$reach > $clock_split_reach} {
@@ -235,6 +253,11 @@ foreach name [dict keys $split_nets] {
     $iterm connect $copy_net
   }
   puts "Clock net $name: [llength $far] of its loads moved to [$copy getName]"
+  if {[llength $far] == $loads} {
+    puts "Removing [$driver_inst getName], left without loads"
+    odb::dbInst_destroy $driver_inst
+    odb::dbNet_destroy $net
+  }
   incr clock_splits
 }
 puts "Split $clock_splits clock nets"

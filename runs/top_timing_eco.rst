@@ -275,7 +275,7 @@ from 13:37 to 19:34 UTC (21,429 s), alone on the machine apart from the partitio
      - 91, 79, then 39, 24 and 28: each diode round's route of its changed nets (79, 39, 24 nets) ended with
        markers (61, 84, 113), so each fell back to a full route of the level (57, 54 and 55 minutes of detailed routing)
 
-The detailed routes of the diode rounds' changed nets took 11, 7 and 8 minutes. Their markers were not read. The last round's full route undid most of the first round's repair, as on the build of 660b359 (run C of
+The detailed routes of the diode rounds' changed nets took 11, 7 and 8 minutes. Their markers, read afterwards in ``reports/repair_antenna_*_drc.rpt``, were all shorts and spacing errors on Metal5 over the two memories (x 60 to 260 um, y 1,400 to 1,830 um), 59 of the 114 against the supply grid's via stacks to the memories' pins, and each full route from no wires that followed ended with the same markers as the route of the changed nets before it (61 and 61, 84 and 84, 113 and 114): the cause was in the global routes, not the detailed ones. The diode rounds' global routes had routed the changed nets, and 605, 228 and 246 nets in all, around the other nets' wires; some ran west over the memories on Metal5, down the column west of them and back east (``extracted_net_17933797``: pins within x 311 to 409 um, guides from x 43 um). On ``repair.odb`` 1,021 nets have guides more than 50 um beyond their pins (791 on ``repair_first.odb``, whose route had no marker), and 57 of the 59 signal nets named in the markers have Metal5 guides over the memories. The last round's full route undid most of the first round's repair, as on the build of 660b359 (run C of
 ``top_repair_routes.rst``, -1.149 ns), and more: the first round changed 1,197 nets, against 917 on the build of
 1c5c3f9. The stage's last full route, after the third diode round, ended with 114 markers and 28 antenna nets; the
 timing ECO stage routes the level again from no wires and has diode rounds of its own.

@@ -121,7 +121,7 @@ module, Python 3.11 with numpy, GNU make, the IHP SG13G2 PDK under `$PDK_ROOT`, 
 |---|---|
 | `make ci` | the test command: model tests and case check, bench, coverage and mutants on both levels, every run of `tb/run_bench.sh`, the self-tests of the project's own sign-off scripts and of the mutant proofs, partition through global placement with the floorplan rules, and early sign-off of both levels' constraints |
 | `make gds-disparity_histogram abstract-disparity_histogram` | the partition through scan, clock tree, routing, fill and GDS, and its LEF and Liberty at slow, typical and fast, one corner per session |
-| `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, its first detailed route (`eco`: clock nets split to the fanout limit, global and detailed routing), then the repair stage (`repair`): two rounds of diodes, buffers on the nets near their slew and capacitance limits on the extracted wires, and setup and hold repair, each followed by a global route of the changed nets and a detailed route of the whole level on the kept global routes, then up to three diode rounds, each routing only the nets it changed (a route from no wires if markers remain); then the timing ECO (`timing_eco`, `flow/timing_eco.tcl`) on the repair stage's routed database: clock nets whose far registers are over the slew limit get a copy of their leaf buffer beside those registers, each partition's `scan_en` pin gets a chain of strong repeaters of its own from the port's input buffer, the nets near their limits are buffered and setup (to 0.2 ns) and hold are repaired on the extracted wires, and the level is routed again on the kept global routes, with its diode rounds; then fill and GDS, after the partition |
+| `make gds-obstacle_extractor` | the top through synthesis, floorplan, scan, clock tree, global routing with repair, its first detailed route (`eco`: clock nets split to the fanout limit, global and detailed routing), then the repair stage (`repair`): two rounds of diodes, buffers on the nets near their slew and capacitance limits on the extracted wires, and setup and hold repair, each followed by a global route of the changed nets and a detailed route of the whole level on the kept global routes, then up to three diode rounds, each routing only the nets it changed (a route from no wires if markers remain); then the timing ECO (`timing_eco`, `flow/timing_eco.tcl`) on the repair stage's routed database: clock nets whose far registers are over the slew limit get a copy of their leaf buffer beside those registers (which replaces the buffer where all of its registers are far), each partition's `scan_en` pin gets a chain of strong repeaters of its own from the port's input buffer, the nets near their limits are buffered and setup (to 0.2 ns) and hold are repaired on the extracted wires, and the level is routed again on the kept global routes, except for the nets whose global routes detour over the memories and those in the channel east of them, which are routed globally again together (Metal5 over the memories derated by 0.3), with its diode rounds; then fill and GDS, after the partition |
 | `make -j6 signoff` | builds both levels to GDS, then runs `signoff run` on both levels and on their shift-power variants and the project's own checks side by side: scan shift through every chain, the four-state reset check, flat timing across the levels in every mode at both corners and of `scan_en` as data (`FLAT_MODE=scan_en`), the physical figures, the IR budget across the levels and the floorplan rules; each step's verdict and log are left in `build/signoff/steps/` |
 | `make place` | synthesis, floorplan, power grid, pins and global placement of both levels |
 | `make proofs` | SBY proofs that the top's mutants 0, 2 and 15 change no output, with the miter and properties in `tests/cases/formal/` |
