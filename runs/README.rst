@@ -628,3 +628,37 @@ says otherwise. A dash means the stage did not produce the figure.
      - 114 markers and 28 antenna nets after the last full route
      - \-
      - ``top_timing_eco.rst``
+   * - timing ECO stage of the same layout, runs 1 to 4, ``THREADS=12``
+     - df25a0e, 2c81619, b0932a5
+     - top
+     - run 4: first route of the level (0 markers), second round; stopped in its route of the changed nets
+       (DRT-0222 on a tie cell's output) and the fallback route
+     - -3.717 extracted after the first route, repaired to -0.643
+     - -1,083.912 (after the first route)
+     - -0.331 (after the first route), +0.050 (after the repair)
+     - 643 (global route of 4,461 nets)
+     - 0 markers after the first route
+     - \-
+     - ``top_timing_eco.rst``
+   * - full global route probe on ``repair.odb``, ``THREADS=7``
+     - b0932a5 (``flow/probe_full_groute.tcl``)
+     - top
+     - global route of every signal net, estimated wires
+     - -2.320 with the Metal5 derate over the memories, -1.902 without
+     - -577.701, -366.219
+     - -0.333, -0.099
+     - 3, 1
+     - \-
+     - \-
+     - ``top_timing_eco.rst``
+   * - placement probe, 40% partial blockage in the channel east of the memories, ``THREADS=7``
+     - b0932a5 (``flow/probe_band_place.tcl``)
+     - top
+     - first global route of the global route stage; stopped in its repair
+     - -4.133 (-1.390 on this layout at the same point)
+     - -861.383 (-149.266)
+     - -0.163 (-0.116)
+     - 82 (0)
+     - \-
+     - wire length 7.75 m (7.04 m)
+     - ``top_timing_eco.rst``

@@ -280,7 +280,79 @@ The detailed routes of the diode rounds' changed nets took 11, 7 and 8 minutes. 
 1c5c3f9. The stage's last full route, after the third diode round, ended with 114 markers and 28 antenna nets; the
 timing ECO stage routes the level again from no wires and has diode rounds of its own.
 
-The timing ECO stage, the final stage and ``make signoff`` have not run on this layout: together they take about
-3 h 20 min (``make -j6 THREADS=12 -o step-signoff-disparity_histogram signoff`` once the partition's sign-off run
-has passed in the same build folder). The partition's ``signoff run`` at 7c7b3a1, on its unchanged GDS, gave
+The timing ECO stage's runs on this layout follow; the final stage and ``make signoff`` have not run on it. The
+partition's ``signoff run`` at 7c7b3a1, on its unchanged GDS, gave
 ``SIGNOFF PASS`` (32 checks, setup +1.093 ns, hold +0.043 ns).
+
+Timing ECO stage on the new layout
+----------------------------------
+
+The timing ECO stage ran on that ``repair.odb`` at ``THREADS=12`` in the build folder of the runs above, through
+``make -j6 THREADS=12 -o step-signoff-disparity_histogram signoff``, four times on 25 December 2026:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow
+     - what happened
+   * - 1, from 20:35 UTC
+     - df25a0e (as before)
+     - Read -3.604 ns of setup (TNS -256.123 ns, hold -0.286 ns) on the extracted wires of ``repair.odb``, on the
+       update combine of engine 1 of the labeler (``first[17]``). Stopped after 6 minutes, once the repair
+       stage's markers had been read (above): this stage keeps the global routes of the nets that it does not
+       change, so its route would have been made on the same detoured guides.
+   * - 2, from 20:43 UTC
+     - 2c81619
+     - Before the route of the level, took the wires of 780 nets whose guides reached more than 50 um beyond their
+       pins and of 3,328 nets in the 75 um channel east of the memories, with Metal5 over the memories derated by
+       0.3. The global route of those nets and the 923 changed ones ended with an overflow of 754, spread over the
+       band from x 100 to 700 um. The detailed route stopped at once on DRT-0222: two leaf buffers
+       (``clkbuf_1_1__f__40914__clone_3`` and ``clkbuf_1_1__f__40912__clone_3``) had all four of their
+       registers beyond the clock split's reach of 150 um, so the copy took every load and each driver was left on
+       a net of one pin, which the global router does not route (a probe on the same database confirmed it).
+   * - 3, from 21:31 UTC
+     - 2c81619 with the driver moved to its loads instead of copied (not committed)
+     - Stopped in the legalization after the repair (DPL-0033): the moved drivers stood off the site grid, since
+       the legalization holds every cell whose master is unchanged.
+   * - 4, from 22:02 UTC
+     - b0932a5
+     - The copy replaces a driver that it takes every load from. Only nets whose guides both cross the memories on
+       Metal5 and detour are taken: 83 of them, with 3,459 channel nets and 919 changed nets (repair before the
+       route: setup +0.049 ns, hold +0.050 ns). Global route overflow 643; the detailed route, from 22:25, ended
+       at 0 markers in about 50 minutes. On its extracted wires: **-3.717 ns** of setup, TNS -1,083.912 ns, hold
+       -0.331 ns, again on the update combine of engine 1 (``first[42]``), and -0.809 ns on the ``rst_n`` max-delay bound into the record
+       file. The second round repaired to -0.643 ns (hold +0.050 ns) and changed 1,107
+       nets; the global route routed 1,106 of them, and the detailed route of the changed nets stopped on
+       DRT-0222 at ``_82747_/L_LO``, a tie cell's output. The fallback route of the level from no wires was
+       stopped at 23:32 UTC, since the stage was not converging.
+
+So the take removes the Metal5 shorts (0 markers against 114 on the kept guides) but not the detours' delay: the
+nets into the update combine come out of the channel's global route as long as they went in.
+
+A probe, ``flow/probe_full_groute.tcl`` (``THREADS=7``, 23:33 UTC), then took every signal net's wires on
+``repair.odb`` and routed the level globally from no guides in the same session setup. With the derate over the
+memories: overflow 3, setup -2.320 ns, TNS -577.701 ns, hold -0.333 ns on the global routes' estimated wires, 1,202
+nets with guides more than 50 um beyond their pins and 100 of them across the memories on Metal5. Without the
+derate (``DERATE=0``): overflow 1, setup -1.902 ns, TNS -366.219 ns, hold -0.099 ns, 1,214 and 83 nets; worst on
+the update combine of engine 1 (``first[36]``) and the merge table's ``candidate1_label[0]`` at -1.9 ns, and -0.755 ns
+on the ``rst_n`` max-delay bound into the slot table. Even a global route of the whole level leaves these nets long:
+the band east of the memories is short of tracks on this layout, and every global route made there after the
+repair stage's last round, of a few hundred nets (diode rounds), of some 4,500 (run 4) or of all of them (probe), left
+the labeler's paths 1.9 to 3.7 ns short, against the +0.143 ns that the last round had reached before its diode
+rounds.
+
+Not run on this layout: the final stage, GDS, ``make signoff`` and the flat timing; the README's table stays that of
+the layout of 1c5c3f9. What the next layout needs is room in the band east of the memories before routing (placement
+density there, or the memories' place in the band), so that global routes there need not detour; that starts again
+from placement, more than one session of flow for the top with the repair stage as it runs now (its repair stage
+alone took 6 hours).
+
+A first placement probe for that room, ``flow/probe_band_place.tcl`` (``THREADS=7``, 23:45 UTC, at b0932a5), ran the
+place stage on this layout's ``pins.odb`` with a partial placement blockage of 40% over the 75 um channel east of the
+memories, then the scan, clock tree and global route stages in a folder of their own. The placer left the channel
+empty (0 um2 of cells against 32,605 um2, 55%, in the layout above) and packed the next 90 um to 86% (65% above). The
+first global route read -4.133 ns, TNS -861.383 ns, overflow 82 and 7.75 m of wire, against -1.390 ns, TNS
+-149.266 ns, no overflow and 7.04 m at the same point of this layout; the probe was stopped in the global route
+stage's repair. An emptied channel is worse, so the room has to come from a lower density over a wider part of the
+band, or from the memories' place; neither was tried.

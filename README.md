@@ -31,9 +31,13 @@ gate near its registers and holds the gates apart, and since a49976e the repair 
 Since 5b5b160 the record output holds its input behind the queue's last word only while an output slot is free for
 that word, so the queue takes records for the whole of an `obs_ready` stall and closure, labeling and the readout go
 on meanwhile (bench run `queue_depth`). That change is not laid out to the end yet: the layout in the table below is of
-the RTL of 1c5c3f9. The top's new layout for it, on the signed-off partition, has reached the end of the repair stage, whose last
-full route ended with 114 markers and 28 antenna nets, which the timing ECO stage routes again from no wires
-(`runs/top_timing_eco.rst`, section New top layout); the timing ECO, the final stage and `make signoff` on it remain. Partitions built with a larger `scan_en` budget at the pin failed their antenna or electrical checks, so
+the RTL of 1c5c3f9. The top's new layout for it, on the signed-off partition, went through the repair stage and the
+timing ECO stage's first route of the level (0 markers), but it does not meet timing: every global route made in the
+band east of the memories after the repair stage's last round (its diode rounds, the timing ECO stage's route, and a
+probe that routed the whole level globally) left the labeler's update combine paths 1.9 to 3.7 ns short, and the
+timing ECO stage's second round reached -0.643 ns, so the stage was stopped in its next route
+(`runs/top_timing_eco.rst`, sections New top layout and Timing ECO stage on the new layout, build of b0932a5). The
+final stage and `make signoff` have not run on it. The next layout needs room in that band, from placement on; a partial placement blockage of 40% over the 75 um east of the memories emptied that strip and read -4.133 ns at the first global route, against -1.390 ns. Partitions built with a larger `scan_en` budget at the pin failed their antenna or electrical checks, so
 the partition stays the signed-off one (`runs/partition_scan_en.rst`).
 
 Both levels were laid out anew from an empty build folder on these changes (`runs/top_mended_build.rst`). The top
@@ -62,8 +66,8 @@ Every other step of `make signoff` passes: scan shift through all 20 chains, the
 in `func`, `capture` and `shift` at both corners, the physical figures (top register skew 0.688 ns at the slow corner
 and 0.259 ns at the fast), the shift IR by slot, the IR budget across the levels and the floorplan rules.
 
-Open: the misses above, and the new layout of the top with the change of 5b5b160 (timing ECO, final stage), then
-`make signoff` on it.
+Open: the misses above, and a layout of the top with the change of 5b5b160 that meets timing (the present one is
+-0.643 ns after the timing ECO stage's second round), then `make signoff` on it.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -100,7 +104,7 @@ Open: the misses above, and the new layout of the top with the change of 5b5b160
 | `model/` | the bit-exact Python reference model |
 | `tests/` | model unit tests, and `tests/cases/` with the bench's scenes and expected lists and their generator |
 | `constraints/` | SDC per level: `func`, `capture`, `shift` for sign-off, `flow` for the implementation, and the top's `scan_en` for flat timing of the scan enable |
-| `flow/` | Yosys and OpenROAD Tcl, one script per stage |
+| `flow/` | Yosys and OpenROAD Tcl, one script per stage, and two probes outside the build and CI: `probe_full_groute.tcl` (a full global route on the repair stage's database) and `probe_band_place.tcl` (placement with a partial blockage east of the memories) |
 | `signoff/` | sign-off configuration of each level, the specification's locked limits and the pending list |
 | `designs/` | design description of each level for sign-off |
 | `doc/` | specification, interface, labeling, constraints, integration notes and the design review (reStructuredText) |
