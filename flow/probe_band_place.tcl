@@ -1,7 +1,9 @@
 # Probe of a placement with room east of the memories (not a stage)
 # Runs flow/place.tcl with a partial placement blockage of
 # PROBE_DENSITY percent over the channel east of the memories, PROBE_WIDTH um
-# wide, added before its global placement. Outside the build and CI; the
+# wide (none if PROBE_WIDTH is 0), added before its global placement, and
+# with PROBE_PLACE_DENSITY as the placer's target density if it is set.
+# Outside the build and CI; the
 # scan, clock tree and global route stages then run on its folder as usual,
 # and runs/top_timing_eco.rst gives its figures.
 #   env DESIGN=obstacle_extractor OUTPUT=<folder holding pins.odb> THREADS=7 \
@@ -33,7 +35,13 @@ set y0 [tcl::mathfunc::min {*}[lmap b $probe_box {lindex $b 1}]]
 set y1 [tcl::mathfunc::max {*}[lmap b $probe_box {lindex $b 3}]]
 set region [list [expr {double($x1) / $probe_dbu}] [expr {double($y0) / $probe_dbu}] \
   [expr {double($x1) / $probe_dbu + $::env(PROBE_WIDTH)}] [expr {double($y1) / $probe_dbu}]]
-puts "Placement blockage of $::env(PROBE_DENSITY)% over $region"
-create_blockage -region $region -max_density $::env(PROBE_DENSITY)
+if {$::env(PROBE_WIDTH) > 0} {
+  puts "Placement blockage of $::env(PROBE_DENSITY)% over $region"
+  create_blockage -region $region -max_density $::env(PROBE_DENSITY)
+}
+if {[info exists ::env(PROBE_PLACE_DENSITY)]} {
+  set place_density $::env(PROBE_PLACE_DENSITY)
+  puts "Placement density $place_density"
+}
 }
 eval "[string range $stage_text 0 $split]$blockage[string range $stage_text $split end]"

@@ -662,3 +662,14 @@ says otherwise. A dash means the stage did not produce the figure.
      - \-
      - wire length 7.75 m (7.04 m)
      - ``top_timing_eco.rst``
+   * - placement probe, target density 0.60 instead of 0.70, ``THREADS=7``
+     - 5145d9d with the probe's options (``flow/probe_band_place.tcl``)
+     - top
+     - end of the global route stage
+     - -0.701 (-1.318 on this layout)
+     - -5.186 (-14.426)
+     - -0.485 (-0.015)
+     - 0 (0)
+     - \-
+     - wire length 7.20 m (7.04 m)
+     - ``top_timing_eco.rst``

@@ -356,3 +356,30 @@ first global route read -4.133 ns, TNS -861.383 ns, overflow 82 and 7.75 m of wi
 -149.266 ns, no overflow and 7.04 m at the same point of this layout; the probe was stopped in the global route
 stage's repair. An emptied channel is worse, so the room has to come from a lower density over a wider part of the
 band, or from the memories' place; neither was tried.
+
+A second placement probe (same script, ``PROBE_WIDTH=0 PROBE_PLACE_DENSITY=0.60``, ``THREADS=7``, 00:25 UTC, at
+5145d9d with the probe's options added) placed with a target density of 0.60 instead of 0.70 and no blockage, and ran
+the scan, clock tree and global route stages to their end in a folder of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - this layout (density 0.70)
+     - probe (density 0.60)
+   * - first global route: setup, TNS, hold
+     - -1.390 ns, -149.266 ns, -0.116 ns
+     - -1.069 ns, -66.200 ns, -0.920 ns
+   * - end of the global route stage: setup, TNS, hold
+     - -1.318 ns, -14.426 ns, -0.015 ns
+     - -0.701 ns, -5.186 ns, **-0.485 ns**
+   * - overflow, wire length
+     - 0, 7.04 m
+     - 0, 7.20 m
+   * - nets with guides more than 50 um beyond their pins; with Metal5 guides over the memories
+     - 738; 242
+     - 516; 353
+
+The lower density gains 0.6 ns of setup at the global route and takes 222 detours away, but sends 111 more nets over
+the memories on Metal5, where the repair stage's markers were, and leaves hold at -0.485 ns, which was not traced.
+Neither probe went on to the eco and repair stages.

@@ -37,7 +37,7 @@ band east of the memories after the repair stage's last round (its diode rounds,
 probe that routed the whole level globally) left the labeler's update combine paths 1.9 to 3.7 ns short, and the
 timing ECO stage's second round reached -0.643 ns, so the stage was stopped in its next route
 (`runs/top_timing_eco.rst`, sections New top layout and Timing ECO stage on the new layout, build of b0932a5). The
-final stage and `make signoff` have not run on it. The next layout needs room in that band, from placement on; a partial placement blockage of 40% over the 75 um east of the memories emptied that strip and read -4.133 ns at the first global route, against -1.390 ns. Partitions built with a larger `scan_en` budget at the pin failed their antenna or electrical checks, so
+final stage and `make signoff` have not run on it. The next layout needs room in that band, from placement on; a partial placement blockage of 40% over the 75 um east of the memories emptied that strip and read -4.133 ns at the first global route, against -1.390 ns, while a target density of 0.60 instead of 0.70 read -0.701 ns at the end of the global route stage, against -1.318 ns, with hold at -0.485 ns and more nets over the memories; neither probe went past global routing. Partitions built with a larger `scan_en` budget at the pin failed their antenna or electrical checks, so
 the partition stays the signed-off one (`runs/partition_scan_en.rst`).
 
 Both levels were laid out anew from an empty build folder on these changes (`runs/top_mended_build.rst`). The top
